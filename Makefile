@@ -134,6 +134,39 @@ picture-%: build/%/3_place.odb
 	  $(picture_lefs) $(if $(filter vrc,$*),--lef $(vrc_pipe_views)/vrc_pipe.lef) --width 640 --height 360
 
 # ------------------------------------------------------------------
+# Targets that sign-off does not measure
+# ------------------------------------------------------------------
+
+# Each script writes a table of target, limit, figure and verdict, and
+# fails on a missed target or a figure that it cannot measure.
+target_script = BLOCK=$(1) REPORT=build/targets/$(1)/$(2).txt $(3) \
+  $(OPENROAD) -exit -no_init -threads 1 -log build/targets/$(1)/$(2).log scripts/target_$(2).tcl > /dev/null
+
+targets-vrc_pipe: build/vrc_pipe/2_floorplan.odb build/vrc_pipe/6_final.odb abstract-vrc_pipe
+	@mkdir -p build/targets/vrc_pipe && rm -f build/targets/vrc_pipe/{utilisation,vt,clock}.txt
+	@status=0; \
+	$(call target_script,vrc_pipe,utilisation,DATABASE=build/vrc_pipe/2_floorplan.odb) || status=1; \
+	$(call target_script,vrc_pipe,vt,DATABASE=build/vrc_pipe/6_final.odb) || status=1; \
+	$(call target_script,vrc_pipe,clock,DATABASE=build/vrc_pipe/6_final.odb SPEF=build/vrc_pipe/6_final.spef \
+	  ARRIVALS=build/targets/vrc_pipe/clock_arrivals.txt) || status=1; \
+	for name in utilisation vt clock; do cat build/targets/vrc_pipe/$$name.txt || status=1; done; \
+	exit $$status
+
+# The IR split reads both levels' sign-off runs, and the clock check the
+# partition's arrivals from targets-vrc_pipe.
+targets-vrc: build/vrc/2_floorplan.odb build/vrc/6_final.odb
+	@mkdir -p build/targets/vrc && rm -f build/targets/vrc/{vt,channels,clock,ir}.txt
+	@status=0; \
+	$(call target_script,vrc,vt,DATABASE=build/vrc/6_final.odb) || status=1; \
+	$(call target_script,vrc,channels,DATABASE=build/vrc/2_floorplan.odb) || status=1; \
+	$(call target_script,vrc,clock,DATABASE=build/vrc/6_final.odb SPEF=build/vrc/6_final.spef \
+	  PARTITION_ARRIVALS=build/targets/vrc_pipe/clock_arrivals.txt) || status=1; \
+	$(call target_script,vrc,ir,DATABASE=build/vrc/6_final.odb PARTITION_IR=build/signoff/vrc_pipe/ir \
+	  TOP_IR=build/signoff/vrc/ir) || status=1; \
+	for name in vt channels clock ir; do cat build/targets/vrc/$$name.txt || status=1; done; \
+	exit $$status
+
+# ------------------------------------------------------------------
 # Four-state reset check
 # ------------------------------------------------------------------
 
@@ -158,4 +191,4 @@ ci: ci-flow synth-vrc abstract-vrc_pipe
 	$(SIGNOFF) run signoff/vrc_pipe.toml --early build/vrc_pipe/3_place.odb -j $(signoff_cores)
 	$(SIGNOFF) run signoff/vrc.toml --early build/vrc/1_synth.v -j $(signoff_cores)
 
-.PHONY: FORCE ci-flow ci picture-% fourstate
+.PHONY: FORCE ci-flow ci picture-% fourstate targets-vrc_pipe targets-vrc
