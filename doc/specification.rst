@@ -400,10 +400,13 @@ from the ``tile_init`` stream. A ray's init word is therefore never written
 before its drain read. Pixels enter the ``pix_`` stream in ray order, and the
 order of an init write and the transfer of its ray's pixel is free.
 ``tile_busy`` is high from the cycle after ``tile_start`` until the cycle
-after the partition's last ray-buffer access of the turnaround. Up to five
-pixels of the drain may then still be in the partition's ``pix_`` stream, so
-the top counts the frame's pixels rather than waiting on ``tile_busy``. The
-top waits for every partition before it issues the next slot.
+after the partition's last ray-buffer access of the turnaround. A
+partition's turnaround ends once its last ray is read, even while
+``pix_out_ready`` is low, as long as no more than five of its pixels and the
+beat offered on ``pix_out`` remain untaken. The top therefore counts the
+frame's pixels rather than waiting on ``tile_busy``, and the next tile's
+slots go ahead of those pixels. The top waits for every partition before it
+issues the next slot.
 
 Pixels leave in raster order within the tile (x fastest), tiles in Z-order,
 two pixels a beat: the gather takes partitions 0 and 1, then 2 and 3, 4 and

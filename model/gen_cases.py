@@ -156,8 +156,16 @@ def edges_case():
     z_step[8:28:2] = 510
     z_step[9:28:2] = (512, 509, 507, 505, 503, 501, 499, 497, 495, 511)
 
+    # Rows 28 to 35 add a square wave of period 4 in x, so gx there is about
+    # +1,040 in half the columns and -1,040 in the other half. The wave of
+    # rows 32 to 35 is two columns out of phase, so every partition has
+    # lit samples with bit 10 of |gx| set and a low bit not zero.
+    wave_phase = np.where(np.arange(64) < 32, 0, 2)
+    wave_rows = (np.arange(64) >= 28) & (np.arange(64) < 36)
+
     z, y, x = np.meshgrid(np.arange(slices), np.arange(64), np.arange(64), indexing="ij")
-    samples = np.minimum(column[x] + 40 * y + z_step[y] * z, model.SAMPLE_MAX)
+    wave = np.where(wave_rows[y] & ((x + wave_phase[y]) % 4 < 2), 1040, 0)
+    samples = np.minimum(column[x] + 40 * y + z_step[y] * z + wave, model.SAMPLE_MAX)
     voxels = 16 * samples + (5 * x + 3 * y + z) % 16
 
     # depth per ray: empty, clip 0, 1, 2, 3, 75 and 511
@@ -200,6 +208,8 @@ def edges_case():
          lambda frame: len(saturated_edges(frame)) == 6),
         ("a gx of its own in every column", distinct_column_gradients),
         ("composited samples with bit 10 and a low bit of |gz| set in every partition", wide_z_gradients),
+        ("two pixels in every partition changed by losing bit 10 of |gx| in the cross product of its square",
+         lambda frame: pixels_changed_by_square(frame, registers, table, voxels, depth, 0, 10).min() >= 2),
         ("two pixels in every partition changed by an error in bit 1 or 2 of rsqrt entry 64 or 255",
          root_errors_show((64, 255), (1, 2), 2, True)),
         ("a pixel changed by an error in bit 2 of each rsqrt entry 240 to 254",
@@ -300,6 +310,47 @@ def pixels_changed_by_root(frame, registers, table, voxels, depth_image, m, bit)
         altered = model.render(registers, table, voxels, depth_image, with_voxel_beats=False)
     finally:
         model.RSQRT[m] = kept
+    changed = np.zeros(8, dtype=np.int64)
+    for tile, other in zip(frame.tiles, altered.tiles):
+        differs = tile.pixels != other.pixels
+        changed += [np.count_nonzero(differs[:, p::8]) for p in range(8)]
+    return changed
+
+
+def shade_losing_bit(axis, bit):
+    """The model's shading with bit 6 to 11 of |g| on one axis lost in the
+    cross product of its square, which the shader forms as 64 high * low."""
+    def shade(gx, gy, gz, colour, config):
+        red, green, blue, alpha = colour
+        gradient = (gx, gy, gz)
+        size = np.abs(gradient[axis])
+        lost = ((size >> 6) & (1 << (bit - 6))) * (size & 63) << 7
+        n2 = gx * gx + gy * gy + gz * gz - lost
+        dot_light = sum(g * c for g, c in zip(gradient, config.light))
+        dot_half = sum(g * c for g, c in zip(gradient, config.half))
+
+        e = (26 - model.bit_length(n2)) & ~1
+        rsqrt = model.RSQRT[((n2 << e) >> 18) & 255]
+        diffuse = model.normalized_dot(dot_light, n2, rsqrt, e >> 1)
+        s8 = model.normalized_dot(dot_half, n2, rsqrt, e >> 1)
+        for _ in range(3):
+            s8 = (s8 * s8) >> 8
+
+        lit = np.minimum(255, config.ka + ((config.kd * diffuse) >> 8))
+        highlight = (config.ks * s8) >> 8
+        return [np.minimum(255, ((channel * lit) >> 8) + highlight)
+                for channel in (red, green, blue)] + [alpha]
+    return shade
+
+
+def pixels_changed_by_square(frame, registers, table, voxels, depth_image, axis, bit):
+    """Pixels per partition that change when bit of |g| is lost in n2."""
+    kept = model.shade
+    model.shade = shade_losing_bit(axis, bit)
+    try:
+        altered = model.render(registers, table, voxels, depth_image, with_voxel_beats=False)
+    finally:
+        model.shade = kept
     changed = np.zeros(8, dtype=np.int64)
     for tile, other in zip(frame.tiles, altered.tiles):
         differs = tile.pixels != other.pixels

@@ -265,6 +265,21 @@ def test_depth_and_pixel_beat_layout():
 # Generator
 # ------------------------------------------------------------------
 
+def test_shading_variant_without_loss_matches_model():
+    # Bit 12 of |g| is above its 12 bits, so the generator's variant loses
+    # nothing and must shade exactly as the model does.
+    rng = np.random.RandomState(11)
+    gradient = [rng.randint(-4095, 4096, size=4000) for _ in range(3)]
+    gradient[0][:3] = (0, 1087, -1087)
+    colour = [rng.randint(0, 256, size=4000) for _ in range(4)]
+    config = model.Config.from_registers(registers(light=(70, -90, 40), half=(40, 40, 120),
+                                                   ka=0x28, kd=0xA0, ks=0x50))
+    expected = model.shade(*gradient, colour, config)
+    for axis in range(3):
+        shaded = gen_cases.shade_losing_bit(axis, 12)(*gradient, colour, config)
+        assert all(np.array_equal(a, b) for a, b in zip(shaded, expected))
+
+
 def test_generator_refuses_unwritten_table_index():
     case = gen_cases.edges_case()
     gen_cases.build(case)

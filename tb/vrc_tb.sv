@@ -76,6 +76,11 @@ module vrc_tb;
   localparam int PAUSE_BEATS  = 8;
   localparam int PAUSE_CYCLES = 1500;
 
+  // Sink pause near the end of a tile's drain. The last 21 beats are the
+  // beat offered on pix_out and the last five pixels of every partition.
+  localparam int OVERLAP_BEATS  = 21;
+  localparam int OVERLAP_CYCLES = 600;
+
   localparam int SHOWN          = 8;
   localparam int ERROR_LIMIT    = 30;
   localparam int PROGRESS_LIMIT = 20000;
@@ -612,6 +617,28 @@ module vrc_tb;
     $display("note: %0d STATUS reads while the last tile drained", reads);
   endtask
 
+  // The sink stops with the last beats of the first tile untaken. Each
+  // partition's pix_ stream holds five pixels, so every turnaround still
+  // ends and the second tile's voxels go in during the stop.
+  task automatic overlap_drain();
+    int tile_beats;
+    tile_beats = slices * BEATS_PER_SLICE;
+    u_pixel_sink.pause_at(PIXEL_BEATS_PER_TILE - OVERLAP_BEATS, OVERLAP_CYCLES);
+    wait_pixel_beat(PIXEL_BEATS_PER_TILE - OVERLAP_BEATS);
+    step = "second tile while the first tile's last pixels wait";
+    while (voxel_index <= tile_beats && u_pixel_sink.pause_cycles_left() > 0)
+      core_cycles(1);
+    if (voxel_index <= tile_beats)
+      fail($sformatf("no voxel beat of the second tile taken in %0d cycles while the last %0d pixel beats of the first waited",
+                     OVERLAP_CYCLES, OVERLAP_BEATS));
+    else
+      $display("note: second tile under way with %0d pixel beats of the first waiting", OVERLAP_BEATS);
+    if (pixels_received != PIXEL_BEATS_PER_TILE - OVERLAP_BEATS)
+      fail("pixel beats taken during the sink's pause");
+    while (u_pixel_sink.pause_cycles_left() > 0)
+      core_cycles(1);
+  endtask
+
   task automatic run_frame(input int voxel_pattern, input int depth_pattern, input int pixel_pattern);
     configure();
     start_frame(voxel_pattern, depth_pattern, pixel_pattern, 1'b1);
@@ -711,6 +738,7 @@ module vrc_tb;
   task automatic run_backpressure();
     configure();
     start_frame(STEADY, STEADY, SLOW, 1'b1);
+    overlap_drain();
     watch_last_tile();
     finish_frame();
     if (u_pixel_sink.zero_pixels != 0)
