@@ -124,13 +124,15 @@ platform_lef := $(FLOW_HOME)/platforms/asap7/lef
 picture_lefs := $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
                   fakeram_256x64 fakeram7_256x32,--lef $(platform_lef)/$(lef).lef)
 
-# A small PNG of the placed block; the top shows its partitions as
-# abstracts.
-picture-%: build/%/3_place.odb
+# A small PNG of a block's stage (placement unless PICTURE_STAGE says
+# otherwise); the top shows its partitions as abstracts.
+PICTURE_STAGE ?= 3_place
+
+picture-%: build/%/$(PICTURE_STAGE).odb
 	@mkdir -p build/$*/pictures
-	DATABASE=$< DEF_FILE=build/$*/pictures/3_place.def \
+	DATABASE=$< DEF_FILE=build/$*/pictures/$(PICTURE_STAGE).def \
 	  $(OPENROAD) -exit -no_init -log build/$*/logs/picture.log scripts/write_def.tcl
-	$(PYTHON_EXE) scripts/layout_png.py build/$*/pictures/3_place.def build/$*/pictures/3_place.png \
+	$(PYTHON_EXE) scripts/layout_png.py build/$*/pictures/$(PICTURE_STAGE).def build/$*/pictures/$(PICTURE_STAGE).png \
 	  $(picture_lefs) $(if $(filter vrc,$*),--lef $(vrc_pipe_views)/vrc_pipe.lef) --width 640 --height 360
 
 # ------------------------------------------------------------------
@@ -167,6 +169,16 @@ targets-vrc: build/vrc/2_floorplan.odb build/vrc/6_final.odb
 	exit $$status
 
 # ------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------
+
+# Every chain of both levels shifts a pattern through the routed
+# netlists, with each chain's length and inversion from its chain file.
+scan-shift: build/vrc_pipe/6_final.odb build/vrc/6_final.odb
+	tests/scan/run.sh vrc_pipe build/vrc_pipe/6_final.v build/vrc_pipe/scan_chains.txt
+	tests/scan/run.sh vrc build/vrc/6_final.v build/vrc/scan_chains.txt build/vrc_pipe/6_final.v build/vrc_pipe/scan_chains.txt
+
+# ------------------------------------------------------------------
 # Four-state reset check
 # ------------------------------------------------------------------
 
@@ -191,4 +203,4 @@ ci: ci-flow synth-vrc abstract-vrc_pipe
 	$(SIGNOFF) run signoff/vrc_pipe.toml --early build/vrc_pipe/3_place.odb -j $(signoff_cores)
 	$(SIGNOFF) run signoff/vrc.toml --early build/vrc/1_synth.v -j $(signoff_cores)
 
-.PHONY: FORCE ci-flow ci picture-% fourstate targets-vrc_pipe targets-vrc
+.PHONY: FORCE ci-flow ci picture-% fourstate targets-vrc_pipe targets-vrc scan-shift
