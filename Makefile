@@ -186,6 +186,39 @@ fourstate: build/vrc_pipe/1_synth.v build/vrc/1_synth.v
 	tests/fourstate/run.sh
 
 # ------------------------------------------------------------------
+# Hand-off views and sign-off
+# ------------------------------------------------------------------
+
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both
+# levels, collected under build/handoff/LEVEL.
+views: abstract-vrc_pipe abstract-vrc
+	@for level in vrc_pipe vrc; do \
+	  folder=build/handoff/$$level; \
+	  rm -rf $$folder && mkdir -p $$folder; \
+	  cp build/$$level/6_final.gds $$folder/$$level.gds; \
+	  cp build/$$level/6_final.v $$folder/$$level.v; \
+	  cp build/$$level/6_final.spef $$folder/$$level.spef; \
+	  cp build/$$level/views/$$level.lef $$folder/; \
+	  for corner in $(vrc_pipe_corners); do cp build/$$level/views/$${level}_$$corner.lib $$folder/; done; \
+	  cp constraints/$$level.sdc constraints/$$level.func.sdc constraints/$$level.shift.sdc $$folder/; \
+	  echo "$$folder: $$(ls $$folder | tr '\n' ' ')"; \
+	done
+
+# Both levels from the committed files to GDS, the sign-off of each,
+# then the project's own checks. Every step runs, and the target fails
+# if any of them failed.
+signoff: final-vrc_pipe final-vrc views
+	@status=0; \
+	$(SIGNOFF) run signoff/vrc_pipe.toml -j $(signoff_cores) || status=1; \
+	$(SIGNOFF) run signoff/vrc.toml -j $(signoff_cores) || status=1; \
+	$(MAKE) --no-print-directory targets-vrc_pipe || status=1; \
+	$(MAKE) --no-print-directory targets-vrc || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory fourstate || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
@@ -203,4 +236,4 @@ ci: ci-flow synth-vrc abstract-vrc_pipe
 	$(SIGNOFF) run signoff/vrc_pipe.toml --early build/vrc_pipe/3_place.odb -j $(signoff_cores)
 	$(SIGNOFF) run signoff/vrc.toml --early build/vrc/1_synth.v -j $(signoff_cores)
 
-.PHONY: FORCE ci-flow ci picture-% fourstate targets-vrc_pipe targets-vrc scan-shift
+.PHONY: FORCE ci-flow ci picture-% fourstate targets-vrc_pipe targets-vrc scan-shift views signoff

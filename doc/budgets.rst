@@ -217,12 +217,18 @@ well, so the same load serves them.
 
 Each partition's clock pin stands at the centre of its north edge, and the
 partition's own tree reaches its registers after an insertion delay of about
-85 ps (estimate). A top tree balanced to the clock pins would clock the
+85 ps (first estimate; the routed partition of run R5 measured 203 ps at SS
+and 123 ps at FF). A top tree balanced to the clock pins would clock the
 partition registers that much later than the top's own, and every
 top-to-partition input would miss hold at FF by about 50 ps. The top's tree
 therefore reaches each partition clock pin early by that partition's
 insertion delay, taken from its abstract at each corner, so the registers
 of both levels share one mean arrival.
+
+At every corner, each register at a partition boundary, in a partition or
+at the top, must be clocked within 5% of the period (45 ps) of the top's
+mean arrival. A partition's port registers must lie within the same 45 ps of
+the insertion delay that its abstract gives.
 
 6 Voxel trip
 ============
@@ -275,14 +281,15 @@ Without a core reset, every access that can be performed therefore answers
 =======
 
 The static IR-drop limit is 3% per rail, and the drops of the two levels
-add. The share of each level is given below at the slow corner's 0.63 V.
+add. The share of each level is given below at the nominal 0.70 V that the
+drop analysis uses.
 
 =========================================  ======  ========
 Level                                      Share   mV
 =========================================  ======  ========
-Partition                                  0.5%    3.2
-Top                                        2.5%    15.8
-Rail                                       3.0%    18.9
+Partition                                  0.5%    3.5
+Top                                        2.5%    17.5
+Rail                                       3.0%    21.0
 =========================================  ======  ========
 
 A partition carries its grid on M1, M2, M5 and M6 over about 100 um and

@@ -13,7 +13,7 @@ Each run below is recorded in a file of its own when it decided something.
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the
 SRAMs and 27 ps of setup uncertainty. Hold is at the fast corner with ideal
 clocks until a clock tree exists. Overflow and DRC count need global and
-detailed routing, which only R5 has reached. Figures that rest on the
+detailed routing, which only R5 and R6 have reached. Figures that rest on the
 typical-only SRAM views are estimates.
 
 The table lists every run in order.
@@ -27,6 +27,7 @@ R3     018c37e   vrc        placement   +40.3      0.0        -15.3     not run 
 R4     0d9717e   vrc_pipe   placement   -37.5      -116.6     -9.7      not run   --   101.3 x 106.1 um, cells 3,258 um2
 R4     0d9717e   vrc        placement   +8.0       0.0        -9.8      not run   --   464.1 x 259.5 um, cells 2,827 um2
 R5     0d9717e   vrc_pipe   final       +8.2       0.0        +5.2      0         0    98.8 x 103.7 um, cells 3,586 um2
+R6     see text  vrc_pipe   final       +21.1      0.0        +3.7      0         0    101.3 x 106.1 um, cells 3,583 um2
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
 2 Records
@@ -37,3 +38,4 @@ R5     0d9717e   vrc_pipe   final       +8.2       0.0        +5.2      0       
 - R3: test controls timed over the shift period in the flow (``R3-test-controls.rst``)
 - R4: full scan at both levels, the partition sized with its scan flops (``R4-scan.rst``)
 - R5: first partition route to GDS and full sign-off run, on the R3 outline (``R5-vrc_pipe-route.rst``)
+- R6: partition routed on its final outline, SIGNOFF PASS (``R6-vrc_pipe-route.rst``)

@@ -26,6 +26,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Every port meets a buffer of its own, so that the partition's pins
 # look the same in all eight contexts.
 buffer_ports -inputs -outputs
+pad_output_buffers
 detailed_placement
 optimize_mirroring
 check_placement

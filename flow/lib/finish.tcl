@@ -11,7 +11,11 @@ source flow/lib/repair.tcl
 # ------------------------------------------------------------------
 
 read_db $build_dir/5_route.odb
+pad_output_buffers
 read_timing_views
+if {[info exists partition]} {
+  read_partition_liberty
+}
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
@@ -19,6 +23,9 @@ set block [ord::get_db_block]
 
 set_cell_rules
 set_platform_rc
+if {[info exists partition]} {
+  set_grid_layer_rc
+}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # ------------------------------------------------------------------
@@ -114,7 +121,13 @@ foreach suffix $vt_suffixes {
 filler_placement $fillers
 global_connect
 check_placement
-check_supplies
+
+# A top's grid is fed from its bumps, which have no pins.
+if {[info exists partition]} {
+  check_supplies -dont_require_terminals
+} else {
+  check_supplies
+}
 
 # ------------------------------------------------------------------
 # Vt mix
@@ -145,6 +158,9 @@ foreach suffix $vt_suffixes {
 foreach master $macro_masters {
   lappend lef_files [macro_lef $master]
 }
+if {[info exists partition]} {
+  lappend lef_files [file normalize $partition_views/$partition.lef]
+}
 set channel [open $platform_dir/KLayout/asap7.lyt]
 set technology [read $channel]
 close $channel
@@ -164,6 +180,9 @@ close $channel
 set cell_gds {}
 foreach suffix $vt_suffixes {
   lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${suffix}_220121a.gds
+}
+if {[info exists partition]} {
+  lappend cell_gds [file normalize build/$partition/6_final.gds]
 }
 set gds_file $build_dir/6_final.gds
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}

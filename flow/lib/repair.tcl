@@ -36,3 +36,39 @@ proc check_slvt_share {stage} {
     error "SLVT on [format %.1f $share]% of the cells, above the 35% allowed"
   }
 }
+
+# Output port buffers that drive long wires outside the block stand
+# apart, so that no short rail piece feeds a cluster of them: packed
+# into two rows beside the macro row, they dropped 0.72% of the supply
+# where the rest of the partition dropped under 0.43%. The padding
+# lives in the session, so each stage that legalises sets it again.
+proc pad_output_buffers {} {
+  if {![info exists ::padded_outputs] || ![llength $::padded_outputs]} {
+    return
+  }
+  set buffers {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} {
+      continue
+    }
+    set matched 0
+    foreach pattern $::padded_outputs {
+      if {[string match $pattern [$port getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    foreach pin [[$port getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        lappend buffers [[$pin getInst] getName]
+      }
+    }
+  }
+  if {![llength $buffers]} {
+    error "no buffer drives an output matching $::padded_outputs"
+  }
+  set_placement_padding -instances [get_cells $buffers] -left $::output_padding -right $::output_padding
+  puts "padding of $::output_padding sites beside [llength $buffers] output buffers"
+}

@@ -11,13 +11,20 @@ source flow/lib/repair.tcl
 # ------------------------------------------------------------------
 
 read_db $build_dir/4_cts.odb
+pad_output_buffers
 read_timing_views
+if {[info exists partition]} {
+  read_partition_liberty
+}
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
 
 set_cell_rules
 set_platform_rc
+if {[info exists partition]} {
+  set_grid_layer_rc
+}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # ------------------------------------------------------------------

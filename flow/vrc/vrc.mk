@@ -20,7 +20,7 @@ vrc_pipe_libs    := $(foreach corner,$(vrc_pipe_corners),$(vrc_pipe_views)/vrc_p
 # partition's floorplan is made first when none exists.
 vrc_pipe_stages    := 6_final 5_route 4_cts 3_place 2_floorplan
 vrc_pipe_source_db  = $(firstword $(wildcard $(foreach stage,$(vrc_pipe_stages),build/vrc_pipe/$(stage).odb)))
-vrc_pipe_view_input = $(vrc_pipe_source_db) flow/vrc_pipe/abstract.tcl $(flow_lib) \
+vrc_pipe_view_input = $(vrc_pipe_source_db) flow/lib/abstract.tcl $(flow_lib) \
                       flow/vrc_pipe/setup.tcl constraints/vrc_pipe.sdc
 
 # Each view is written in an openroad session of its own, on one thread.
@@ -29,7 +29,7 @@ define vrc_pipe_view
 	@if $(call changed,$(vrc_pipe_view_input)); then \
 	  echo "$(1) view of vrc_pipe from $(vrc_pipe_source_db)"; \
 	  BLOCK=vrc_pipe VIEW=$(1) SOURCE_DB=$(vrc_pipe_source_db) \
-	    $(OPENROAD) -exit -no_init -threads 1 -log $(@D)/logs/$(1).log flow/vrc_pipe/abstract.tcl; \
+	    $(OPENROAD) -exit -no_init -threads 1 -log $(@D)/logs/$(1).log flow/lib/abstract.tcl; \
 	  $(record); \
 	fi
 endef
@@ -77,16 +77,78 @@ build/vrc/3_place.odb: build/vrc/2_floorplan.odb $(vrc_pipe_libs) FORCE
 	  $(record); \
 	fi
 
+# The clock tree reaches each partition pin early by the insertion
+# delay that the partition's views give.
+vrc_pipe_timing := $(vrc_pipe_views)/vrc_pipe_slow.lib $(vrc_pipe_views)/vrc_pipe_fast.lib
+
+build/vrc/4_cts.odb: build/vrc/3_place.odb FORCE
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/setup.tcl flow/vrc/cts.tcl \
+	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
+	  echo "clock tree of vrc"; \
+	  BLOCK=vrc $(OPENROAD) -exit -no_init -threads $(vrc_threads) -log $(@D)/logs/4_cts.log flow/vrc/cts.tcl; \
+	  $(record); \
+	fi
+
+# Routing and finishing share the partition's scripts, which read the
+# partition views and merge its GDS at the top.
+build/vrc/5_route.odb: build/vrc/4_cts.odb FORCE
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/route.tcl flow/vrc/setup.tcl \
+	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
+	  echo "routing of vrc"; \
+	  BLOCK=vrc $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_route.log flow/lib/route.tcl; \
+	  $(record); \
+	fi
+
+build/vrc/6_final.odb: build/vrc/5_route.odb build/vrc_pipe/6_final.odb FORCE
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/finish.tcl flow/vrc/setup.tcl \
+	    constraints/vrc.sdc $(vrc_pipe_timing) $(vrc_pipe_views)/vrc_pipe.lef build/vrc_pipe/6_final.gds); then \
+	  echo "fill, GDS and routed timing of vrc"; \
+	  BLOCK=vrc $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/6_final.log flow/lib/finish.tcl; \
+	  $(record); \
+	fi
+
+# ------------------------------------------------------------------
+# Top views
+# ------------------------------------------------------------------
+
+vrc_views      := build/vrc/views
+vrc_view_input := build/vrc/6_final.odb build/vrc/6_final.spef flow/lib/abstract.tcl $(flow_lib) \
+                  flow/vrc/setup.tcl constraints/vrc.sdc $(vrc_pipe_libs)
+
+define vrc_view
+	@mkdir -p $(@D)/logs
+	@if $(call changed,$(vrc_view_input)); then \
+	  echo "$(1) view of vrc"; \
+	  BLOCK=vrc VIEW=$(1) SOURCE_DB=build/vrc/6_final.odb \
+	    $(OPENROAD) -exit -no_init -threads 1 -log $(@D)/logs/$(1).log flow/lib/abstract.tcl; \
+	  $(record); \
+	fi
+endef
+
+$(vrc_views)/vrc.lef: build/vrc/6_final.odb FORCE
+	$(call vrc_view,lef)
+
+$(vrc_views)/vrc_%.lib: build/vrc/6_final.odb FORCE
+	$(call vrc_view,$*)
+
 # ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: abstract-vrc_pipe synth-vrc floorplan-vrc place-vrc
+.PHONY: abstract-vrc_pipe abstract-vrc synth-vrc floorplan-vrc place-vrc cts-vrc route-vrc final-vrc
 
 abstract-vrc_pipe: $(vrc_pipe_views)/vrc_pipe.lef $(vrc_pipe_libs) ;
+
+abstract-vrc: $(vrc_views)/vrc.lef $(foreach corner,$(vrc_pipe_corners),$(vrc_views)/vrc_$(corner).lib) ;
 
 synth-vrc: build/vrc/1_synth.v ;
 
 floorplan-vrc: build/vrc/2_floorplan.odb ;
 
 place-vrc: build/vrc/3_place.odb ;
+
+cts-vrc: build/vrc/4_cts.odb ;
+
+route-vrc: build/vrc/5_route.odb ;
+
+final-vrc: build/vrc/6_final.odb ;

@@ -66,3 +66,8 @@ set supply_layer   M6
 # ------------------------------------------------------------------
 
 set place_density  0.62
+
+# Sites kept free on each side of the pixel output buffers, which drive
+# the long wires to the gather (see pad_output_buffers)
+set padded_outputs {pix_valid pix_data*}
+set output_padding 6

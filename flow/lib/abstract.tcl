@@ -1,9 +1,9 @@
 # ------------------------------------------------------------------
-# abstract.tcl            Partition LEF and Liberty views
+# abstract.tcl            Block LEF and Liberty views
 # ------------------------------------------------------------------
 
-# Run from the project's root with BLOCK=vrc_pipe, SOURCE_DB (the
-# partition database) and VIEW (lef, slow, fast or typical) set.
+# Run from the project's root with BLOCK, SOURCE_DB (the level's
+# database) and VIEW (lef, slow, fast or typical) set.
 source flow/lib/session.tcl
 
 foreach name {SOURCE_DB VIEW} {
@@ -32,18 +32,48 @@ if {![regexp {^(\d)_} [file tail $source_db] -> stage]} {
 # ------------------------------------------------------------------
 
 if {$view eq "lef"} {
-  # The partition routes on M1 to M6, so each of them is blocked over
-  # the whole outline, whatever the database holds yet. The obstructions
+  # Every layer that the level routes signals on is blocked over the
+  # whole outline, whatever the database holds yet. The obstructions
   # live in this session only.
+  set tech [ord::get_db_tech]
   set die [$block getDieArea]
-  foreach layer {M1 M2 M3 M4 M5 M6} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-      [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  set top_signal_layer [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
+  set blocked {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_signal_layer} {
+      odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+      lappend blocked [$layer getName]
+    }
   }
+
+  # A partition's supplies are pins on its M6 straps. The top is fed by
+  # bumps and has no supply ports, so its M9 straps become the supply
+  # pins of the view, in this session only.
+  if {[info exists partition]} {
+    set supply_pin_layer M9
+    foreach supply {VDD VSS} {
+      set net [$block findNet $supply]
+      set port [odb::dbBTerm_create $net $supply]
+      $port setIoType INOUT
+      $port setSigType [$net getSigType]
+      set pin [odb::dbBPin_create $port]
+      foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getName] eq $supply_pin_layer} {
+            odb::dbBox_create $pin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          }
+        }
+      }
+      $pin setPlacementStatus FIRM
+    }
+  } else {
+    set supply_pin_layer $supply_layer
+  }
+
   set lef_file $views_dir/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef_file
 
-  # Every port is a pin, and the supplies stand on M6 alone.
+  # Every port is a pin, and the supplies stand on their own layer alone.
   set channel [open $lef_file]
   set lef [read $channel]
   close $channel
@@ -56,12 +86,12 @@ if {$view eq "lef"} {
     if {![regexp "PIN $supply\n(.*?)END $supply" $lef -> body]} {
       error "$lef_file lacks supply pin $supply"
     }
-    if {[lsort -unique [regexp -all -inline {LAYER \w+} $body]] ne "{LAYER M6}"} {
-      error "supply pin $supply is not on M6 alone"
+    if {[lsort -unique [regexp -all -inline {LAYER \w+} $body]] ne "{LAYER $supply_pin_layer}"} {
+      error "supply pin $supply is not on $supply_pin_layer alone"
     }
   }
   regexp {OBS(.*?)END} $lef -> obstructions
-  foreach layer {M1 M2 M3 M4 M5 M6} {
+  foreach layer $blocked {
     if {![string match "*LAYER $layer ;*" $obstructions]} {
       error "$lef_file does not block $layer"
     }
@@ -89,6 +119,9 @@ foreach suffix $vt_suffixes {
 foreach master $macro_masters {
   read_liberty [macro_liberty $master]
 }
+if {[info exists partition]} {
+  read_liberty $partition_views/${partition}_$view.lib
+}
 
 # write_timing_model adds the clock port's driving cell to every arc,
 # so the views are timed from a copy of the SDC without it.
@@ -110,7 +143,11 @@ read_constraints $views_sdc
 
 # Arcs of a placed partition carry its estimated wires, and once its
 # tree is built the clock arrivals are propagated.
-if {$stage >= 3} {
+# A finished partition is timed on its extracted wires, an earlier
+# stage on placement estimates.
+if {$stage >= 6} {
+  read_spef [file rootname $source_db].spef
+} elseif {$stage >= 3} {
   set_platform_rc
   estimate_parasitics -placement
 }

@@ -1,0 +1,16 @@
+name,figure,value
+vrc_pipe,bench_frame_end_ns,41904.5
+vrc_pipe,bench_frame_start_ns,16007.6
+vrc_pipe,bench_slice_cycles,529
+vrc_pipe,cell_area_um2,3583.24
+vrc_pipe,core_area_um2,9866.5
+vrc_pipe,die_area_um2,10743.6
+vrc_pipe,excepted_endpoints,0
+vrc_pipe,exceptions,1
+vrc_pipe,hold_slack_ns,0.00366
+vrc_pipe,period_ns,0.909
+vrc_pipe,power_mw,38.2739
+vrc_pipe,setup_slack_ns,0.021072
+vrc_pipe,synth_cells,22210
+vrc_pipe,timed_endpoints,14608
+vrc_pipe,wire_length_um,94747
