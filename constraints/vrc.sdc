@@ -144,6 +144,19 @@ set_max_delay $register_period -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # ------------------------------------------------------------------
+# Partition configuration
+# ------------------------------------------------------------------
+
+# The light, half-vector, shading and termination fields change only
+# while no frame runs (Interface 4), at least four cycles before a
+# frame starts, which an assertion in the top's RTL checks. Their wires
+# to the bottom row run up to 440 um along the row channel, which has no
+# rows for repeaters, so they get four cycles.
+set configuration_pins [get_pins {u_pipe*/cfg_light* u_pipe*/cfg_half* u_pipe*/cfg_shade* u_pipe*/cfg_term_threshold*}]
+set_multicycle_path -setup 4 -to $configuration_pins
+set_multicycle_path -hold  3 -to $configuration_pins
+
+# ------------------------------------------------------------------
 # Register ring crossing
 # ------------------------------------------------------------------
 

@@ -252,6 +252,34 @@ module vrc (
     end
   end
 
+  // The constraints give the configuration's paths into the partitions
+  // four cycles. That holds because it changes only while no frame runs,
+  // and a frame starts at least four cycles after the last change.
+  logic [169:0] configuration;
+  logic [169:0] configuration_seen;
+  logic [2:0]   configuration_age;
+  logic         frame_was_busy;
+
+  assign configuration = {cfg_light, cfg_half, cfg_shade, cfg_term_threshold};
+
+  always_ff @(posedge clk) begin
+    configuration_seen <= configuration;
+    frame_was_busy     <= frame_busy;
+    if (configuration != configuration_seen)
+      configuration_age <= '0;
+    else if (configuration_age != 3'd7)
+      configuration_age <= configuration_age + 3'd1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && core_rst_n && configuration != configuration_seen) begin
+      assert (!frame_busy);
+    end
+    if (rst_n && core_rst_n && frame_busy && !frame_was_busy) begin
+      assert (configuration_age >= 3'd4);
+    end
+  end
+
   // ------------------------------------------------------------------
   // Depth converter and pixel gather
   // ------------------------------------------------------------------
