@@ -169,6 +169,15 @@ targets-vrc: build/vrc/2_floorplan.odb build/vrc/6_final.odb
 	exit $$status
 
 # ------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------
+
+# Both levels' final netlists and parasitics, the partition read once
+# for each of its eight copies, timed flat in sta at every corner.
+flat-timing: build/vrc/6_final.odb build/vrc_pipe/6_final.odb abstract-vrc_pipe
+	THREADS=2 scripts/flat_timing.sh
+
+# ------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------
 
@@ -236,4 +245,4 @@ ci: ci-flow synth-vrc abstract-vrc_pipe
 	$(SIGNOFF) run signoff/vrc_pipe.toml --early build/vrc_pipe/3_place.odb -j $(signoff_cores)
 	$(SIGNOFF) run signoff/vrc.toml --early build/vrc/1_synth.v -j $(signoff_cores)
 
-.PHONY: FORCE ci-flow ci picture-% fourstate targets-vrc_pipe targets-vrc scan-shift views signoff
+.PHONY: FORCE ci-flow ci picture-% fourstate targets-vrc_pipe targets-vrc scan-shift views signoff flat-timing

@@ -244,8 +244,8 @@ its flow assumes, so the chip's bump map over the block must match them.
 The flow produces the views below for the block (``vrc``) and for the
 partition (``vrc_pipe``), whose abstract and timing views serve the top's
 assembly and the flat timing. ``make views`` writes them from the routed
-databases of both levels into ``build/views/vrc/`` and
-``build/views/vrc_pipe/``. The build folder is never committed, so the views
+databases of both levels and collects them under ``build/handoff/vrc/`` and
+``build/handoff/vrc_pipe/``. The build folder is never committed, so the views
 exist only in a checkout where the flow has run. The README's table of
 results and runs/ say which build a set of views came from and whether it
 signed off.
