@@ -27,7 +27,8 @@ R3     018c37e   vrc        placement   +40.3      0.0        -15.3     not run 
 R4     0d9717e   vrc_pipe   placement   -37.5      -116.6     -9.7      not run   --   101.3 x 106.1 um, cells 3,258 um2
 R4     0d9717e   vrc        placement   +8.0       0.0        -9.8      not run   --   464.1 x 259.5 um, cells 2,827 um2
 R5     0d9717e   vrc_pipe   final       +8.2       0.0        +5.2      0         0    98.8 x 103.7 um, cells 3,586 um2
-R6     see text  vrc_pipe   final       +21.1      0.0        +3.7      0         0    101.3 x 106.1 um, cells 3,583 um2
+R6     f45b846   vrc_pipe   final       +21.1      0.0        +3.7      0         0    101.3 x 106.1 um, cells 3,583 um2
+R7     f45b846   vrc        clock tree  -12.1      -12.1      +6.0      0         --   464.1 x 259.5 um, cells 2,961 um2
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
 2 Records
@@ -39,3 +40,4 @@ R6     see text  vrc_pipe   final       +21.1      0.0        +3.7      0       
 - R4: full scan at both levels, the partition sized with its scan flops (``R4-scan.rst``)
 - R5: first partition route to GDS and full sign-off run, on the R3 outline (``R5-vrc_pipe-route.rst``)
 - R6: partition routed on its final outline, SIGNOFF PASS (``R6-vrc_pipe-route.rst``)
+- R7: the top's clock trunk and first global route (``R7-vrc-clock.rst``)

@@ -9,56 +9,68 @@ holds the register file behind a byte-serial register ring. The
 specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![Top level after global placement, run R4](runs/R4-vrc-place.png)
+![Partition routed and filled, run R6](runs/R6-vrc_pipe-final.png)
 
 ## Status
 
-The design is not signed off. RTL, model and bench are complete at full
-size, both levels are placed with full scan, and the partition has been
-routed to GDS once (run R5, on the outline before it was resized for its
-scan flops). The top has no clock tree or routing yet. The open sign-off
-items stand in `signoff/pending`. The table gives each target against its
-latest measured figure.
+The design is not signed off as a whole. The partition is routed to GDS
+on its final outline and signed off (run R6, SIGNOFF PASS). The top is
+placed, has its clock trunk, and is being routed (runs R7 and R8 below);
+its sign-off has not run. The RTL is frozen at commit b41a42c (see
+below). The open sign-off items stand in `signoff/pending`. The table
+gives each target against its latest measured figure.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| Throughput, `slice_cycles` | at most 553 | 529 | bench `+test=workload`, commit 3869464 | met on RTL |
-| Partition cells, synthesis | about 24,000 (limit 48,000) | 22,210 | R1, commit 6e557c7 | met |
-| Top cells, synthesis | about 14,000 (limit 28,000) | 16,264 | R2, commit 6e557c7 | within limit |
-| Cells and SRAMs as placed | about 206,000 and 40 | 204,838 and 40 (8 x 23,275 + 18,638) | R4, commit 0d9717e | met |
-| Setup at SS, partition | WNS 0 | +8.2 ps routed and extracted (R5); -37.5 ps at placement of the resized outline (R4) | R4, R5 | open until the R4 outline is routed |
-| Hold at FF, partition | 0 | +5.2 ps routed and extracted | R5, commit 0d9717e | met on the R3 outline |
-| Setup at SS, top | WNS 0 | +8.0 ps at placement | R4, commit 0d9717e | open |
-| Hold at FF, top | 0 | -9.8 ps at placement, ideal clocks | R4, commit 0d9717e | open |
-| Starting utilisation, with scan flops | 52% | 52.0% | R4, commit 0d9717e | met |
-| Channels and side margins | at most 12 um | 11.934 um widest | R4, commit 0d9717e | met |
-| SLVT share | at most 35% | 0.3% partition routed, 0% top placed | R4, R5 | met |
-| Routing layers | M1 to M6, top to M7 | partition routed on M2 to M6, 0 DRC | R5 | partition met |
-| Static IR drop | 0.5% partition, 2.5% top | 0.72% partition | R5, commit 0d9717e | open |
-| Partition sign-off | SIGNOFF PASS | FAIL: gatesim, structure, ir, clocks, record; structure and clocks fixed since, the gatesim fix not yet rerun | R5, commit 0d9717e | open |
-| Bench, coverage, mutants (top) | pass | pass; mutants 29 of 30 and 18 of 20 in control logic, lines 99.8%, branches 98.9% | signoff, commit e3663d7 | met on RTL |
-| Early sign-off, both levels | pass | pass on both placed databases | R4, commit 0d9717e | met |
+| Throughput, `slice_cycles` | at most 553 | 529 | sign-off bench, R6, commit f45b846 | met on RTL and gates |
+| Partition cells, synthesis | about 24,000 (limit 48,000) | 22,210 | R6, commit f45b846 | met |
+| Top cells, synthesis | about 14,000 (limit 28,000) | 16,321 | R8, commit b41a42c | within limit |
+| Cells and SRAMs as placed | about 206,000 and 40 | 8 x 25,260 routed partitions + the top's placed 17,341 = 219,421, and 40 SRAMs | R6, R8 | over the plan's estimate by 6.5% |
+| Setup at SS, partition | WNS 0 | +21.1 ps routed and extracted | R6, commit f45b846 | met |
+| Hold at FF, partition | 0 | +3.7 ps routed and extracted | R6, commit f45b846 | met |
+| Setup at SS, top | WNS 0 | +5.3 ps after the clock tree, -86.7 ps at global route before repair | R8, commit b41a42c | open |
+| Hold at FF, top | 0 | +6.0 ps after the clock tree | R8, commit b41a42c | open |
+| Starting utilisation, with scan flops | 52% | 52.03% | `make targets-vrc_pipe`, R6 | met |
+| Channels and side margins | at most 12 um | 11.934 um widest | R8 floorplan | met |
+| SLVT share | at most 35% | 0.5% partition routed, 0.1% top after the clock tree | R6, R8 | met |
+| Partition port registers against its abstract | within 45 ps | 24.5 ps SS, 15.4 ps FF, 18.4 ps TT | `make targets-vrc_pipe`, R6 | met |
+| Top strips and partitions against the top's mean arrival | within 45 ps | -3 to +8 ps SS, -8 to +41 ps FF, on placement estimates | R8 clock stage | met before routing |
+| Routing layers | M1 to M6, top to M7 | partition routed on M2 to M6, 0 DRC; top globally routed on M2 to M7 without overflow | R6, R8 | partition met |
+| Static IR drop | 0.5% partition, 2.5% top | 0.43% partition | R6, commit f45b846 | partition met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded in `runs/signoff.csv` | R6, commit f45b846 | met |
+| Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
+| Bench, coverage, mutants (top) | pass | mutants 29 of 30 and 18 of 20 in control logic | `signoff run --only bench,coverage,mutants`, commit e48b579 | met on RTL |
+| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains on the placed top | `tests/scan/run.sh`, commit 66dc26c | top to repeat on the routed netlist |
 | Top sign-off | SIGNOFF PASS | not run | | open |
+| Flat timing, eight contexts | no negative slack | not run on routed data | | open |
 | Early ray termination ECO | signed off | not started | | open |
 
-Figures before routing are estimates: the clock is ideal, the wires are not
-routed, and the SRAM views are typical only (derated 10%). R5's figures also
-rest on the typical-only SRAM views.
+Figures before routing are estimates: the wires are not routed, and the
+SRAM views are typical only (derated 10%). R6's figures also rest on the
+typical-only SRAM views for paths through the SRAMs.
+
+RTL freeze: the RTL is frozen at commit b41a42c. Its last change added an
+assertion that the top's configuration changes only outside frames, which
+the multicycle paths of the top's constraints rest on. Later RTL changes
+need a reason from a report, a review finding or a failing test.
 
 ## Known weaknesses
 
 These were found by runs, probes or reasoning and are not yet fixed.
 
-- A partition mutant survives on bit 10 of one gradient magnitude in the shader's cross product (`magnitude[34]`). The edges case now composites samples with |gz| of 1,606 in every partition, which did not catch it, so the bit is probably that of |gx|, which no case drives past 1,023.
-- Four top-level mutants survive the bench (CI run of commit 0e2c902). One shortens the partitions' pixel read-ahead, which moves only the cycle of a turnaround's end; two let the top's slot data registers load in cycles without a slot, which the partitions never read; one moves a reset write in the classifier's composite-flag delay line, probably leaving one stage unreset until the first slot shifts a known value into it, which no port shows.
+- Three top-level mutants survive the bench. Two let the top's `beam_row` and `beam_voxel` registers load in cycles without a slot; the partitions read those fields only through registers clocked by the slot clock, which ticks only after a slot, so no port shows a difference outside reset. One moves a reset write in the classifier's composite-flag delay line, which leaves one stage unreset through a core reset; its stale bit can only cause one extra table read for a sample that is never composited. This rests on reasoning, since the formal proof does not finish at the top.
+- The backpressure run kills the pixel-queue-count mutant only in partitions 4 to 7, with 21 beats of the first tile left untaken. Stopping at 23 would catch it everywhere but relies on the gather holding three beats, which no document states.
 - The beat-to-slot assertion covers the top's three cycles of the five-cycle voxel trip; the partition's two stages hold by construction and are not asserted.
 - Clip slice 511 is composited only in the model tests, since the bench's volumes have at most 20 slices.
 - The four-state check finds only lost resets that leave a control output unknown.
-- The flow's SDC gives paths from `scan_en` and `test_mode` eleven core periods and cuts them into the ring domain; this rests on the tester changing them only at the shift period. Sign-off's mode files hold them by case analysis instead.
+- The flow's SDC gives paths from `scan_en`, `test_mode` and the reset pin's test bypass eleven core periods, and cuts the test controls into the ring domain; this rests on the tester changing them only at the shift period. Sign-off's mode files hold them by case analysis instead.
 - `scan_en` is buffered as a chain of about 23 buffers in series, not a tree.
-- The partition's clock insertion delay is 203 ps at SS (R5), against 85 ps in the budgets, which the top's early clock must allow for.
-- The finishing stage does not count the DRC report of its incremental route after the clock ECO.
-- At the top, about 700 cells lie outside the strip rows after global placement, and the pixel gather is not fenced to the south strip.
+- The partition's clock insertion delay is 206 ps at SS (R6), against the first estimate of 85 ps.
+- Hold at FF inside the partition is +3.7 ps, below the 6 ps that flat timing may take away.
+- The top's clock is balanced on placement estimates of M5 wire. The long drives to the bottom-row partition pins and to the south strip route on M7, so their arrivals after routing will differ.
+- At the top, about 690 cells lie in the row-less band after global placement, and legalisation moves some of them up to 114 um into a strip. Paths from the north strip to the bottom-row partitions cross the row channel, which has no rows for repeaters.
+- The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
+- The finishing stage does not count the DRC report of its incremental route after a clock ECO.
 
 ## Tools
 
@@ -87,8 +99,13 @@ levels.
 | `make abstract-vrc_pipe` | partition LEF and Liberty for each corner |
 | `make place-vrc` | top synthesis, floorplan, power grid and global placement |
 | `make final-vrc_pipe` | partition clock tree, routing, fill, GDS and extracted timing |
+| `make final-vrc` | top clock trunk and trees, routing, fill, GDS and extracted timing |
+| `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, in `build/handoff/` |
+| `make signoff` | both levels to GDS, `signoff run` at both levels, then the project's own checks |
+| `make targets-vrc_pipe`, `make targets-vrc` | the targets that sign-off does not measure: utilisation, SLVT share, channels, clock arrival at port registers, IR split |
+| `make scan-shift` | shift through every scan chain of both routed netlists |
 | `make fourstate` | four-state reset check of the RTL and both netlists in Icarus |
-| `make picture-LEVEL` | a small PNG of the placed level |
+| `make picture-LEVEL` | a small PNG of the placed level (`PICTURE_STAGE=6_final` for the finished one) |
 
 `python3 model/gen_cases.py` regenerates the bench's cases in
 `tests/cases/` from the reference model.
@@ -107,4 +124,5 @@ levels.
 | `designs/` | design descriptions of both levels |
 | `doc/` | specification, interface, budgets, integration notes and the review table |
 | `runs/` | run table and records |
-| `scripts/` | the floorplan check and the layout picture |
+| `scripts/` | the floorplan check, the target scripts, flat timing and the layout picture |
+| `tests/` | the four-state reset check and the scan shift check |
