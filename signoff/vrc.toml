@@ -2,7 +2,7 @@
 # vrc.toml                Top-level sign-off configuration
 # ------------------------------------------------------------------
 
-include = "signoff/vrc.limits.toml"
+include = ["signoff/vrc.limits.toml", "signoff/vrc.power.toml"]
 design = "designs/vrc.json"
 
 [files]
