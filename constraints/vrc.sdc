@@ -153,8 +153,8 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # to the bottom row run up to 440 um along the row channel, which has no
 # rows for repeaters, so they get four cycles.
 set configuration_pins [get_pins {u_pipe*/cfg_light* u_pipe*/cfg_half* u_pipe*/cfg_shade* u_pipe*/cfg_term_threshold*}]
-set_multicycle_path -setup 4 -to $configuration_pins
-set_multicycle_path -hold  3 -to $configuration_pins
+set_multicycle_path -setup 4 -through $configuration_pins
+set_multicycle_path -hold  3 -through $configuration_pins
 
 # ------------------------------------------------------------------
 # Register ring crossing

@@ -426,18 +426,17 @@ foreach copy $copies {
   }
 }
 
-# The copy on the far side of a ring input, by the driver of its net
+# The copy that drives a ring group, seen through the buffers and
+# inverters that repair put on the top's ring wires
 proc ring_sender {copy group} {
   set port [lindex $::ports($copy,$group) 0]
-  set pins [$port connected_pin_iterator]
   set sender ""
-  while {[$pins has_next]} {
-    set pin [$pins next]
-    if {[$pin is_leaf] && [$pin is_driver]} {
-      set sender [level [get_full_name $pin]]
+  foreach pin [sta::find_fanin_pins [list $port] 1 1 0 0 0 0] {
+    set name [get_full_name $pin]
+    if {[level $name] ne "top"} {
+      set sender [level $name]
     }
   }
-  $pins finish
   return $sender
 }
 

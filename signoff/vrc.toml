@@ -79,6 +79,37 @@ sdc  = ["constraints/vrc.func.sdc"]
 name = "shift"
 sdc  = ["constraints/vrc.shift.sdc"]
 
+# Crossings between the core clock and the register ring's clock, which
+# are asynchronous
+[[crossing]]
+scheme = "synchroniser"
+from   = ["acknowledge", "request", "core_alive"]
+reason = "request and acknowledge are the ring access handshake levels, and core_alive tells the ring node that the core is out of reset; each passes a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage1"]
+modes  = ["func"]
+reason = "the core reset pin enters the core domain through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_ring_reset_sync.stage1"]
+modes  = ["func"]
+reason = "the ring reset pin enters the ring domain through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["read_data"]
+reason = "the core holds the read data from its acknowledge until the request falls, and the ring node loads it only after its synchronizer has seen the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["request_address", "request_write", "request_write_data"]
+reason = "the ring node holds address, data and direction while the request stands, and the core samples them only after its synchronizer has seen the request"
+
 # Workload window: the frame alone, without the register programming
 [power]
 workload = "test=workload"
