@@ -39,7 +39,7 @@ The clock stage balanced the strips and partitions at the slow corner
 within -3 to +8 ps of the mean on placement estimates, and 1,224 hold
 buffers were added after it.
 
-The sign-off run passed 21 checks, drc among them, and failed five:
+The sign-off run passed 21 checks before its drc check, and failed five:
 
 .. code-block:: text
 
@@ -90,8 +90,24 @@ beside the bottom-row pins, with a tree of its own for the channel's
 flops. The top grid needs denser or wider M7 and M8 straps over the
 partitions. Neither has been run.
 
-5 Not run
-=========
+5 Flat timing
+=============
 
-The flat timing of this layout ran once at the slow corner only, after a
-fix to its ring-hop search; see the README.
+``scripts/flat_timing.sh`` ran on the two final netlists and their SPEF
+files, after a fix that lets it find a ring hop's sender through the
+top's repair buffers. Its summary (ps):
+
+.. code-block:: text
+
+   mode   corner       setup      hold bnd_setup  bnd_hold    budget      skew
+   func   slow        -199.6       5.9    -199.6      57.6     -14.0     148.7
+   func   fast          65.1     -39.5     152.1     -39.5      17.8     162.0
+   func   typical       14.1     -17.3      14.1      17.0      29.8     156.2
+   shift  slow        3182.6      30.6    4202.4      57.6      39.7     148.7
+   shift  fast        3304.2     -39.5    4347.9     -39.5      19.7     162.0
+
+At SS the top row's registers are clocked 0.4 to 17.5 ps after the top
+registers that feed them, the bottom row's 83.5 to 148.7 ps after. The
+wrap and turn hops keep at least 193 ps of setup and 178 ps of hold, and
+the one set of partition budgets breaks only at ``pix_ready`` in three
+copies, by up to 14.0 ps.

@@ -13,7 +13,7 @@ Each run below is recorded in a file of its own when it decided something.
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the
 SRAMs and 27 ps of setup uncertainty. Hold is at the fast corner with ideal
 clocks until a clock tree exists. Overflow and DRC count need global and
-detailed routing, which only R5 and R6 have reached. Figures that rest on the
+detailed routing, which only R5, R6 and R8 have reached. Figures that rest on the
 typical-only SRAM views are estimates.
 
 The table lists every run in order.
@@ -29,6 +29,7 @@ R4     0d9717e   vrc        placement   +8.0       0.0        -9.8      not run 
 R5     0d9717e   vrc_pipe   final       +8.2       0.0        +5.2      0         0    98.8 x 103.7 um, cells 3,586 um2
 R6     f45b846   vrc_pipe   final       +21.1      0.0        +3.7      0         0    101.3 x 106.1 um, cells 3,583 um2
 R7     f45b846   vrc        clock tree  -12.1      -12.1      +6.0      0         --   464.1 x 259.5 um, cells 2,961 um2
+R8     b41a42c   vrc        final       -148.7     -461.7     -34.3     0         0    464.1 x 259.5 um, cells 3,215 um2
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
 2 Records
@@ -41,3 +42,4 @@ R7     f45b846   vrc        clock tree  -12.1      -12.1      +6.0      0       
 - R5: first partition route to GDS and full sign-off run, on the R3 outline (``R5-vrc_pipe-route.rst``)
 - R6: partition routed on its final outline, SIGNOFF PASS (``R6-vrc_pipe-route.rst``)
 - R7: the top's clock trunk and first global route (``R7-vrc-clock.rst``)
+- R8: first top route to GDS, its first sign-off run and flat timing (``R8-vrc-route.rst``)

@@ -9,45 +9,50 @@ holds the register file behind a byte-serial register ring. The
 specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![Partition routed and filled, run R6](runs/R6-vrc_pipe-final.png)
+![Top routed with its eight partitions, run R8](runs/R8-vrc-final.png)
 
 ## Status
 
 The design is not signed off as a whole. The partition is routed to GDS
 on its final outline and signed off (run R6, SIGNOFF PASS). The top is
-placed, has its clock trunk, and is being routed (runs R7 and R8 below);
-its sign-off has not run. The RTL is frozen at commit b41a42c (see
-below). The open sign-off items stand in `signoff/pending`. The table
-gives each target against its latest measured figure.
+routed to GDS with the eight partitions merged (run R8, 0 DRC), and its
+first full sign-off run fails on slack, electrical, clocks and ir, all of
+them at the bottom-row partitions or over the partitions. The RTL is
+frozen at commit b41a42c (see below). The open sign-off items stand in
+`signoff/pending`. The table gives each target against its latest
+measured figure.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
-| Throughput, `slice_cycles` | at most 553 | 529 | sign-off bench, R6, commit f45b846 | met on RTL and gates |
+| Throughput, `slice_cycles` | at most 553 | 529 | sign-off bench, R6 and R8 | met on RTL and gates |
 | Partition cells, synthesis | about 24,000 (limit 48,000) | 22,210 | R6, commit f45b846 | met |
 | Top cells, synthesis | about 14,000 (limit 28,000) | 16,321 | R8, commit b41a42c | within limit |
-| Cells and SRAMs as placed | about 206,000 and 40 | 8 x 25,260 routed partitions + the top's placed 17,341 = 219,421, and 40 SRAMs | R6, R8 | over the plan's estimate by 6.5% |
+| Cells and SRAMs as placed | about 206,000 and 40 | 8 x 25,260 routed partitions + 21,947 routed top cells = 224,027, and 40 SRAMs | R6, R8 | 8.7% over the plan's estimate |
 | Setup at SS, partition | WNS 0 | +21.1 ps routed and extracted | R6, commit f45b846 | met |
 | Hold at FF, partition | 0 | +3.7 ps routed and extracted | R6, commit f45b846 | met |
-| Setup at SS, top | WNS 0 | +5.3 ps after the clock tree, -86.7 ps at global route before repair | R8, commit b41a42c | open |
-| Hold at FF, top | 0 | +6.0 ps after the clock tree | R8, commit b41a42c | open |
+| Setup at SS, top | WNS 0 | -148.7 ps on 18 endpoints, all into bottom-row partitions | R8 sign-off | open |
+| Hold at FF, top | 0 | -34.3 ps on 3 endpoints, into bottom-row partitions | R8 sign-off | open |
+| Flat timing, eight contexts | no negative slack | setup -199.6 ps at SS into `u_pipe4`, hold -39.5 ps at FF into `u_pipe5`; shift at SS passes | `scripts/flat_timing.sh` on R6 and R8, five mode-corner sessions | open |
+| Clock skew, top against partition registers (DR6) | within 45 ps | top row +0.4 to +17.5 ps, bottom row +83.5 to +148.7 ps at SS (flat) | flat timing, R8 | open |
 | Starting utilisation, with scan flops | 52% | 52.03% | `make targets-vrc_pipe`, R6 | met |
-| Channels and side margins | at most 12 um | 11.934 um widest | R8 floorplan | met |
-| SLVT share | at most 35% | 0.5% partition routed, 0.1% top after the clock tree | R6, R8 | met |
+| Channels and side margins | at most 12 um | 11.934 um within rows, 10.530 um between rows | `scripts/target_channels.tcl`, R8 | met |
+| SLVT share | at most 35% | 0.5% partition, 0.1% top | target scripts, R6 and R8 | met |
 | Partition port registers against its abstract | within 45 ps | 24.5 ps SS, 15.4 ps FF, 18.4 ps TT | `make targets-vrc_pipe`, R6 | met |
-| Top strips and partitions against the top's mean arrival | within 45 ps | -3 to +8 ps SS, -8 to +41 ps FF, on placement estimates | R8 clock stage | met before routing |
-| Routing layers | M1 to M6, top to M7 | partition routed on M2 to M6, 0 DRC; top globally routed on M2 to M7 without overflow | R6, R8 | partition met |
-| Static IR drop | 0.5% partition, 2.5% top | 0.43% partition | R6, commit f45b846 | partition met |
+| Top port registers and partitions against the top's mean arrival | within 45 ps | top registers -28.3 to +34.5 ps; partitions up to +128.3 ps at SS and +159.3 ps at FF | `scripts/target_clock.tcl`, R8 | open |
+| Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, 0 DRC at both | R6, R8 | met |
+| Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 2.81% VDD and 2.73% VSS top; 3.25% stacked | sign-off R6 and R8, `scripts/target_ir.tcl` | open at the top |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded in `runs/signoff.csv` | R6, commit f45b846 | met |
+| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical, clocks, ir; crossings listed since and passing | R8, commit 4de3960 | open |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
-| Bench, coverage, mutants (top) | pass | mutants 29 of 30 and 18 of 20 in control logic | `signoff run --only bench,coverage,mutants`, commit e48b579 | met on RTL |
-| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains on the placed top | `tests/scan/run.sh`, commit 66dc26c | top to repeat on the routed netlist |
-| Top sign-off | SIGNOFF PASS | not run | | open |
-| Flat timing, eight contexts | no negative slack | not run on routed data | | open |
+| Bench, coverage, mutants (top) | pass | pass, with mutants 29 of 30 and 18 of 20 in control logic | R8 sign-off | met |
+| Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R8 sign-off | met |
+| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `tests/scan/run.sh`, R6 and R8 | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R8 | `make views` recipe, `build/handoff/` | written; the top's fail sign-off |
 | Early ray termination ECO | signed off | not started | | open |
 
 Figures before routing are estimates: the wires are not routed, and the
-SRAM views are typical only (derated 10%). R6's figures also rest on the
-typical-only SRAM views for paths through the SRAMs.
+SRAM views are typical only (derated 10%). The routed figures of R6 and R8
+also rest on the typical-only SRAM views for paths through the SRAMs.
 
 RTL freeze: the RTL is frozen at commit b41a42c. Its last change added an
 assertion that the top's configuration changes only outside frames, which
@@ -67,8 +72,10 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - `scan_en` is buffered as a chain of about 23 buffers in series, not a tree.
 - The partition's clock insertion delay is 206 ps at SS (R6), against the first estimate of 85 ps.
 - Hold at FF inside the partition is +3.7 ps, below the 6 ps that flat timing may take away.
-- The top's clock is balanced on placement estimates of M5 wire. The long drives to the bottom-row partition pins and to the south strip route on M7, so their arrivals after routing will differ.
-- At the top, about 690 cells lie in the row-less band after global placement, and legalisation moves some of them up to 114 um into a strip. Paths from the north strip to the bottom-row partitions cross the row channel, which has no rows for repeaters.
+- The top's clock is balanced on placement estimates of M5 wire. After routing, the bottom-row partitions were clocked 84 to 149 ps after the top registers that feed them at SS (flat timing of R8), where the estimate had them within 8 ps: the routed wire from each bottom-row clock driver in the north strip to its pin carries about 49 fF.
+- At the top, about 690 cells lie in the row-less band after global placement, and legalisation moves some of them up to 114 um into a strip. Paths from the north strip to the bottom-row partitions cross the row channel, which has no rows for repeaters; this is the cause of every setup, hold and slew failure of R8.
+- The flat timing breaks the one set of partition budgets at `pix_ready` in three copies (up to -14.0 ps of the 40% inside the partition at SS), and its budget split counts the port net outside the copy.
+- The top's hand-off views were written from R8, which fails sign-off. The view-writing and collecting commands were run directly on R8's databases, since the build folder's checksums followed commit b41a42c.
 - The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
 - The finishing stage does not count the DRC report of its incremental route after a clock ECO.
 
