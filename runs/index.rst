@@ -32,6 +32,10 @@ R7     f45b846   vrc        clock tree  -12.1      -12.1      +6.0      0       
 R8     b41a42c   vrc        final       -148.7     -461.7     -34.3     0         0    464.1 x 259.5 um, cells 3,215 um2
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
+The RTL is frozen at commit b41a42c, the commit of R8's top. R6's
+partition was built from the same partition RTL. Later RTL changes need a
+reason from a report, a review finding or a failing test.
+
 2 Records
 =========
 
