@@ -55,6 +55,17 @@ The sign-off run passed 21 checks before its drc check, and failed five:
    FAIL  ir           drop/VDD: 2.8134 % (at most 2.5), 19.7 mV at u_pipe1
                       drop/VSS: 2.7284 % (at most 2.5), 19.1 mV at u_pipe0
 
+The drc check, which ends the run after 71 minutes, failed as well, on
+V6.S.1-2-3 (20,098 markers in 245 of 1,222 windows) in the grid's via
+stacks from M2 to M7. levels failed because the partition's recorded run
+predates the assertion added to the top's RTL, which the partition's bench
+compiles, and record has no row for the top yet. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL vrc (not signed off): 22 passed; failed: crossings, ir,
+   drc, slack, clocks, electrical, levels, record
+
 The crossings were then listed in ``signoff/vrc.toml`` (the ring access
 handshake and the core-alive level as synchronisers, both reset pins into
 their synchronizers, and the held request and read data as qualified);
@@ -81,6 +92,9 @@ The scan shift check passed all 36 chains of the routed top in 138 s.
   the drop is worst over the middle of the top-row partitions, farthest
   from the bumps' feed points along M7.
 - crossings: the top's configuration had no [[crossing]] entries yet.
+- drc: the top grid connects M2 to M7 with add_pdn_connect and no
+  ``-cut_pitch``, whose via arrays break the V6 spacing; the partition
+  connection from M6 to M7 has one and is clean.
 
 4 Next
 ======
@@ -88,7 +102,8 @@ The scan shift check passed all 36 chains of the routed top in 138 s.
 Rows in the row channel would let repair and the clock stage put drivers
 beside the bottom-row pins, with a tree of its own for the channel's
 flops. The top grid needs denser or wider M7 and M8 straps over the
-partitions. Neither has been run.
+partitions, and a cut pitch on its via stacks. None of this has been
+run.
 
 5 Flat timing
 =============

@@ -15,9 +15,10 @@ specification is `doc/specification.rst`, the ports and registers are in
 
 The design is not signed off as a whole. The partition is routed to GDS
 on its final outline and signed off (run R6, SIGNOFF PASS). The top is
-routed to GDS with the eight partitions merged (run R8, 0 DRC), and its
-first full sign-off run fails on slack, electrical, clocks and ir, all of
-them at the bottom-row partitions or over the partitions. The RTL is
+routed to GDS with the eight partitions merged (run R8, no router
+violation), and its first full sign-off run fails on slack, electrical,
+clocks and ir, all of them at the bottom-row partitions or over the
+partitions, on drc in the top grid's via stacks, and on levels and record. The RTL is
 frozen at commit b41a42c (see below). The open sign-off items stand in
 `signoff/pending`. The table gives each target against its latest
 measured figure.
@@ -39,10 +40,10 @@ measured figure.
 | SLVT share | at most 35% | 0.5% partition, 0.1% top | target scripts, R6 and R8 | met |
 | Partition port registers against its abstract | within 45 ps | 24.5 ps SS, 15.4 ps FF, 18.4 ps TT | `make targets-vrc_pipe`, R6 | met |
 | Top port registers and partitions against the top's mean arrival | within 45 ps | top registers -28.3 to +34.5 ps; partitions up to +128.3 ps at SS and +159.3 ps at FF | `scripts/target_clock.tcl`, R8 | open |
-| Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, 0 DRC at both | R6, R8 | met |
+| Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R8 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 2.81% VDD and 2.73% VSS top; 3.25% stacked | sign-off R6 and R8, `scripts/target_ir.tcl` | open at the top |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded in `runs/signoff.csv` | R6, commit f45b846 | met |
-| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical, clocks, ir; crossings listed since and passing | R8, commit 4de3960 | open |
+| Top sign-off | SIGNOFF PASS | FAIL, 22 checks passed: slack, electrical, clocks, ir, drc (V6 spacing in the grid), levels, record; crossings listed since and passing | R8, commit 4de3960, 71 min | open |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
 | Bench, coverage, mutants (top) | pass | pass, with mutants 29 of 30 and 18 of 20 in control logic | R8 sign-off | met |
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R8 sign-off | met |
