@@ -73,3 +73,7 @@ random starts and from all ones since the reset-pin guard.
   each partition pin that much early.
 - The paths through the SRAMs rest on their typical-only views, derated by
   10%, and are estimates.
+- After the RTL freeze at commit b41a42c, which added an assertion to the
+  top's RTL that the partition's bench compiles, the same layout passed a
+  whole run again at commit fd432a5: ``SIGNOFF PASS vrc_pipe: 28 passed``,
+  record included, in 11 min 4 s with 12 jobs.

@@ -42,7 +42,7 @@ measured figure.
 | Top port registers and partitions against the top's mean arrival | within 45 ps | top registers -28.3 to +34.5 ps; partitions up to +128.3 ps at SS and +159.3 ps at FF | `scripts/target_clock.tcl`, R8 | open |
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R8 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 2.81% VDD and 2.73% VSS top; 3.25% stacked | sign-off R6 and R8, `scripts/target_ir.tcl` | open at the top |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded in `runs/signoff.csv` | R6, commit f45b846 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with record, on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min | met |
 | Top sign-off | SIGNOFF PASS | FAIL, 22 checks passed: slack, electrical, clocks, ir, drc (V6 spacing in the grid), levels, record; crossings listed since and passing | R8, commit 4de3960, 71 min | open |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
 | Bench, coverage, mutants (top) | pass | pass, with mutants 29 of 30 and 18 of 20 in control logic | R8 sign-off | met |
