@@ -464,6 +464,10 @@ pin faces its partner. The channels between partitions and the side margins
 are plain routing channels of at most 12 um. A north strip holds the voxel
 input, crossbar, sequencer, depth converter and register ring node; a south
 strip holds the last stage of the pixel gather and the ``pix_out`` registers.
+The bottom row's north edge faces the channel between the rows, which
+therefore has cell rows for repeaters. It holds the bottom row's clock
+drivers and the buffers of the paths into and out of the partitions beside
+it, and no other logic.
 
 Both ring groups stand at the same height on their edges. Each partition's
 clock pin is at the centre of its north edge, and the top's clock tree

@@ -35,6 +35,12 @@ class Case:
     voxels: object
     depth_image: np.ndarray
     claims: tuple = ()
+    threshold: object = 0
+
+    @property
+    def frame_registers(self):
+        # TERM left unwritten holds its reset value, zero
+        return self.registers | {"TERM": self.threshold or 0}
 
     @property
     def table(self):
@@ -254,12 +260,123 @@ CASES = (workload_case, edges_case, small_case)
 
 
 # ------------------------------------------------------------------
+# Early ray termination cases
+# ------------------------------------------------------------------
+
+TERMINATION_THRESHOLD = 0x0FA5
+
+
+def termination_volume():
+    """Ten slices whose x ramp leaves the rays on the left nearly clear."""
+    rng = np.random.RandomState(5)
+    slices = 10
+    noise = smooth_volume(rng, (slices, 64, 64), (3, 16, 16), ((0, 0, 0), (1, 2, 3)))
+    x = np.arange(64)[None, None, :]
+    voxels = 0x2000 + noise * 0x5000 // 0x10000 + 0x60 * x
+
+    # indices below 0x60 are nearly clear, the rest moderately opaque
+    def entry(index):
+        alpha = 3 + index * 5 % 7 if index < 0x60 else 36 + index * 37 % 64
+        return alpha << 24 | (index * 11 & 0xFF) << 16 | (255 - index) << 8 | (index * 3 & 0xFF)
+
+    # the zero voxels beyond x = 63 and y = 63 pull edge samples down
+    spans = ((0x00, 0x00), (0x06, 0x83))
+    runs = [(first, [entry(index) for index in range(first, last + 1)])
+            for first, last in spans]
+
+    # depth per ray: empty, clip 0, 1, 3, 5, 6, 8 and 511 (six in thirteen)
+    z0 = 0x0800
+    depth_of_kind = np.array([z0 - 1, z0, z0 + 1, z0 + 3, z0 + 5, z0 + 6, z0 + 8] + [0xFFFF] * 6)
+    yy, xx = np.mgrid[0:64, 0:64]
+    depth = depth_of_kind[(5 * xx + 3 * yy) % len(depth_of_kind)]
+
+    registers = {
+        "VOLUME": slices - 1,
+        "SHEAR": 0xFA << 8 | 0x0B,
+        "DEPTH": 0x0100 << 16 | z0,
+        "LIGHT": vector(50, -40, 100),
+        "HALF": vector(30, 20, 120),
+        "SHADE": 0x50 << 16 | 0xA0 << 8 | 0x40,
+    }
+    return registers, runs, voxels, depth
+
+
+def termination_case():
+    registers, runs, voxels, depth = termination_volume()
+    threshold = TERMINATION_THRESHOLD
+    case = Case("termination", registers, runs, voxels, depth, threshold=threshold)
+    frozen = model.render(case.registers, case.table, voxels, depth, with_voxel_beats=False)
+
+    def ended_early(frame):
+        return per_partition(frame.tiles[0].pixels != frozen.tiles[0].pixels).min() >= 64
+
+    def never_reached(frame):
+        tile = frame.tiles[0]
+        full = ~tile.empty & (tile.clip >= frame.config.last_slice)
+        return per_partition(full & (tile.accumulated[3] < threshold)).min() >= 64
+
+    def opacity_met(offset):
+        return lambda frame: np.any(opacity_before(frame, case.table) == threshold + offset)
+
+    case.claims = (
+        ("64 rays in every partition ended before their clip slice", ended_early),
+        ("64 rays in every partition through the whole volume below the threshold", never_reached),
+        ("a sample whose prior opacity equals the threshold", opacity_met(0)),
+        ("a sample whose prior opacity is one below the threshold", opacity_met(-1)),
+        ("empty rays and clip 0, 1 and 511",
+         lambda frame: {-1, 0, 1, 511} <= clip_values(frame)),
+    )
+    return case
+
+
+def termination_reset_case():
+    registers, runs, voxels, depth = termination_volume()
+    case = Case("termination_reset", registers, runs, voxels, depth, threshold=None)
+    ended = model.render(registers | {"TERM": TERMINATION_THRESHOLD}, case.table, voxels, depth,
+                         with_voxel_beats=False)
+
+    def differs(frame):
+        return per_partition(frame.tiles[0].pixels != ended.tiles[0].pixels).min() >= 64
+
+    case.claims = (
+        ("64 rays in every partition that a threshold would end early", differs),
+    )
+    return case
+
+
+ECO_CASES = (termination_case, termination_reset_case)
+
+
+# ------------------------------------------------------------------
 # Checks and output
 # ------------------------------------------------------------------
 
 def clip_values(frame):
     clips = [np.where(tile.empty, -1, tile.clip).ravel() for tile in frame.tiles]
     return set(np.concatenate(clips).tolist())
+
+
+def per_partition(mask):
+    return np.array([np.count_nonzero(mask[:, p::8]) for p in range(8)])
+
+
+def opacity_before(frame, table):
+    """Accumulated opacity before each composited sample [j, y, x] of the
+    first tile, -1 where the sample lies past the clip slice or the ray is
+    empty."""
+    tile = frame.tiles[0]
+    alpha = np.array([table.get(index, 0) >> 24 for index in range(256)])[tile.samples >> 4]
+    threshold = frame.config.term_threshold
+    accumulated = np.zeros(tile.clip.shape, dtype=np.int64)
+    before = np.full(tile.samples.shape, -1, dtype=np.int64)
+    for j in range(tile.samples.shape[0]):
+        inside = ~tile.empty & (j <= tile.clip)
+        before[j] = np.where(inside, accumulated, -1)
+        taken = inside & ((threshold == 0) | (accumulated < threshold))
+        accumulated = accumulated + np.where(taken, ((8191 - accumulated) * alpha[j]) >> 8, 0)
+    if not np.array_equal(accumulated, tile.accumulated[3]):
+        raise ArithmeticError("opacity before each sample disagrees with the model")
+    return before
 
 
 def opaque_pixels(frame):
@@ -366,7 +483,8 @@ def check_table(case, frame):
 
 def register_writes(case):
     writes = [(REGISTER_ADDRESS[name], value) for name, value in case.registers.items()]
-    writes.append((REGISTER_ADDRESS["TERM"], 0))
+    if case.threshold is not None:
+        writes.append((REGISTER_ADDRESS["TERM"], case.threshold))
     for start, words in case.table_runs:
         writes.append((REGISTER_ADDRESS["TABLE_INDEX"], start))
         writes.extend((REGISTER_ADDRESS["TABLE_DATA"], word) for word in words)
@@ -374,7 +492,7 @@ def register_writes(case):
 
 
 def build(case):
-    frame = model.render(case.registers, case.table, case.voxels, case.depth_image)
+    frame = model.render(case.frame_registers, case.table, case.voxels, case.depth_image)
     check_table(case, frame)
     for what, holds in case.claims:
         require(holds(frame), case.name, "misses " + what)
@@ -400,16 +518,20 @@ def write_case(case, frame, root):
 
 
 def main():
+    root = Path(__file__).resolve().parent.parent
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
-    parser.add_argument("--out", type=Path,
-                        default=Path(__file__).resolve().parent.parent / "tests" / "cases")
+    parser.add_argument("--eco", action="store_true",
+                        help="write the early ray termination cases, by default to eco/cases")
+    parser.add_argument("--out", type=Path)
     arguments = parser.parse_args()
+    if arguments.out is None:
+        arguments.out = root / "eco" / "cases" if arguments.eco else root / "tests" / "cases"
 
-    for make_case in CASES:
+    for make_case in ECO_CASES if arguments.eco else CASES:
         case = make_case()
         frame = build(case)
         counts = write_case(case, frame, arguments.out)
-        print(f"{case.name:10s} writes {counts[0]:4d}  voxel {counts[1]:6d}  "
+        print(f"{case.name:17s} writes {counts[0]:4d}  voxel {counts[1]:6d}  "
               f"depth {counts[2]:5d}  pixel {counts[3]:5d}")
     return 0
 

@@ -5,11 +5,14 @@
 
 import sys
 import traceback
+from pathlib import Path
 
 import numpy as np
 
 import gen_cases
 import vrc_model as model
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
 def registers(slices=4, tiles_x=1, tiles_y=1, shear_x=0, shear_y=0, z0=0, zscale=0x0100,
@@ -159,6 +162,109 @@ def test_clip_511_composites_sample_511():
     assert np.all(tile.clip[:32] == 511) and np.all(tile.clip[32:] == 510)
     assert np.all(channels(tile.pixels[:32])[3] == 255)
     assert np.all(tile.pixels[32:] == 0)
+
+
+# ------------------------------------------------------------------
+# Early ray termination
+# ------------------------------------------------------------------
+
+def read_hex(path):
+    lines = path.read_text().split("\n")
+    return [int(line, 16) for line in lines if line and not line.startswith("//")]
+
+
+def test_threshold_zero_keeps_frozen_pixels():
+    # the committed small case holds the pixels of the design without termination
+    case = gen_cases.small_case()
+    expected = read_hex(CASES / "small" / "pix.hex")
+    for registers in (case.registers, case.registers | {"TERM": 0}, case.registers | {"TERM": 0x2000}):
+        frame = model.render(registers, case.table, case.voxels, case.depth_image, with_voxel_beats=False)
+        assert frame.config.term_threshold == 0
+        assert frame.pixel_beats == expected
+
+
+def prefix_states(shaded, clip, empty):
+    """The frozen composite after its first k samples, k = 0 to all."""
+    return [model.composite([channel[:k] for channel in shaded], clip, empty)
+            for k in range(shaded[3].shape[0] + 1)]
+
+
+def random_rays(seed, slices=6, rays=400):
+    rng = np.random.RandomState(seed)
+    shaded = [rng.randint(0, 256, size=(slices, 1, rays)) for _ in range(4)]
+    shaded[3][:, :, :40] = 0
+    shaded[3][0, :, 40:80] = 128
+    clip = rng.randint(0, slices + 2, size=(1, rays))
+    empty = rng.randint(0, 8, size=(1, rays)) == 0
+    return shaded, clip, empty
+
+
+def test_threshold_ends_at_first_sample_reaching_it():
+    shaded, clip, empty = random_rays(21)
+    states = prefix_states(shaded, clip, empty)
+    opacity = np.stack([state[3] for state in states])
+
+    # every opacity that occurs, one above it, and both ends of the field
+    thresholds = sorted(set(np.unique(opacity).tolist()) | set((np.unique(opacity) + 1).tolist())
+                        | {1, 8190, 8191})
+    thresholds = [value for value in thresholds if 0 < value <= 8191]
+    assert 4095 in thresholds and len(thresholds) > 500
+    for threshold in thresholds:
+        result = model.composite(shaded, clip, empty, threshold)
+
+        # a ray keeps the state after sample k, where k is the first
+        # sample whose prior opacity has reached the threshold
+        reached = opacity[:-1] >= threshold
+        stop = np.where(reached.any(axis=0), reached.argmax(axis=0), len(states) - 1)
+        for channel in range(4):
+            expected = np.choose(stop, [state[channel] for state in states])
+            assert np.array_equal(result[channel], expected), (threshold, channel)
+
+
+def test_threshold_boundary_of_one_ray():
+    # alphas 128, 64 and 200 give opacity 0, 4095, 5119 and 7519 before samples 0 to 3
+    shaded = [np.full((4, 1, 1), 100) for _ in range(3)] + [np.array([128, 64, 200, 255]).reshape(4, 1, 1)]
+    clip = np.full((1, 1), 3)
+    empty = np.zeros((1, 1), dtype=bool)
+    states = prefix_states(shaded, clip, empty)
+    assert [int(state[3][0, 0]) for state in states[:4]] == [0, 4095, 5119, 7519]
+
+    for threshold, samples in ((4095, 1), (4096, 2), (5119, 2), (5120, 3), (7519, 3), (7520, 4)):
+        result = model.composite(shaded, clip, empty, threshold)
+        assert all(np.array_equal(a, b) for a, b in zip(result, states[samples])), threshold
+
+
+def test_threshold_never_stops_the_first_sample():
+    # The init word clears the opacity, so every non-empty ray takes
+    # sample 0 at any threshold. An empty ray stays at its init value.
+    shaded, clip, empty = random_rays(22)
+    first = prefix_states(shaded, clip, empty)[1]
+    for threshold in (1, 31, 4095, 8191):
+        result = model.composite([channel[:1] for channel in shaded], clip, empty, threshold)
+        assert all(np.array_equal(a, b) for a, b in zip(result, first))
+    for channel in model.composite(shaded, clip, empty, 1):
+        assert np.all(channel[empty] == 0)
+
+    # at threshold 1 a ray stops after its first sample of non-zero alpha
+    result = model.composite(shaded, clip, empty, 1)
+    alpha = shaded[3][:, 0, :]
+    taken = ~empty[0][None, :] & (np.arange(alpha.shape[0])[:, None] <= clip[0][None, :])
+    lit = taken & (alpha > 0)
+    states = prefix_states(shaded, clip, empty)
+    stop = np.where(lit.any(axis=0), lit.argmax(axis=0) + 1, len(states) - 1)
+    assert np.any(lit.any(axis=0)) and np.any(~lit.any(axis=0) & ~empty[0])
+    expected = np.choose(stop, [state[3][0] for state in states])
+    assert np.array_equal(result[3][0], expected)
+
+
+def test_termination_cases_write_term_once_or_never():
+    for make_case, writes in ((gen_cases.termination_case, [gen_cases.TERMINATION_THRESHOLD]),
+                              (gen_cases.termination_reset_case, []),
+                              (gen_cases.small_case, [0])):
+        case = make_case()
+        term = [value for address, value in gen_cases.register_writes(case)
+                if address == gen_cases.REGISTER_ADDRESS["TERM"]]
+        assert term == writes, case.name
 
 
 # ------------------------------------------------------------------

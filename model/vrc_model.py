@@ -43,6 +43,7 @@ class Config:
     ka: int
     kd: int
     ks: int
+    term_threshold: int = 0
 
     @property
     def slices(self):
@@ -69,6 +70,7 @@ class Config:
             ka=shade & 0xFF,
             kd=(shade >> 8) & 0xFF,
             ks=(shade >> 16) & 0xFF,
+            term_threshold=registers.get("TERM", 0) & 0x1FFF,
         )
 
 
@@ -256,13 +258,19 @@ def depth_to_clip(depth, config):
     return clip, empty
 
 
-def composite(shaded, clip, empty):
-    """Front to back over samples [j, y, x]; returns 13-bit (R, G, B, A)."""
+def composite(shaded, clip, empty, threshold=0):
+    """Front to back over samples [j, y, x]; returns 13-bit (R, G, B, A).
+
+    A non-zero threshold stops a ray at the first sample before which its
+    accumulated opacity has reached the threshold.
+    """
     red, green, blue, alpha = shaded
     accumulated = [np.zeros(clip.shape, dtype=np.int64) for _ in range(4)]
 
     for j in range(alpha.shape[0]):
         taken = ~empty & (j <= clip)
+        if threshold:
+            taken &= accumulated[3] < threshold
         t = 8191 - accumulated[3]
         w = np.where(taken, (t * alpha[j]) >> 8, 0)
         for channel, source in enumerate((red, green, blue)):
@@ -326,9 +334,10 @@ def pixel_beats(pixels):
 def render(registers, table, voxels, depth_image, with_voxel_beats=True):
     """Render one frame.
 
-    registers maps VOLUME, SHEAR, DEPTH, LIGHT, HALF and SHADE to their
-    32-bit values, table maps written indices to {A, B, G, R} words, and
-    depth_image is indexed [y, x] over the whole image.
+    registers maps VOLUME, SHEAR, DEPTH, LIGHT, HALF, SHADE and, where
+    it is written, TERM to their 32-bit values, table maps written
+    indices to {A, B, G, R} words, and depth_image is indexed [y, x] over
+    the whole image.
     """
     config = Config.from_registers(registers)
     frame = Frame(config)
@@ -352,7 +361,7 @@ def render(registers, table, voxels, depth_image, with_voxel_beats=True):
         index = samples >> 4
         frame.table_indices.update(np.unique(index).tolist())
         shaded = shade(*gradient, [channel[index] for channel in colour], config)
-        accumulated = composite(shaded, clip, empty)
+        accumulated = composite(shaded, clip, empty, config.term_threshold)
 
         red, green, blue, alpha = (output_channel(channel) for channel in accumulated)
         pixels = alpha << 24 | blue << 16 | green << 8 | red

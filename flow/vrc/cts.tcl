@@ -29,20 +29,29 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 buffer_ports -inputs -outputs
 detailed_placement
 optimize_mirroring
+
+# The logic now stands in the strips. Lifting the blockage over the
+# channel between the partition rows frees its rows for the clock
+# drivers and repair buffers of the bottom row. The channel's taps
+# stand under the blockage until then.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 check_placement
 
 # ------------------------------------------------------------------
 # Clock trunk
 # ------------------------------------------------------------------
 
-# The strips hold all of the top's flops and the channels between them
-# hold no rows. Built over the whole die, the tree reached the south
-# strip through one long wire, 150 ps after the north strip, and fed a
-# top-row and a bottom-row partition from one buffer, 70 ps apart. So
-# the trunk is laid out here: a root at the clock pin drives one tree
-# for each strip, which the builder makes, and a small tree of its own
-# for the partition pins. A bottom-row pin, which faces the row-less
-# channel, is driven from the north strip straight above it on M7.
+# The strips hold all of the top's flops. Built over the whole die, the
+# tree reached the south strip through one long wire, 150 ps after the
+# north strip, and fed a top-row and a bottom-row partition from one
+# buffer, 70 ps apart. So the trunk is laid out here: a root at the
+# clock pin drives one tree for each strip, which the builder makes,
+# and a small tree of its own for the partition pins. The top row's
+# pins face the north strip and the bottom row's face the repeater rows
+# of the channel between the rows, so each row has its own branch, and
+# each pin a driver just above it.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set clock_port [$block findBTerm clk]
@@ -93,29 +102,41 @@ foreach pin $south_sinks {
   $pin connect $south_net
 }
 
-# Partition pins: a branch buffer over each half of the die, and a
-# driver in the north strip above each pin
-set partition_net [clock_buffer clock_pipes BUFx12f_ASAP7_75t_L $pin_x $north_row_y $root_net]
-set half_nets {}
-foreach side {west east} {
-  set xs {}
-  foreach pin $partition_pins {
-    lassign [$pin getAvgXY] - x y
-    if {($side eq "west") == ($x < $pin_x)} {
-      lappend xs $x
+# Partition pins, by row: the row's branch buffer over the middle of
+# the die, a buffer over each half of the row, and a driver one row
+# above each pin. The bottom row's branch runs down the middle channel.
+set channel_row_y 0
+foreach pin $partition_pins {
+  set outline [[$pin getInst] getBBox]
+  if {[$outline yMax] < $die_middle} {
+    set channel_row_y [expr {[$outline yMax] + [ord::microns_to_dbu $row_height]}]
+  }
+}
+foreach {row row_y master} [list top $north_row_y BUFx12f_ASAP7_75t_L bottom $channel_row_y BUFx24_ASAP7_75t_L] {
+  set row_net [clock_buffer clock_pipes_$row $master $pin_x $row_y $root_net]
+  foreach side {west east} {
+    set xs {}
+    foreach pin $partition_pins {
+      lassign [$pin getAvgXY] - x y
+      if {($y > $die_middle) == ($row eq "top") && ($side eq "west") == ($x < $pin_x)} {
+        lappend xs $x
+      }
+    }
+    if {[llength $xs] != 2} {
+      error "expected two partition pins in the $side half of the $row row, found [llength $xs]"
+    }
+    set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
+    set side_net [clock_buffer clock_pipes_${row}_$side BUFx12f_ASAP7_75t_L $x $row_y $row_net]
+    foreach pin $partition_pins {
+      lassign [$pin getAvgXY] - x y
+      if {($y > $die_middle) == ($row eq "top") && ($side eq "west") == ($x < $pin_x)} {
+        set name [[$pin getInst] getName]
+        set net [clock_buffer clock_$name BUFx12f_ASAP7_75t_L $x $row_y $side_net]
+        $pin disconnect
+        $pin connect $net
+      }
     }
   }
-  set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2)}]
-  dict set half_nets $side [clock_buffer clock_pipes_$side BUFx12f_ASAP7_75t_L $x $north_row_y $partition_net]
-}
-foreach pin $partition_pins {
-  lassign [$pin getAvgXY] - x y
-  set side [expr {$x < $pin_x ? "west" : "east"}]
-  set name [[$pin getInst] getName]
-  set master [expr {$y < $die_middle ? "BUFx24_ASAP7_75t_L" : "BUFx12f_ASAP7_75t_L"}]
-  set net [clock_buffer clock_${name} $master $x $north_row_y [dict get $half_nets $side]]
-  $pin disconnect
-  $pin connect $net
 }
 detailed_placement
 global_connect
@@ -124,11 +145,15 @@ global_connect
 # Strip trees
 # ------------------------------------------------------------------
 
-# The register ring's clock gets a tree of its own.
+# The register ring's clock gets a tree of its own. The strips are long
+# and thin, and with the builder's clusters a leaf buffer in the north
+# strip fed flops 100 um apart, whose clock slew broke the limit. So the
+# clusters are kept small.
 set register_clock_net [[$block findBTerm reg_clk] getNet]
 clock_tree_synthesis -clk_nets [list [$north_net getName] [$south_net getName] [$register_clock_net getName]] \
   -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
+  -repair_clock_nets -dont_use_dummy_load
 repair_clock_nets
 
 set ::clock_tree_built 1
@@ -214,8 +239,7 @@ report_register_arrivals $report_dir/4_cts_arrivals_built.txt
 
 # Each branch that arrives early is lengthened one buffer at a time at
 # its root, until all meet the latest at the slow corner: the strip trees
-# ahead of their roots, and each partition ahead of its driver in the
-# north strip.
+# ahead of their roots, and each partition ahead of its driver.
 set arrivals [register_arrivals slow]
 set target [tcl::mathfunc::max {*}[dict values [dict remove $arrivals top]]]
 set balance_count 0

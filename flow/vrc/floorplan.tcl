@@ -5,7 +5,8 @@
 # The eight partitions stand in two rows of four. Slots enter from the
 # north strip, which holds the voxel input, sequencer, depth converter
 # and register ring node. Pixels leave through the south strip. The
-# channels between the partitions and the side margins hold no cells.
+# channels between the columns and the side margins hold no cells, and
+# the channel between the rows holds repeaters only.
 
 source flow/lib/session.tcl
 source flow/lib/checks.tcl
@@ -113,13 +114,27 @@ initialize_floorplan -site $site_name \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 make_platform_tracks
 
-# Rows only in the strips
+# Rows in the strips and in the channel between the partition rows.
+# The bottom row's inputs and clock pin face that channel, and with no
+# rows there their drivers were legalised into a strip up to 110 um
+# away. A blockage keeps placement and its first legalisation out of
+# the channel, and the clock stage lifts it, so that the channel holds
+# only the buffers that the clock tree and repair put beside the pins.
+# A soft blockage still let 148 flops into it.
+set bottom_row_top [expr {$bottom_row_y + $partition_height}]
 foreach row [$block getRows] {
   set y [um [[$row getBBox] yMin]]
-  if {$y >= $bottom_row_y - 1e-6 && $y < $rows_top - 1e-6} {
-    odb::dbRow_destroy $row
+  set y_top [expr {$y + $row_height}]
+  foreach {south north} [list $bottom_row_y $bottom_row_top $top_row_y $rows_top] {
+    if {$y < $north - 1e-6 && $y_top > $south + 1e-6} {
+      odb::dbRow_destroy $row
+      break
+    }
   }
 }
+
+set core [$block getCoreArea]
+odb::dbBlockage_create $block [$core xMin] [dbu $bottom_row_top] [$core xMax] [dbu $top_row_y]
 
 # ------------------------------------------------------------------
 # Partitions

@@ -13,32 +13,80 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Grid
 # ------------------------------------------------------------------
 
-# Rails on M1 and M2 in the strips, M7 straps over the whole die, and a
-# mesh of M8 and M9 that the bumps feed. VDD and VSS straps alternate
-# at half the pitch on every layer.
+# Rails on M1 and M2 in the rows, M7 straps over the strips and
+# channels, an M7 grid over each partition, and a mesh of M8 and M9 that
+# the bumps feed. VDD and VSS straps alternate on M7 over the strips, on
+# M8 and on M9.
 set strap_pitch 10.8
+set rail_pitch  [expr {$strap_pitch / 2}]
 
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$strap_pitch / 2 - 0.544}] \
-  -pitch $strap_pitch -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] \
-  -pitch $strap_pitch -offset 2.7
+
+# Each rail has an M7 strap every 5.4 um, so that the short rows at the
+# channel mouths (7.8 um wide) reach both rails.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$rail_pitch / 2 - 0.544}] \
+  -pitch $rail_pitch -offset 2.7
+
+# M8 carries the partitions' current sideways to the M9 straps under
+# the bumps, so it runs at twice the density of M9. The 1.1 um gaps
+# keep the 1 um that the deck asks between long M8 edges.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$rail_pitch / 2 - 1.6}] \
+  -pitch $rail_pitch -offset 2.7 -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr {$strap_pitch / 2 - 1.6}] \
   -pitch $strap_pitch -offset 2.7
-add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
-add_pdn_connect -grid top -layers {M7 M8}
 
-# pdngen's default V8 arrays break the deck's rules, so their cuts are
-# spread wider.
+# pdngen spaces V6 cuts 34 nm apart, and the deck wants 45, so every
+# stack up to M7 gets a cut pitch of 0.078 um. V7 keeps the default,
+# whose 46 nm spacing already passes. The default V8 arrays break the
+# deck's rules too.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Each partition's M6 supply pins join the M7 straps above them, with
-# the V6 cuts spread to the deck's spacing as well.
+# Middle of the partition's M6 supply pins (um)
+set partition_master [[ord::get_db] findMaster $partition]
+set pin_middles {}
+foreach terminal [$partition_master getMTerms] {
+  if {[$terminal getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$terminal getMPins] {
+    foreach shape [$pin getGeometry] {
+      if {[[$shape getTechLayer] getName] eq "M6"} {
+        lappend pin_middles [expr {[um [$shape xMin]] / 2.0 + [um [$shape xMax]] / 2.0}]
+      }
+    }
+  }
+}
+if {![llength $pin_middles]} {
+  error "$partition has no supply pins on M6"
+}
+set pin_middle [lindex $pin_middles 0]
+set partition_middle [expr {[um [$partition_master getWidth]] / 2}]
+foreach middle $pin_middles {
+  if {abs($middle - $pin_middle) > 0.001 || abs($middle - $partition_middle) > 0.001} {
+    error "the M6 supply pins of $partition are not centred on it, so its MY copies need a grid of their own"
+  }
+}
+
+# Partition grid. The static IR analysis draws a hardened block's
+# current at the middle of each of its supply pins, so one VDD and VSS
+# pair of M7 straps straddles that middle, and the other pairs repeat at
+# the strap pitch. The straps of a pair stand 0.072 um apart, the M7
+# spacing for wide wires.
+set pair_width   0.544
+set pair_spacing 0.072
+set pair_offset [expr {$pin_middle - ($pair_width + $pair_spacing) / 2}]
+set pair_offset [expr {$pair_offset - floor($pair_offset / $strap_pitch) * $strap_pitch}]
+
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition -halo {0 0 0 0}
+add_pdn_stripe -grid partitions -layer M7 -width $pair_width -spacing $pair_spacing \
+  -pitch $strap_pitch -offset $pair_offset -starts_with POWER
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
 
