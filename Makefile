@@ -247,3 +247,4 @@ ci: ci-flow synth-vrc abstract-vrc_pipe
 
 .PHONY: FORCE ci-flow ci picture-% fourstate targets-vrc_pipe targets-vrc scan-shift views signoff flat-timing
 include eco/eco.mk
+include eco/layout.mk

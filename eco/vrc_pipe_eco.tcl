@@ -1,0 +1,494 @@
+# ------------------------------------------------------------------
+# vrc_pipe_eco.tcl        Early termination merged into routed partition
+# ------------------------------------------------------------------
+
+# Run from the project's root with BLOCK=vrc_pipe, FROZEN_DB (the
+# partition's 6_final.odb, its SPEF beside it), FRAGMENT (the gate
+# netlist of the new term) and ECO_DIR (the folder written).
+set threads [ord::thread_count]
+source flow/lib/session.tcl
+source flow/lib/checks.tcl
+source flow/lib/repair.tcl
+
+# The stage keeps the thread count of its command line.
+set_thread_count $threads
+
+foreach name {FROZEN_DB FRAGMENT ECO_DIR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "vrc_pipe_eco.tcl needs $name in the environment"
+  }
+}
+set frozen_db  $::env(FROZEN_DB)
+set fragment   $::env(FRAGMENT)
+set build_dir  $::env(ECO_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set started [clock seconds]
+
+# ------------------------------------------------------------------
+# Frozen design
+# ------------------------------------------------------------------
+
+read_db $frozen_db
+pad_output_buffers
+read_timing_views
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set_cell_rules
+set_platform_rc
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# The flow's SPEF of the frozen database is the extraction that
+# sign-off read.
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $frozen_db].spef
+}
+
+proc worst_slacks {} {
+  set slacks {}
+  foreach {corner side} {slow max fast min} {
+    lappend slacks [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+  }
+  return $slacks
+}
+set frozen_slacks [worst_slacks]
+
+# Every cell as the frozen database holds it
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $places
+}
+set frozen_places [cell_places]
+
+# ------------------------------------------------------------------
+# Fragment
+# ------------------------------------------------------------------
+
+# Each cell of the gate netlist as master, name and pin-net pairs, with
+# Verilog's escapes taken off the names.
+proc verilog_name {text} {
+  return [string trim [string trimleft [string trim $text] \\]]
+}
+
+proc read_fragment {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set cells {}
+  foreach {- master name body} [regexp -all -inline {(\w+_ASAP7_75t_\w+)\s+(\\\S+|\w+)\s*\(((?:\s*\.\w+\([^)]*\),?)+)\s*\);} $text] {
+    set pins {}
+    foreach {- pin net} [regexp -all -inline {\.(\w+)\(([^)]*)\)} $body] {
+      lappend pins $pin [verilog_name $net]
+    }
+    lappend cells [list $master [verilog_name $name] $pins]
+  }
+  if {![llength $cells]} {
+    error "no cell found in $file"
+  }
+  return $cells
+}
+
+# The database writes a bracket in a flat name with an escape.
+proc database_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+set threshold_port cfg_term_threshold
+set output_name    u_compositor.not_terminated
+set accept_name    {u_compositor.accept28$_SDFF_PN0_}
+
+# Registers of the fragment are matched by name with their scan twins
+# in the database, and the net on their QN pin is taken over. Only the
+# gates are new.
+set net_of {}
+set gates {}
+set registers {}
+foreach cell [read_fragment $fragment] {
+  lassign $cell master name pins
+  regexp {^(\w+?)_ASAP7} $master -> base
+  if {![dict exists $scan_twins $base]} {
+    lappend gates $cell
+    continue
+  }
+  set inst [$block findInst [database_name $name]]
+  if {$inst eq "NULL"} {
+    error "register $name of the fragment is not in $frozen_db"
+  }
+  set twin [dict get $scan_twins $base]
+  if {![string match ${twin}_* [[$inst getMaster] getName]]} {
+    error "$name is [[$inst getMaster] getName] in $frozen_db, not $twin"
+  }
+  set output [$inst findITerm QN]
+  if {[$output getNet] eq "NULL"} {
+    error "$name drives no net from QN"
+  }
+  dict set net_of [dict get $pins QN] [$output getNet]
+  lappend registers $inst
+}
+if {[llength $registers] != 13} {
+  error "the fragment reads [llength $registers] registers, not the 13 opacity bits"
+}
+
+# ------------------------------------------------------------------
+# Placement targets
+# ------------------------------------------------------------------
+
+# The gates start at the centre of the registers that they read and of
+# accept28, and each input buffer below its pin.
+set accept [$block findInst [database_name $accept_name]]
+if {$accept eq "NULL"} {
+  error "$accept_name is not in $frozen_db"
+}
+set sum_x 0
+set sum_y 0
+foreach inst [concat $registers $accept] {
+  set box [$inst getBBox]
+  incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set gate_x [expr {$sum_x / ([llength $registers] + 1)}]
+set gate_y [expr {$sum_y / ([llength $registers] + 1)}]
+
+proc place_new {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------
+# Netlist change
+# ------------------------------------------------------------------
+
+set fillers_removed 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    incr fillers_removed
+  }
+}
+remove_fillers
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -start_incremental
+
+set database [ord::get_db]
+set added {}
+set edited_nets {}
+
+# Input buffers: every port meets a buffer of its own, as the flow's
+# buffer_ports gives the other inputs.
+lassign $buffer_cell buffer_master buffer_in buffer_out
+set core_top [[$block getCoreArea] yMax]
+set row_height_dbu [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach port [$block getBTerms] {
+  if {![regexp "^$threshold_port\\\[(\\d+)\\\]\$" [$port getName] -> bit]} {
+    continue
+  }
+  set port_net [$port getNet]
+  if {[llength [$port_net getITerms]]} {
+    error "[$port getName] already has loads"
+  }
+  set buffer [odb::dbInst_create $block [$database findMaster $buffer_master] termination_input$bit]
+  set net [odb::dbNet_create $block termination_threshold$bit]
+  [$buffer findITerm $buffer_in] connect $port_net
+  [$buffer findITerm $buffer_out] connect $net
+  set pin [$port getBBox]
+  place_new $buffer [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {$core_top - $row_height_dbu}]
+  dict set net_of "$threshold_port\[$bit\]" $net
+  lappend added $buffer
+  lappend edited_nets $port_net
+}
+if {[dict size $net_of] != 26} {
+  error "the fragment and the database give [dict size $net_of] of the 26 input nets"
+}
+
+# Gates, with a net for each fragment net that is neither an input nor
+# a register output
+set output_net [odb::dbNet_create $block $output_name]
+dict set net_of $output_name $output_net
+foreach cell $gates {
+  lassign $cell master name pins
+  set inst [odb::dbInst_create $block [$database findMaster $master] termination_gate[string trim $name _]]
+  if {$inst eq "NULL"} {
+    error "cannot create $master for $name"
+  }
+  foreach {pin net_name} $pins {
+    if {![dict exists $net_of $net_name]} {
+      dict set net_of $net_name [odb::dbNet_create $block termination_net[string trim $net_name _]]
+    }
+    [$inst findITerm $pin] connect [dict get $net_of $net_name]
+  }
+  place_new $inst $gate_x $gate_y
+  lappend added $inst
+}
+
+# The new term meets the frozen next state of accept28 in one AND gate
+# in front of its D pin.
+set accept_pin [$accept findITerm D]
+set frozen_next [$accept_pin getNet]
+$accept_pin disconnect
+set next_net [odb::dbNet_create $block termination_accept28_d]
+set and_gate [odb::dbInst_create $block [$database findMaster AND2x2_ASAP7_75t_L] termination_accept28]
+[$and_gate findITerm A] connect $frozen_next
+[$and_gate findITerm B] connect $output_net
+[$and_gate findITerm Y] connect $next_net
+$accept_pin connect $next_net
+set box [$accept getBBox]
+place_new $and_gate [$box xMin] [$box yMin]
+lappend added $and_gate
+lappend edited_nets $frozen_next
+foreach inst $registers {
+  lappend edited_nets [[$inst findITerm QN] getNet]
+}
+
+# Every fragment net has exactly one driver.
+foreach {name net} $net_of {
+  set drivers 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      incr drivers
+    }
+  }
+  if {$drivers != 1} {
+    error "net [$net getName] ($name) has $drivers drivers"
+  }
+}
+global_connect
+
+# ------------------------------------------------------------------
+# Legalisation and routing
+# ------------------------------------------------------------------
+
+# Cells that kept their place and footprint are locked, so only new
+# and resized ones move. A swap between LVT and SLVT keeps the layout
+# of the cell, so it counts as unchanged. The nets of the cells that
+# changed, and the nets whose pins changed, lose their wires and are
+# routed again.
+set rerouted {}
+
+proc footprint {master} {
+  regsub {_ASAP7_75t_S?L$} $master {} base
+  return $base
+}
+
+proc changed_cells {before} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {[footprint $master] eq [footprint [[$inst getMaster] getName]] && $location eq [$inst getLocation]} {
+        continue
+      }
+    }
+    lappend changed $inst
+  }
+  return $changed
+}
+
+# Legalises the changed cells, clears the wires to be routed again and
+# ends the incremental global route. Returns the number of such nets.
+proc legalise {before edited stage} {
+  global block report_dir rerouted
+  set changed [changed_cells $before]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[llength $changed]} {
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  set nets $edited
+  foreach inst [changed_cells $before] {
+    foreach pin [$inst getITerms] {
+      if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] ni {POWER GROUND}} {
+        lappend nets [$pin getNet]
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted [$net getName]
+  }
+
+  set congestion_file $report_dir/${stage}_congestion.rpt
+  file delete -force $congestion_file
+  global_route -end_incremental -congestion_report_file $congestion_file -allow_congestion
+  if {[regexp -all -line {^\s*violation type:} [read_text $congestion_file]]} {
+    error "global route of the change left congestion, listed in $congestion_file"
+  }
+  return [llength $nets]
+}
+
+proc route_details {stage} {
+  set drc_file $::report_dir/${stage}_drc.rpt
+  file delete -force $drc_file
+  detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
+  if {![design_is_routed]} {
+    error "unrouted nets remain"
+  }
+  set violations [regexp -all -line {^\s*violation type:} [read_text $drc_file]]
+  if {$violations} {
+    write_db $::build_dir/${stage}_failed.odb
+    error "detailed route left $violations violations, listed in $drc_file"
+  }
+}
+
+proc read_text {file} {
+  if {![file exists $file]} {
+    return ""
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# Routed parasitics come from the kit's extraction rules, as in the
+# flow's final stage.
+proc extract_corners {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# ------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------
+
+# The frozen design signed off, so its cells are held with dont_touch
+# and repair sizes and buffers the new logic alone. Setup is mended to
+# zero where the change left a miss. Hold is judged on extracted wires
+# only: on the global route's estimates the SRAM inputs read up to
+# 36 ps of hold miss that extraction does not show.
+proc repair_change {setup hold} {
+  global block frozen_places
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $frozen_places [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  global_route -start_incremental
+  if {$setup} {
+    repair_setup 0
+  }
+  if {$hold} {
+    repair_timing -hold -hold_margin 0 -verbose
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+}
+
+proc misses {slacks} {
+  return [expr {[lindex $slacks 0] < 0 || [lindex $slacks 1] < 0}]
+}
+
+# First round on the global route's estimates, as the route stage does
+legalise $frozen_places $edited_nets eco_global_route
+estimate_parasitics -global_routing
+set estimated_slacks [worst_slacks]
+if {[lindex $estimated_slacks 0] < 0} {
+  set before [cell_places]
+  repair_change 1 0
+  legalise $before {} eco_global_repair
+  estimate_parasitics -global_routing
+}
+route_details eco_route
+
+# Extraction drops the router's patches, so the routed database is
+# written before it, and every later round routes again.
+save_stage 5_route
+extract_corners $build_dir/5_route.spef
+set eco_slacks [worst_slacks]
+set routed_slacks $eco_slacks
+
+# Later rounds on extracted wires
+set repair_rounds 0
+while {[misses $eco_slacks] && $repair_rounds < 2} {
+  incr repair_rounds
+  set before [cell_places]
+  repair_change [expr {[lindex $eco_slacks 0] < 0}] [expr {[lindex $eco_slacks 1] < 0}]
+  legalise $before {} eco_repair$repair_rounds
+  route_details eco_repair$repair_rounds
+  save_stage 5_route
+  extract_corners $build_dir/5_route.spef
+  set eco_slacks [worst_slacks]
+}
+check_slvt_share eco
+
+# ------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------
+
+set added_lines {}
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  if {![dict exists $frozen_places $name]} {
+    lappend added_lines [format "  %-26s %-22s %8.3f %8.3f" $name [[$inst getMaster] getName] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    continue
+  }
+  lassign [dict get $frozen_places $name] master location
+  if {$location ne [list $x $y]} {
+    incr moved
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+
+set channel [open $report_dir/eco_changes.txt w]
+puts $channel "Early ray termination merged into $frozen_db"
+puts $channel ""
+puts $channel [format "%-18s %s" fragment $fragment]
+puts $channel [format "%-18s %d" registers_read [llength $registers]]
+puts $channel [format "%-18s %d" cells_added [llength $added_lines]]
+puts $channel [format "%-18s %d" cells_moved $moved]
+puts $channel [format "%-18s %d" cells_resized $resized]
+puts $channel [format "%-18s %d" fillers_removed $fillers_removed]
+puts $channel [format "%-18s %d" nets_rerouted [llength [lsort -unique $rerouted]]]
+puts $channel [format "%-18s %d" repair_rounds $repair_rounds]
+puts $channel [format "%-18s %d" runtime_s [expr {[clock seconds] - $started}]]
+puts $channel ""
+puts $channel [format "%-18s %10s %10s %10s %10s" slack_ps frozen estimated routed final]
+foreach label {setup_slow hold_fast} index {0 1} {
+  puts $channel [format "%-18s %10.1f %10.1f %10.1f %10.1f" $label [lindex $frozen_slacks $index] \
+    [lindex $estimated_slacks $index] [lindex $routed_slacks $index] [lindex $eco_slacks $index]]
+}
+puts $channel ""
+puts $channel "Added cells (name, master, x and y in um)"
+puts $channel [join [lsort $added_lines] "\n"]
+close $channel
+puts [exec cat $report_dir/eco_changes.txt]
+
+report_checks -path_delay max -scenes slow -through [get_nets $output_name] -fields {slew capacitance fanout} -digits 1 \
+  > $report_dir/eco_timing.txt
+report_checks -path_delay min -scenes fast -through [get_nets $output_name] -digits 1 >> $report_dir/eco_timing.txt
+report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1 >> $report_dir/eco_timing.txt
+
+if {[misses $eco_slacks]} {
+  file rename -force $build_dir/5_route.odb $build_dir/5_route_failed.odb
+  error "timing misses remain after $repair_rounds repair rounds: setup [lindex $eco_slacks 0] ps, hold [lindex $eco_slacks 1] ps"
+}
