@@ -53,8 +53,10 @@ a frame uses one threshold from its first sample to its last.
 
 The RTL change is ``eco/early_termination.patch``. It adds the comparison
 to the compositor's accept condition, which is registered at the stage
-that reads the ray-buffer word, and removes the compositor's unused
-register of the threshold. The frozen RTL, scripts and database stay as
+that reads the ray-buffer word. The comparison reads the compositor's own
+register of the threshold, which the frozen RTL kept unused, so that
+``cfg_term_threshold`` feeds a register like every partition input
+(Theremin-VRC Ports and Registers, section 2). The frozen RTL, scripts and database stay as
 they are, so ``make`` still rebuilds the frozen design, and the patch is
 applied to a copy of the RTL in ``build/eco/rtl``. The table lists what
 the change keeps.
@@ -144,7 +146,10 @@ configurations read.
 2.4 Results
 -----------
 
-The results below were measured on the patch as committed. Both sign-off
+The results below were measured on the first version of the patch, which
+compared the threshold straight from the partition pins. The functional
+rule is the same in both versions, and the runs on the committed version
+are listed in section 3. Both sign-off
 runs were made with ``--only lock,design,bench,coverage,mutants`` and
 ``-j 4``, after ``make eco-rtl``.
 
