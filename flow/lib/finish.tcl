@@ -5,12 +5,18 @@
 source flow/lib/session.tcl
 source flow/lib/checks.tcl
 source flow/lib/repair.tcl
+source flow/lib/clock_leaves.tcl
 
 # ------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------
 
-read_db $build_dir/5_route.odb
+# A block may repair its routed database in a stage of its own first.
+set routed_stage 5_route
+if {[info exists ::env(ROUTED_STAGE)]} {
+  set routed_stage $::env(ROUTED_STAGE)
+}
+read_db $build_dir/$routed_stage.odb
 pad_output_buffers
 read_timing_views
 if {[info exists partition]} {
@@ -32,35 +38,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Clock ECO
 # ------------------------------------------------------------------
 
-# The tree builder hangs a lone flop on a trunk net now and then, at
-# the end of a long wire whose slew breaks the clock pin limit. Each
-# such flop gets a leaf buffer of its own beside it, and only those
-# nets are routed again.
-set trunk_sinks {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set buffers 0
-  set flops {}
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} {
-      continue
-    }
-    set master [[$pin getInst] getMaster]
-    if {[string match BUF* [$master getName]]} {
-      incr buffers
-    } elseif {[string match SDF* [$master getName]]} {
-      lappend flops $pin
-    }
-  }
-  if {$buffers && [llength $flops]} {
-    foreach pin $flops {
-      lappend trunk_sinks $net $pin
-    }
-  }
-}
-
+# A flop left on a trunk net gets a leaf buffer of its own, and only
+# those nets are routed again.
+set trunk_sinks [trunk_sinks]
 if {[llength $trunk_sinks]} {
   set places {}
   foreach inst [$block getInsts] {
@@ -69,18 +49,7 @@ if {[llength $trunk_sinks]} {
   set_global_routing_layer_adjustment [join $signal_layers -] 0.25
   global_route -start_incremental
 
-  set changed {}
-  set count 0
-  foreach {net pin} $trunk_sinks {
-    set box  [[$pin getInst] getBBox]
-    set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [sta::find_pin $name]] \
-      -buffer_name clock_leaf_eco_$count -net_name clock_leaf_eco_net_$count \
-      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    lappend changed $net
-    puts "leaf buffer for $name on [$net getName]"
-    incr count
-  }
+  set changed [buffer_trunk_sinks $trunk_sinks clock_leaf_eco]
   detailed_placement
   check_placement
 

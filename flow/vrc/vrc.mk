@@ -99,11 +99,21 @@ build/vrc/5_route.odb: build/vrc/4_cts.odb FORCE
 	  $(record); \
 	fi
 
-build/vrc/6_final.odb: build/vrc/5_route.odb build/vrc_pipe/6_final.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/finish.tcl flow/vrc/setup.tcl \
+# The last misses are repaired on the routed wires' extracted parasitics.
+build/vrc/5_2_repair.odb: build/vrc/5_route.odb FORCE
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/vrc/extract.tcl flow/vrc/routed_repair.tcl flow/vrc/setup.tcl \
+	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
+	  echo "repair of vrc on extracted parasitics"; \
+	  BLOCK=vrc $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_2_extract.log flow/vrc/extract.tcl; \
+	  BLOCK=vrc $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_2_repair.log flow/vrc/routed_repair.tcl; \
+	  $(record); \
+	fi
+
+build/vrc/6_final.odb: build/vrc/5_2_repair.odb build/vrc_pipe/6_final.odb FORCE
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/lib/finish.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing) $(vrc_pipe_views)/vrc_pipe.lef build/vrc_pipe/6_final.gds); then \
 	  echo "fill, GDS and routed timing of vrc"; \
-	  BLOCK=vrc $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/6_final.log flow/lib/finish.tcl; \
+	  BLOCK=vrc ROUTED_STAGE=5_2_repair $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/6_final.log flow/lib/finish.tcl; \
 	  $(record); \
 	fi
 
@@ -135,7 +145,7 @@ $(vrc_views)/vrc_%.lib: build/vrc/6_final.odb FORCE
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: abstract-vrc_pipe abstract-vrc synth-vrc floorplan-vrc place-vrc cts-vrc route-vrc final-vrc
+.PHONY: abstract-vrc_pipe abstract-vrc synth-vrc floorplan-vrc place-vrc cts-vrc route-vrc repair-vrc final-vrc
 
 abstract-vrc_pipe: $(vrc_pipe_views)/vrc_pipe.lef $(vrc_pipe_libs) ;
 
@@ -150,5 +160,7 @@ place-vrc: build/vrc/3_place.odb ;
 cts-vrc: build/vrc/4_cts.odb ;
 
 route-vrc: build/vrc/5_route.odb ;
+
+repair-vrc: build/vrc/5_2_repair.odb ;
 
 final-vrc: build/vrc/6_final.odb ;

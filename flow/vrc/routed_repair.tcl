@@ -1,0 +1,124 @@
+# ------------------------------------------------------------------
+# routed_repair.tcl       Top repair on extracted parasitics
+# ------------------------------------------------------------------
+
+source flow/lib/session.tcl
+source flow/lib/checks.tcl
+source flow/lib/repair.tcl
+source flow/lib/clock_leaves.tcl
+
+# ------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------
+
+read_db $build_dir/5_route.odb
+read_timing_views
+read_partition_liberty
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+
+set_cell_rules
+set_platform_rc
+set_grid_layer_rc
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------
+
+# The last misses are repaired on the routed wires' own parasitics,
+# which flow/vrc/extract.tcl writes in a session of its own.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_route.spef
+}
+report_stage_timing 5_2_repair_before
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_2_repair_before_electrical.txt
+
+# ------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------
+
+set places {}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -start_incremental
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_setup 5
+repair_timing -hold -hold_margin 6 -verbose
+
+# A flop left on a trunk net gets its leaf buffer here, so that the
+# finishing stage need not route again.
+set trunk_nets [buffer_trunk_sinks [trunk_sinks] clock_leaf_repair]
+report_stage_timing 5_2_repair_repaired
+
+# Only new and resized cells may move, so that the routed wires of the
+# rest stay valid.
+set moving {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend moving $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Wires of the nets whose pins were added, moved or resized are routed
+# afresh.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation] && $name ni $moving} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend changed $net
+    }
+  }
+}
+set changed [lsort -unique [concat $changed $trunk_nets]]
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "repair: [llength $moving] cells added or resized, [llength $changed] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/5_2_repair_drc.rpt -verbose 1
+global_connect
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+set channel [open $report_dir/5_2_repair_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+set channel [open $report_dir/5_2_repair_summary.txt w]
+puts $channel [format "%-18s %d" cells_changed [llength $moving]]
+puts $channel [format "%-18s %d" nets_routed_again [llength $changed]]
+puts $channel [format "%-18s %d" drc_violations $violations]
+close $channel
+if {$violations} {
+  save_stage 5_2_repair_failed
+  error "detailed route left $violations violations, listed in $report_dir/5_2_repair_drc.rpt"
+}
+check_supplies
+save_stage 5_2_repair
