@@ -69,7 +69,7 @@ Partition pins                  unchanged (``cfg_term_threshold`` was already a 
 Macro positions                 unchanged
 Top                             only reassembled with the changed partition
 Frozen RTL and flow scripts     unchanged
-Partition RTL                   compositor and the partition top's port map
+Partition RTL                   compositor only
 ==============================  ==================================================
 
 Sign-off of the change uses ``signoff/vrc_pipe_eco.toml`` and
@@ -197,5 +197,55 @@ no test of ``TERM`` against zero          ``workload``, ``edges``, ``registers``
 3 Implementation
 ================
 
-This section will describe the layout change of the partition and the
-reassembly of the top once the ECO database has been built.
+3.1 Partition
+-------------
+
+The change is merged into a copy of the frozen routed partition by
+``make eco-vrc_pipe`` (``eco/layout.mk``). The patched partition is
+synthesized by the flow's own script, and this netlist is the one that
+sign-off's equivalence compares with. ``eco/vrc_pipe_termination.tcl`` cuts
+the gates of the new term out of it, back to the registers and ports that
+they read. ``eco/vrc_pipe_eco.tcl`` then adds the gates, the thirteen
+threshold registers and an input buffer on each ``cfg_term_threshold`` pin
+to the frozen database, puts an AND gate in front of ``accept28``, places
+the new cells with every frozen cell locked, routes the changed nets
+incrementally and repairs the new paths on extracted wires. The flow's
+finishing stage then fills the rows and writes the GDS, netlist and SPEF,
+and the abstract script writes the views, each corner in a session of its
+own.
+
+The threshold registers (``u_compositor.term_threshold[12:0]``) are plain
+DFFHQNx1 flops on the leaf ``clknet_leaf_48_clk_regs`` of the ungated core
+clock. They join no scan chain, so the threshold is not shifted, and the
+comparison behind it is tested only in functional mode.
+
+The table gives the result of ``make eco-vrc_pipe`` at the commit that
+adds this section.
+
+=============================  =============  ============================
+Figure                         Frozen (R6)    After the change
+=============================  =============  ============================
+Setup at SS                    +21.1 ps       +19.9 ps
+Hold at FF                     +3.7 ps        +2.8 ps (sign-off)
+Cells added                    --             90 (36 gates, one AND, 13
+                                              input buffers, 13 flops,
+                                              27 hold buffers)
+Cells moved, resized, removed  --             0, 0, 0
+Nets routed again              --             182 (sign-off's count)
+Router violations              0              0
+Worst clock slew at TT         --             43.9 ps
+=============================  =============  ============================
+
+``signoff run signoff/vrc_pipe_eco.toml --only
+timing,equiv,frozen,routing,clocks,electrical`` passed every check it ran.
+The frozen check allowed the thirteen new flops on the clock tree, which
+its ``except`` entry names. The new input paths first missed hold at FF by
+30.6 ps on extracted wires, which took two more routing rounds. The other
+checks of the partition's configuration are listed in the README with the
+run that made them.
+
+3.2 Top
+-------
+
+The top is to be reassembled with the changed partition's views and GDS,
+and signed off with ``signoff/vrc_eco.toml``. This has not been run.

@@ -71,14 +71,19 @@ $(eco_pipe_dir)/termination.v: $(eco_pipe_dir)/1_synth.v FORCE
 # ------------------------------------------------------------------
 
 # The change on a copy of the frozen database and its SPEF, routed, and
-# repaired where it misses
-$(eco_pipe_dir)/5_route.odb: $(eco_pipe_frozen) $(eco_pipe_dir)/termination.v FORCE
-	@if $(call changed,$< $(basename $<).spef $(eco_pipe_dir)/termination.v eco/vrc_pipe_eco.tcl \
+# repaired where it misses. The frozen database is no prerequisite,
+# because the partition's own stage rule would then rebuild it whenever
+# a flow script changes.
+$(eco_pipe_dir)/5_route.odb: $(eco_pipe_dir)/termination.v FORCE
+	@for file in $(eco_pipe_frozen) $(basename $(eco_pipe_frozen)).spef; do \
+	  [ -e $$file ] || { echo "$$file not found: the frozen partition is built by make final-vrc_pipe"; exit 1; }; \
+	done
+	@if $(call changed,$(eco_pipe_frozen) $(basename $(eco_pipe_frozen)).spef $(eco_pipe_dir)/termination.v eco/vrc_pipe_eco.tcl \
 	    $(flow_lib) flow/lib/repair.tcl flow/vrc_pipe/setup.tcl constraints/vrc_pipe.sdc); then \
-	  echo "termination ECO on $<"; \
+	  echo "termination ECO on $(eco_pipe_frozen)"; \
 	  mkdir -p $(eco_pipe_work)/start $(@D)/logs; \
-	  cp $< $(eco_pipe_work)/start/frozen.odb; \
-	  cp $(basename $<).spef $(eco_pipe_work)/start/frozen.spef; \
+	  cp $(eco_pipe_frozen) $(eco_pipe_work)/start/frozen.odb; \
+	  cp $(basename $(eco_pipe_frozen)).spef $(eco_pipe_work)/start/frozen.spef; \
 	  BLOCK=vrc_pipe FROZEN_DB=$(eco_pipe_work)/start/frozen.odb FRAGMENT=$(eco_pipe_dir)/termination.v ECO_DIR=$(@D) \
 	    $(OPENROAD) -exit -no_init -threads $(eco_threads) -log $(@D)/logs/5_eco.log eco/vrc_pipe_eco.tcl; \
 	  $(record); \
@@ -87,7 +92,7 @@ $(eco_pipe_dir)/5_route.odb: $(eco_pipe_frozen) $(eco_pipe_dir)/termination.v FO
 # Fill, checks, GDS, netlist, DEF and SPEF by the flow's final stage
 $(eco_pipe_dir)/6_final.odb: $(eco_pipe_dir)/5_route.odb FORCE
 	@$(eco_pipe_links)
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/finish.tcl flow/vrc_pipe/setup.tcl constraints/vrc_pipe.sdc); then \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/lib/finish.tcl flow/vrc_pipe/setup.tcl constraints/vrc_pipe.sdc); then \
 	  echo "fill, GDS and routed timing of the changed vrc_pipe"; \
 	  (cd $(eco_pipe_root) && BLOCK=vrc_pipe $(OPENROAD) -exit -no_init -threads $(eco_threads) \
 	    -log build/vrc_pipe/logs/6_final.log flow/lib/finish.tcl); \
@@ -127,6 +132,6 @@ $(eco_pipe_views)/vrc_pipe_%.lib: $(eco_pipe_dir)/6_final.odb FORCE
 
 eco-vrc_pipe: $(eco_pipe_dir)/6_final.odb $(eco_pipe_views)/vrc_pipe.lef \
               $(foreach corner,$(vrc_pipe_corners),$(eco_pipe_views)/vrc_pipe_$(corner).lib)
-	@cat $(eco_pipe_dir)/reports/eco_changes.txt | sed -n '3,15p'
+	@cat $(eco_pipe_dir)/reports/eco_changes.txt | sed -n '3,18p'
 
 .PHONY: eco-vrc_pipe

@@ -104,11 +104,13 @@ set output_name    u_compositor.not_terminated
 set accept_name    {u_compositor.accept28$_SDFF_PN0_}
 
 # Registers of the fragment are matched by name with their scan twins
-# in the database, and the net on their QN pin is taken over. Only the
-# gates are new.
+# in the database, and the net on their QN pin is taken over. The
+# threshold registers are not in the database and are made new, like
+# the gates.
 set net_of {}
 set gates {}
 set registers {}
+set new_registers {}
 foreach cell [read_fragment $fragment] {
   lassign $cell master name pins
   regexp {^(\w+?)_ASAP7} $master -> base
@@ -118,7 +120,11 @@ foreach cell [read_fragment $fragment] {
   }
   set inst [$block findInst [database_name $name]]
   if {$inst eq "NULL"} {
-    error "register $name of the fragment is not in $frozen_db"
+    if {![string match {u_compositor.term_threshold\[*\]$_DFF_P_} $name]} {
+      error "register $name of the fragment is not in $frozen_db"
+    }
+    lappend new_registers $cell
+    continue
   }
   set twin [dict get $scan_twins $base]
   if {![string match ${twin}_* [[$inst getMaster] getName]]} {
@@ -131,8 +137,8 @@ foreach cell [read_fragment $fragment] {
   dict set net_of [dict get $pins QN] [$output getNet]
   lappend registers $inst
 }
-if {[llength $registers] != 13} {
-  error "the fragment reads [llength $registers] registers, not the 13 opacity bits"
+if {[llength $registers] != 13 || [llength $new_registers] != 13} {
+  error "the fragment reads [llength $registers] frozen and [llength $new_registers] new registers, not 13 of each"
 }
 
 # ------------------------------------------------------------------
@@ -159,6 +165,76 @@ proc place_new {inst x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+
+# ------------------------------------------------------------------
+# Clock leaf
+# ------------------------------------------------------------------
+
+# The threshold registers are clocked by the core clock without a gate.
+# The tree is walked from the clk port through buffers and inverters
+# alone, so every leaf found drives flops of the ungated domain, and the
+# leaf whose buffer stands nearest the new registers' place takes them.
+set clock_port   clk
+set leaf_net     NULL
+set leaf_flops   0
+set leaf_reach   0
+set clock_nets   [list [[$block findBTerm $clock_port] getNet]]
+set clock_leaves {}
+while {[llength $clock_nets]} {
+  set net [lindex $clock_nets 0]
+  set clock_nets [lrange $clock_nets 1 end]
+  set flops 0
+  set others 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      continue
+    }
+    set master [[$pin getInst] getMaster]
+    if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      foreach output [[$pin getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend clock_nets [$output getNet]
+        }
+      }
+    } elseif {[[$pin getMTerm] getName] eq "CLK" && [string match *DF* [$master getName]]} {
+      incr flops
+    } else {
+      incr others
+    }
+  }
+  if {$flops && !$others} {
+    lappend clock_leaves $net $flops
+  }
+}
+foreach {net flops} $clock_leaves {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set box [[$pin getInst] getBBox]
+    }
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set reach [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+  if {$leaf_net eq "NULL" || $reach < $leaf_reach} {
+    set leaf_net   $net
+    set leaf_flops $flops
+    set leaf_reach $reach
+  }
+}
+if {$leaf_net eq "NULL"} {
+  error "no leaf of the $clock_port tree drives flops without a clock gate"
+}
+puts "clock leaf [$leaf_net getName]: $leaf_flops flops, buffer [ord::dbu_to_microns $leaf_reach] um from the new registers"
+
+# Worst slew at the leaf's clock pins, which is the slow corner's
+proc leaf_slew {net} {
+  set worst 0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set frozen_leaf_slew [leaf_slew $leaf_net]
 
 # ------------------------------------------------------------------
 # Netlist change
@@ -224,6 +300,33 @@ foreach cell $gates {
   place_new $inst $gate_x $gate_y
   lappend added $inst
 }
+
+# The new registers are plain DFFHQNx1, as synthesis mapped them,
+# because a scan twin outside the chains would only add ties on SE and
+# SI. They join no scan chain, so the threshold is not shifted.
+foreach cell $new_registers {
+  lassign $cell master name pins
+  set inst [odb::dbInst_create $block [$database findMaster $master] [database_name $name]]
+  if {$inst eq "NULL"} {
+    error "cannot create $master for $name"
+  }
+  foreach {pin net_name} $pins {
+    if {$pin eq "CLK"} {
+      [$inst findITerm CLK] connect $leaf_net
+      continue
+    }
+    if {![dict exists $net_of $net_name]} {
+      if {$pin ne "QN"} {
+        error "$name reads $net_name, which nothing in the change drives"
+      }
+      dict set net_of $net_name [odb::dbNet_create $block termination_net[string trim $net_name _]]
+    }
+    [$inst findITerm $pin] connect [dict get $net_of $net_name]
+  }
+  place_new $inst $gate_x $gate_y
+  lappend added $inst
+}
+lappend edited_nets $leaf_net
 
 # The new term meets the frozen next state of accept28 in one AND gate
 # in front of its D pin.
@@ -435,6 +538,12 @@ while {[misses $eco_slacks] && $repair_rounds < 2} {
 }
 check_slvt_share eco
 
+# Sign-off holds clock pins to 60 ps of slew at the typical corner. The
+# leaf is held to it at the slow corner, which is slower, so a pass here
+# is a pass there.
+set clock_slew_limit 60
+set leaf_slew_final [leaf_slew $leaf_net]
+
 # ------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------
@@ -464,6 +573,8 @@ puts $channel "Early ray termination merged into $frozen_db"
 puts $channel ""
 puts $channel [format "%-18s %s" fragment $fragment]
 puts $channel [format "%-18s %d" registers_read [llength $registers]]
+puts $channel [format "%-18s %d" registers_added [llength $new_registers]]
+puts $channel [format "%-18s %s (%d flops before)" clock_leaf [$leaf_net getName] $leaf_flops]
 puts $channel [format "%-18s %d" cells_added [llength $added_lines]]
 puts $channel [format "%-18s %d" cells_moved $moved]
 puts $channel [format "%-18s %d" cells_resized $resized]
@@ -477,6 +588,7 @@ foreach label {setup_slow hold_fast} index {0 1} {
   puts $channel [format "%-18s %10.1f %10.1f %10.1f %10.1f" $label [lindex $frozen_slacks $index] \
     [lindex $estimated_slacks $index] [lindex $routed_slacks $index] [lindex $eco_slacks $index]]
 }
+puts $channel [format "%-18s %10.1f %10s %10s %10.1f" leaf_slew_slow $frozen_leaf_slew - - $leaf_slew_final]
 puts $channel ""
 puts $channel "Added cells (name, master, x and y in um)"
 puts $channel [join [lsort $added_lines] "\n"]
@@ -488,6 +600,10 @@ report_checks -path_delay max -scenes slow -through [get_nets $output_name] -fie
 report_checks -path_delay min -scenes fast -through [get_nets $output_name] -digits 1 >> $report_dir/eco_timing.txt
 report_checks -path_delay max -scenes slow -group_path_count 3 -digits 1 >> $report_dir/eco_timing.txt
 
+if {$leaf_slew_final > $clock_slew_limit} {
+  file rename -force $build_dir/5_route.odb $build_dir/5_route_failed.odb
+  error "clock leaf [$leaf_net getName] has $leaf_slew_final ps of slew at the slow corner, above $clock_slew_limit ps: give the new registers a leaf buffer of their own"
+}
 if {[misses $eco_slacks]} {
   file rename -force $build_dir/5_route.odb $build_dir/5_route_failed.odb
   error "timing misses remain after $repair_rounds repair rounds: setup [lindex $eco_slacks 0] ps, hold [lindex $eco_slacks 1] ps"

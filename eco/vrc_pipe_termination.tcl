@@ -67,8 +67,10 @@ yosys rename -wire t:*DFF*
 # ------------------------------------------------------------------
 
 # The fragment is the gates of the input cone of not_terminated, back
-# to the registers and ports it reads, and those registers, which the
-# ECO script finds in the routed database by name. Everything else goes.
+# to the registers it reads, and those registers. The ECO script finds
+# the opacity registers in the routed database by name and creates the
+# threshold registers, whose D pins stay on the threshold port.
+# Everything else goes.
 select -set cone w:u_compositor.not_terminated %cie*
 select -set registers @cone %ci1 t:*DFF* %i
 delete t:* @cone @registers %u %d
@@ -88,16 +90,26 @@ abc -D $synth_period -liberty $combinational_liberty {*}$dont_use -constr $const
 opt_clean -purge
 tee -o [file rootname $::env(FRAGMENT)].stat.txt stat -liberty $combinational_liberty -liberty $sequential_liberty
 
-# Exactly the two ports and the thirteen opacity registers remain.
+# Exactly the two ports, the thirteen opacity registers and the
+# thirteen threshold registers remain.
 set ports [tee -q -s result.string select -list x:*]
 set flops [tee -q -s result.string select -list t:DFF*]
-if {[llength $ports] != 2 || [llength $flops] != 13} {
+if {[llength $ports] != 2 || [llength $flops] != 26} {
   error "unexpected cut: ports $ports, registers $flops"
 }
+set opacity_flops 0
+set threshold_flops 0
 foreach flop $flops {
-  if {![string match "*u_compositor.word27\\\[*\\\]\$_DFF_P_" $flop]} {
-    error "the cut reaches $flop, which is no opacity register"
+  if {[string match "*u_compositor.word27\\\[*\\\]\$_DFF_P_" $flop]} {
+    incr opacity_flops
+  } elseif {[string match "*u_compositor.term_threshold\\\[*\\\]\$_DFF_P_" $flop]} {
+    incr threshold_flops
+  } else {
+    error "the cut reaches $flop, which is neither an opacity nor a threshold register"
   }
+}
+if {$opacity_flops != 13 || $threshold_flops != 13} {
+  error "the cut holds $opacity_flops opacity and $threshold_flops threshold registers, not 13 of each"
 }
 select -assert-none t:\$*
 

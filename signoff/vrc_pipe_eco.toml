@@ -18,7 +18,8 @@ gds   = "build/eco/vrc_pipe/6_final.gds"
 [frozen]
 start  = "build/vrc_pipe/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a metal-and-cell change: new cells go into free sites, and no pin, macro, placed cell or clock tree cell of the frozen partition moves"
+except = ["u_compositor.term_threshold*"]
+reason = "a metal-and-cell change: new cells go into free sites, and no pin, macro, placed cell or clock tree cell of the frozen partition moves. The thirteen threshold registers are new flops on an existing leaf of the ungated core clock, outside the scan chains"
 
 [[macro]]
 name = "fakeram_256x64"
