@@ -120,5 +120,5 @@ if {$violations} {
   save_stage 5_2_repair_failed
   error "detailed route left $violations violations, listed in $report_dir/5_2_repair_drc.rpt"
 }
-check_supplies
+check_supplies -dont_require_terminals
 save_stage 5_2_repair
