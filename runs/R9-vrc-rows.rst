@@ -99,6 +99,12 @@ row up to 128 ps late.
 ======
 
 A repair stage on the routed wires' extracted parasitics now stands
-between routing and finishing (``flow/vrc/routed_repair.tcl``); run R11
-applies it to R10's routed database. The wide clock leaves need splitting
-after the tree is built.
+between routing and finishing (``flow/vrc/routed_repair.tcl``). Run R11
+applies it to R10's routed database. On R10's SPEF it started from -95.2
+ps of setup and -12.4 ps of hold, and its repair of 350 cells and 683 nets
+reached +5.6 ps and +6.0 ps on the routed and estimated wires before its
+detailed route, which ended with no violation after 57 minutes. The run
+then stopped at the stage's supply check, which asked the top's grid for
+supply pins that it does not have, so its database was not saved. The
+check was corrected and R11 was started again. The wide clock leaves
+need splitting after the tree is built.
