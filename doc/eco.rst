@@ -236,13 +236,14 @@ Router violations              0              0
 Worst clock slew at TT         --             43.9 ps
 =============================  =============  ============================
 
-``signoff run signoff/vrc_pipe_eco.toml --only
-timing,equiv,frozen,routing,clocks,electrical`` passed every check it ran.
-The frozen check allowed the thirteen new flops on the clock tree, which
-its ``except`` entry names. The new input paths first missed hold at FF by
-30.6 ps on extracted wires, which took two more routing rounds. The other
-checks of the partition's configuration are listed in the README with the
-run that made them.
+``signoff run signoff/vrc_pipe_eco.toml --record -j 4`` at commit 188ce65
+gave SIGNOFF PASS with 28 checks, among them drc, lvs, ir (0.43%), equiv
+against the resynthesized patched partition, rtl, gatesim, bench,
+coverage (lines 100%, branches 97.6%) and mutants (29 of 30 and 20 of
+20), and it wrote the change's figures to ``runs/signoff.csv``. The frozen
+check allowed the thirteen new flops on the clock tree, which its
+``except`` entry names. The new input paths first missed hold at FF by
+30.6 ps on extracted wires, which took two more routing rounds.
 
 3.2 Top
 -------

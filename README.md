@@ -22,8 +22,9 @@ electrical and clock slew on long wires and wide clock leaves (see run
 R10). Its drc run on the new grid had not ended when this was written. A
 repair stage on the routed wires' extracted parasitics is in the flow and
 runs as R11. The RTL is frozen at commit b41a42c (see below). The early
-ray termination ECO is built into the routed partition and passes the
-sign-off checks that were run on it (`doc/eco.rst`). The open sign-off
+ray termination ECO is built into the routed partition, which passes its
+own sign-off (SIGNOFF PASS); the top has not been reassembled with it yet
+(`doc/eco.rst`). The open sign-off
 items stand in `signoff/pending`. The table gives each target against its
 latest measured figure.
 
@@ -53,7 +54,7 @@ latest measured figure.
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R10 sign-off | met |
 | Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `tests/scan/run.sh`, R6 and R8; not run on R10 | met on R8 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R8 | `make views` recipe, `build/handoff/` | written; the top's fail sign-off |
-| Early ray termination ECO | signed off at both levels | partition: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved; timing, equiv, frozen, routing, clocks, electrical pass; bench, coverage and mutants passed on the first patch version; top not reassembled | `make eco-vrc_pipe`, `make eco-bench`, commit 188ce65 | partly done |
+| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 28 checks: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved, IR 0.43%; `make eco-bench` 5 of 5; top not reassembled | `signoff run signoff/vrc_pipe_eco.toml --record` at commit 188ce65, 25 min | partition met, top open |
 
 Figures before routing are estimates: the wires are not routed, and the
 SRAM views are typical only (derated 10%). The routed figures of R6 and R10
