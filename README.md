@@ -16,10 +16,10 @@ specification is `doc/specification.rst`, the ports and registers are in
 The design is not signed off as a whole. The partition is routed to GDS
 on its final outline and signed off (run R6, SIGNOFF PASS). The top is
 routed to GDS with the eight partitions merged (run R10, commit fce031d,
-no router violation). Its sign-off passes ir, lvs, levels and the clock
+no router violation). Its sign-off passes drc, ir, lvs, levels and the clock
 windows at the port registers, which R8 failed, and still fails slack,
 electrical and clock slew on long wires and wide clock leaves (see run
-R10). Its drc run on the new grid had not ended when this was written. A
+R10). A
 repair stage on the routed wires' extracted parasitics is in the flow and
 runs as R11. The RTL is frozen at commit b41a42c (see below). The early
 ray termination ECO is built into the routed partition, which passes its
@@ -48,7 +48,7 @@ latest measured figure.
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R10 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.67% stacked | sign-off R6 and R10, `scripts/target_ir.tcl` | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with record, on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min | met |
-| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical, clocks (slew of 10 clock pins); ir, levels, lvs and 19 more pass; drc not finished | R10, commit fce031d, `--only` runs of 23, 10 and (decks) more minutes | open |
+| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical, clocks (slew of 10 clock pins); drc (245 windows), lvs, ir, levels and 20 more pass | R10, commit fce031d, `--only` runs of 23 min, 10 min and 99 min (decks) | open |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
 | Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R10 sign-off | met |
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R10 sign-off | met |
