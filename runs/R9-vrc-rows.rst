@@ -79,6 +79,22 @@ The clocks check's items on port registers passed: the partitions and the
 top's port registers now arrive within its window, where R8 had the bottom
 row up to 128 ps late.
 
+``scripts/flat_timing.sh`` ran on R6 and R10 in func mode at SS and FF
+(shift and TT were not run). The top registers and the partition
+registers they feed now arrive within 16.2 ps of each other at SS and
+21.3 ps at FF, where R8 had the bottom row 84 to 149 ps late:
+
+.. code-block:: text
+
+   mode   corner       setup      hold bnd_setup  bnd_hold    budget      skew
+   func   slow        -162.0      -4.4    -162.0      60.9     -13.3      16.2
+   func   fast          78.2      -1.2      78.2      16.4      19.7      21.3
+
+The flat setup miss into ``u_pipe4`` is 67 ps worse than the views give,
+on the same input wire. The ring wrap and turn keep at least 307 ps of
+setup and 259 ps of hold, and the one set of partition budgets breaks
+only at ``pix_ready`` in ``u_pipe0`` and ``u_pipe2`` (-13.3 and -11.1 ps).
+
 .. image:: R10-vrc-final.png
 
 4 Diagnosis

@@ -38,8 +38,8 @@ latest measured figure.
 | Hold at FF, partition | 0 | +3.7 ps routed and extracted | R6, commit f45b846 | met |
 | Setup at SS, top | WNS 0 | -95.4 ps on 35 endpoints into bottom-row partitions; -14.2 ps at `scan_out[27]` | R10 sign-off | open |
 | Hold at FF and SS, top | 0 | -1.2 ps at FF on 5 endpoints; -12.3 ps at SS on one scan input | R10 sign-off | open |
-| Flat timing, eight contexts | no negative slack | setup -199.6 ps at SS into `u_pipe4`, hold -39.5 ps at FF into `u_pipe5`; shift at SS passes | `scripts/flat_timing.sh` on R6 and R8, five mode-corner sessions; not run on R10 | open |
-| Clock skew, top against partition registers (DR6) | within 45 ps | partitions -2.1 to +18.7 ps from the top mean at SS, +1.4 to +23.1 ps at FF (their views' insertion delay); flat figures of R10 not measured | `scripts/target_clock.tcl`, R10 | met on the views |
+| Flat timing, eight contexts | no negative slack | setup -162.0 ps at SS into `u_pipe4`, hold -4.4 ps at SS on a scan input, -1.2 ps at FF; ring wrap and turn keep 307 ps of setup and 259 ps of hold; budgets break at `pix_ready` in two copies by up to 13.3 ps | `scripts/flat_timing.sh` on R6 and R10, func at SS and FF (7 min); shift and TT not run on R10 | open |
+| Clock skew, top against partition registers (DR6) | within 45 ps | -14.3 to +16.2 ps at SS, 0.0 to +21.3 ps at FF (flat) | `scripts/flat_timing.sh`, R10 | met |
 | Starting utilisation, with scan flops | 52% | 52.03% | `make targets-vrc_pipe`, R6 | met |
 | Channels and side margins | at most 12 um | 11.934 um within rows, 10.530 um between rows | `scripts/target_channels.tcl`, R10 | met |
 | SLVT share | at most 35% | 0.5% partition, 0.0% top (8 of 20,954 cells) | target scripts, R6 and R10 | met |
