@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
-.. R9-vrc-rows.rst        Repeater rows, row-wise clock and new grid
+.. R9-vrc-rows.rst        Repeater rows, row clocks, grid and repair
 .. ------------------------------------------------------------------
 
-==================================================
-R9 and R10 Repeater Rows, Row Clocks and New Grid
-==================================================
+=========================================================
+R9 to R11 Repeater Rows, Row Clocks, New Grid and Repair
+=========================================================
 
 1 Runs
 ======
@@ -124,5 +124,31 @@ reached +5.6 ps and +6.0 ps on the routed and estimated wires before its
 detailed route, which ended with no violation after 57 minutes. The run
 then stopped at the stage's supply check, which asked the top's grid for
 supply pins that it does not have, so its database was not saved. The
-check was corrected and R11 was started again. The wide clock leaves
-need splitting after the tree is built.
+check was corrected and R11 was started again at commit daee5c7. It
+repaired the same 350 cells and 683 nets, routed them again with no
+violation (57 minutes) and finished without a second detailed route,
+since the flop on a clock trunk got its leaf buffer in the repair stage.
+``signoff run --only slack,electrical,clocks,parasitics,corners,equiv`` on
+R11:
+
+=========================  ================  ================
+Figure                     R10               R11
+=========================  ================  ================
+Setup at SS                -95.4 ps, 35 ep.  -35.6 ps, 10 ep.
+``scan_out[27]`` at SS     -14.2 ps          -9.4 ps
+Hold at SS                 -12.3 ps          +24.5 ps
+Hold at FF                 -1.2 ps           +1.9 ps
+Slew pins over, SS         271               90
+Capacitance pins over      2                 0
+Clock slew at TT           78.4 ps           78.5 ps
+Cells                      20,954            21,118
+=========================  ================  ================
+
+equiv passed on R11. The worst path still ends at a synthesised inverter
+in the north strip that drives 46 fF to ``u_pipe4/beam_voxel[15]``; the
+repair may resize it but not move it, since only new and resized cells
+move and a resized one stays near its place. The remaining slew misses
+sit in the pixel gather's capture registers. The wide clock leaves need
+splitting after the tree is built. R11's other checks were not run.
+
+.. image:: R11-vrc-final.png

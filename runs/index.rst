@@ -13,7 +13,7 @@ Each run below is recorded in a file of its own when it decided something.
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the
 SRAMs and 27 ps of setup uncertainty. Hold is at the fast corner with ideal
 clocks until a clock tree exists. Overflow and DRC count need global and
-detailed routing, which only R5, R6 and R8 to R10 have reached. Figures that rest on the
+detailed routing, which only R5, R6 and R8 to R11 have reached. Figures that rest on the
 typical-only SRAM views are estimates.
 
 The table lists every run in order.
@@ -32,6 +32,7 @@ R7     f45b846   vrc        clock tree  -12.1      -12.1      +6.0      0       
 R8     b41a42c   vrc        final       -148.7     -461.7     -34.3     0         0    464.1 x 259.5 um, cells 3,215 um2
 R9     fce031d   vrc        final       -28.1      -427.9     -3.1      0         0    464.1 x 259.5 um, R8's grid
 R10    fce031d   vrc        final       -95.4      -1,212.8   -2.9      0         0    464.1 x 259.5 um, cells 3,070 um2
+R11    daee5c7   vrc        final       -35.6      -128.4     +1.9      0         0    464.1 x 259.5 um, R10 repaired
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
 The RTL is frozen at commit b41a42c, the commit of R8's top. R6's
@@ -49,4 +50,4 @@ reason from a report, a review finding or a failing test.
 - R6: partition routed on its final outline, SIGNOFF PASS (``R6-vrc_pipe-route.rst``)
 - R7: the top's clock trunk and first global route (``R7-vrc-clock.rst``)
 - R8: first top route to GDS, its first sign-off run and flat timing (``R8-vrc-route.rst``)
-- R9 and R10: repeater rows between the partition rows, a clock branch for each row and the new top grid (``R9-vrc-rows.rst``)
+- R9 to R11: repeater rows between the partition rows, a clock branch for each row, the new top grid and the repair on extracted parasitics (``R9-vrc-rows.rst``)

@@ -9,7 +9,7 @@ holds the register file behind a byte-serial register ring. The
 specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![Top routed with its eight partitions and the repeater rows between them, run R10](runs/R10-vrc-final.png)
+![Top routed with its eight partitions and the repeater rows between them, run R11](runs/R11-vrc-final.png)
 
 ## Status
 
@@ -19,9 +19,10 @@ routed to GDS with the eight partitions merged (run R10, commit fce031d,
 no router violation). Its sign-off passes drc, ir, lvs, levels and the clock
 windows at the port registers, which R8 failed, and still fails slack,
 electrical and clock slew on long wires and wide clock leaves (see run
-R10). A
-repair stage on the routed wires' extracted parasitics is in the flow and
-runs as R11. The RTL is frozen at commit b41a42c (see below). The early
+R10). The
+repair stage on the routed wires' extracted parasitics (R11, commit
+daee5c7) brought setup from -95.4 to -35.6 ps and 271 slew misses to 90,
+and closed hold; R11's other checks were not run. The RTL is frozen at commit b41a42c (see below). The early
 ray termination ECO is built into the routed partition, which passes its
 own sign-off (SIGNOFF PASS); the top has not been reassembled with it yet
 (`doc/eco.rst`). The open sign-off
@@ -36,8 +37,8 @@ latest measured figure.
 | Cells and SRAMs as placed | about 206,000 and 40 | 8 x 25,260 routed partitions + 20,954 routed top cells = 223,034, and 40 SRAMs | R6, R10 | 8.3% over the plan's estimate |
 | Setup at SS, partition | WNS 0 | +21.1 ps routed and extracted | R6, commit f45b846 | met |
 | Hold at FF, partition | 0 | +3.7 ps routed and extracted | R6, commit f45b846 | met |
-| Setup at SS, top | WNS 0 | -95.4 ps on 35 endpoints into bottom-row partitions; -14.2 ps at `scan_out[27]` | R10 sign-off | open |
-| Hold at FF and SS, top | 0 | -1.2 ps at FF on 5 endpoints; -12.3 ps at SS on one scan input | R10 sign-off | open |
+| Setup at SS, top | WNS 0 | -35.6 ps on 10 endpoints into `u_pipe4`; -9.4 ps at `scan_out[27]` | R11 sign-off (`--only` timing checks), commit daee5c7 | open |
+| Hold at FF and SS, top | 0 | +1.9 ps at FF, +24.5 ps at SS | R11 sign-off | met |
 | Flat timing, eight contexts | no negative slack | setup -162.0 ps at SS into `u_pipe4`, hold -4.4 ps at SS on a scan input, -1.2 ps at FF; ring wrap and turn keep 307 ps of setup and 259 ps of hold; budgets break at `pix_ready` in two copies by up to 13.3 ps | `scripts/flat_timing.sh` on R6 and R10, func at SS and FF (7 min); shift and TT not run on R10 | open |
 | Clock skew, top against partition registers (DR6) | within 45 ps | -14.3 to +16.2 ps at SS, 0.0 to +21.3 ps at FF (flat) | `scripts/flat_timing.sh`, R10 | met |
 | Starting utilisation, with scan flops | 52% | 52.03% | `make targets-vrc_pipe`, R6 | met |
