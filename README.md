@@ -114,12 +114,14 @@ levels.
 | `make abstract-vrc_pipe` | partition LEF and Liberty for each corner |
 | `make place-vrc` | top synthesis, floorplan, power grid and global placement |
 | `make final-vrc_pipe` | partition clock tree, routing, fill, GDS and extracted timing |
-| `make final-vrc` | top clock trunk and trees, routing, fill, GDS and extracted timing |
+| `make final-vrc` | top clock trunk and trees, routing, repair on extracted parasitics (`make repair-vrc`), fill, GDS and extracted timing |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, in `build/handoff/` |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, then the project's own checks |
 | `make targets-vrc_pipe`, `make targets-vrc` | the targets that sign-off does not measure: utilisation, SLVT share, channels, clock arrival at port registers, IR split |
 | `make scan-shift` | shift through every scan chain of both routed netlists |
 | `make fourstate` | four-state reset check of the RTL and both netlists in Icarus |
+| `make eco-bench` | the testbench on the RTL with the early termination patch applied to a copy, with the change's own cases |
+| `make eco-vrc_pipe` | the early termination change merged into a copy of the routed partition, with its fill, GDS, SPEF and views, in `build/eco/vrc_pipe` |
 | `make picture-LEVEL` | a small PNG of the placed level (`PICTURE_STAGE=6_final` for the finished one) |
 
 `python3 model/gen_cases.py` regenerates the bench's cases in
