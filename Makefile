@@ -155,9 +155,10 @@ targets-vrc_pipe: build/vrc_pipe/2_floorplan.odb build/vrc_pipe/6_final.odb abst
 	exit $$status
 
 # The IR split reads both levels' sign-off runs, and the clock check the
-# partition's arrivals from targets-vrc_pipe.
+# partition's arrivals from targets-vrc_pipe. The slew at the partition
+# pins, which sign-off does not judge, is held to the library's limit.
 targets-vrc: build/vrc/2_floorplan.odb build/vrc/6_final.odb
-	@mkdir -p build/targets/vrc && rm -f build/targets/vrc/{vt,channels,clock,ir}.txt
+	@mkdir -p build/targets/vrc && rm -f build/targets/vrc/{vt,channels,clock,ir,pin_slew}.txt
 	@status=0; \
 	$(call target_script,vrc,vt,DATABASE=build/vrc/6_final.odb) || status=1; \
 	$(call target_script,vrc,channels,DATABASE=build/vrc/2_floorplan.odb) || status=1; \
@@ -165,7 +166,8 @@ targets-vrc: build/vrc/2_floorplan.odb build/vrc/6_final.odb
 	  PARTITION_ARRIVALS=build/targets/vrc_pipe/clock_arrivals.txt) || status=1; \
 	$(call target_script,vrc,ir,DATABASE=build/vrc/6_final.odb PARTITION_IR=build/signoff/vrc_pipe/ir \
 	  TOP_IR=build/signoff/vrc/ir) || status=1; \
-	for name in vt channels clock ir; do cat build/targets/vrc/$$name.txt || status=1; done; \
+	$(call target_script,vrc,pin_slew,DATABASE=build/vrc/6_final.odb SPEF=build/vrc/6_final.spef) || status=1; \
+	for name in vt channels clock ir pin_slew; do cat build/targets/vrc/$$name.txt || status=1; done; \
 	exit $$status
 
 # ------------------------------------------------------------------

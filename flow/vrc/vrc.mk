@@ -133,11 +133,23 @@ build/vrc/5_4_size.odb: build/vrc/5_3_eco.odb FORCE
 	  $(record); \
 	fi
 
-build/vrc/6_final.odb: build/vrc/5_4_size.odb build/vrc_pipe/6_final.odb FORCE
+# Wires that no driver size mends, and the clock leaves whose sinks still
+# see too much slew, get repeaters and second leaf buffers along their
+# routed wires, on the extraction of the driver sizing.
+build/vrc/5_5_repeat.odb: build/vrc/5_4_size.odb FORCE
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_repeat.tcl flow/vrc/setup.tcl \
+	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
+	  echo "repeaters of vrc on extracted parasitics"; \
+	  BLOCK=vrc STAGE=5_4_size $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_5_extract.log flow/vrc/extract_stage.tcl; \
+	  BLOCK=vrc $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_5_repeat.log flow/vrc/routed_repeat.tcl; \
+	  $(record); \
+	fi
+
+build/vrc/6_final.odb: build/vrc/5_5_repeat.odb build/vrc_pipe/6_final.odb FORCE
 	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/lib/finish.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing) $(vrc_pipe_views)/vrc_pipe.lef build/vrc_pipe/6_final.gds); then \
 	  echo "fill, GDS and routed timing of vrc"; \
-	  BLOCK=vrc ROUTED_STAGE=5_4_size $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/6_final.log flow/lib/finish.tcl; \
+	  BLOCK=vrc ROUTED_STAGE=5_5_repeat $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/6_final.log flow/lib/finish.tcl; \
 	  $(record); \
 	fi
 
@@ -169,7 +181,7 @@ $(vrc_views)/vrc_%.lib: build/vrc/6_final.odb FORCE
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: abstract-vrc_pipe abstract-vrc synth-vrc floorplan-vrc place-vrc cts-vrc route-vrc repair-vrc eco-route-vrc size-vrc final-vrc
+.PHONY: abstract-vrc_pipe abstract-vrc synth-vrc floorplan-vrc place-vrc cts-vrc route-vrc repair-vrc eco-route-vrc size-vrc repeat-vrc final-vrc
 
 abstract-vrc_pipe: $(vrc_pipe_views)/vrc_pipe.lef $(vrc_pipe_libs) ;
 
@@ -190,5 +202,7 @@ repair-vrc: build/vrc/5_2_repair.odb ;
 eco-route-vrc: build/vrc/5_3_eco.odb ;
 
 size-vrc: build/vrc/5_4_size.odb ;
+
+repeat-vrc: build/vrc/5_5_repeat.odb ;
 
 final-vrc: build/vrc/6_final.odb ;

@@ -1,0 +1,612 @@
+# ------------------------------------------------------------------
+# routed_repeat.tcl       Repeaters along routed wires of the top
+# ------------------------------------------------------------------
+
+# After driver sizing (5_4_size) the slew misses left at the top sit
+# behind wires whose own resistance sets the slew: nets that cross a
+# partition row detour through the column channels, and a stronger
+# driver cannot shorten them. The configuration nets into the
+# partition pins are of the same kind; the partition's timing view
+# gives those pins no transition limit, but the partition was timed
+# with the budgeted drive of a BUFx4 at each input.
+#
+# This stage walks each such net's routed wire, on the extracted
+# parasitics of 5_4_size, and puts repeaters along it:
+#
+# - the wire is read as a graph of its routed segments, and each load
+#   is reached from the driver along it, so that the repeaters follow
+#   the detour that the router took, not a Steiner estimate;
+# - going out from the driver (or from the last repeater), a repeater
+#   goes where the Elmore delay of the wire behind it reaches
+#   repeat_delay, and it drives every load beyond that point;
+# - clock leaves whose sinks still see too much slew are listed, not
+#   changed: a second leaf buffer on the parent net, as the routed ECO
+#   adds, had the parent net routed again, and in the stage's first run
+#   that delayed a sibling leaf by 25 ps at FF and broke hold on 60
+#   endpoints (-18.7 ps).
+#
+# Hold and the setup misses left are mended after the changes. Only the
+# new and resized cells move in legalisation, and only their nets are
+# routed again.
+
+source flow/lib/session.tcl
+source flow/lib/checks.tcl
+source flow/lib/repair.tcl
+
+# Selection at SS: a signal net is taken when an input pin on it sees
+# more slew than slew_select (ps), partition pins included. A clock
+# leaf is listed when a sink sees more than clock_slew_select.
+set slew_select       290.0
+set clock_slew_select 58.0
+# Repeater spacing: the Elmore delay of the wire between two repeaters
+# (ps), estimated from each layer's resistance and wire_ff_per_um. Nets
+# whose wire needs no repeater by this estimate are reported and left.
+set repeat_delay      25.0
+set layer_ohm_per_um  {M1 70.4 M2 46.2 M3 36.3 M4 20.3 M5 19.3 M6 11.9 M7 12.5}
+set wire_ff_per_um    0.2
+set repeater_cell     BUFx12f_ASAP7_75t_L
+set hold_margin       5
+set setup_margin      3
+
+set dry_run [expr {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN) eq "1"}]
+set source_stage [expr {[info exists ::env(SOURCE_STAGE)] ? $::env(SOURCE_STAGE) : "5_4_size"}]
+set stage 5_5_repeat
+
+# ------------------------------------------------------------------
+# Design and extracted timing
+# ------------------------------------------------------------------
+
+read_db $build_dir/$source_stage.odb
+read_timing_views
+read_partition_liberty
+set ::clock_tree_built 1
+read_constraints $sdc_file
+set_propagated_clock [all_clocks]
+
+set_cell_rules
+set_platform_rc
+set_grid_layer_rc
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Placement estimates first, so that every net that the changes touch
+# gets an estimate of its own; then the extracted parasitics over them
+# for all the nets that stay as routed.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/$source_stage.spef
+}
+report_stage_timing ${stage}_before
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${stage}_before_electrical.txt
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc pin_value {pin property} {
+  if {$pin eq "NULL" || $pin eq ""} {
+    return {}
+  }
+  set value [get_property $pin $property]
+  if {$value eq "" || ![string is double $value]} {
+    return {}
+  }
+  return $value
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc bterm_xy {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ------------------------------------------------------------------
+# Routed wire as a graph
+# ------------------------------------------------------------------
+
+# Segments of a net's wire: {x1 y1 x2 y2 layer} in dbu. A path or
+# junction starts afresh; a via keeps the point and changes the layer;
+# patches (rectangles) add nothing. Every point also stands as a
+# segment of no length, since the router writes a via where two wires
+# cross as a path of one point, inside both wires.
+proc wire_segments {net} {
+  set wire [$net getWire]
+  set segments {}
+  if {$wire eq "NULL"} {
+    return $segments
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == 12} {
+      break
+    }
+    if {$op in {0 1 2 3}} {
+      set previous {}
+    } elseif {$op in {4 5}} {
+      lassign [$decoder getPoint] x y
+      set layer [[$decoder getLayer] getName]
+      lappend segments [list $x $y $x $y $layer]
+      if {[llength $previous] == 2 && ($x != [lindex $previous 0] || $y != [lindex $previous 1])} {
+        lappend segments [list [lindex $previous 0] [lindex $previous 1] $x $y $layer]
+      }
+      set previous [list $x $y]
+    }
+  }
+  return $segments
+}
+
+# Graph of the segments, with nodes at their ends and wherever an end
+# of one lies inside another. Layers are merged at a point, which the
+# vias join anyway. Returns a dict: nodes (key -> {x y}) and edges
+# (key -> list of {other length_um ohm}).
+proc wire_graph {net} {
+  set segments [wire_segments $net]
+  set points {}
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2
+    dict set points "$x1,$y1" [list $x1 $y1]
+    dict set points "$x2,$y2" [list $x2 $y2]
+  }
+  set edges {}
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2 layer
+    if {$x1 == $x2 && $y1 == $y2} {
+      continue
+    }
+    set ohm 0.0
+    if {[dict exists $::layer_ohm_per_um $layer]} {
+      set ohm [dict get $::layer_ohm_per_um $layer]
+    }
+    # Points inside the segment, in order along it
+    set inner {}
+    dict for {key point} $points {
+      lassign $point px py
+      if {$x1 == $x2 && $px == $x1 && $py > min($y1, $y2) && $py < max($y1, $y2)} {
+        lappend inner [list [expr {abs($py - $y1)}] $key]
+      } elseif {$y1 == $y2 && $py == $y1 && $px > min($x1, $x2) && $px < max($x1, $x2)} {
+        lappend inner [list [expr {abs($px - $x1)}] $key]
+      }
+    }
+    set chain [list "$x1,$y1"]
+    foreach entry [lsort -integer -index 0 $inner] {
+      lappend chain [lindex $entry 1]
+    }
+    lappend chain "$x2,$y2"
+    for {set i 1} {$i < [llength $chain]} {incr i} {
+      set a [lindex $chain [expr {$i - 1}]]
+      set b [lindex $chain $i]
+      lassign [dict get $points $a] ax ay
+      lassign [dict get $points $b] bx by
+      set length [um [expr {abs($bx - $ax) + abs($by - $ay)}]]
+      dict lappend edges $a [list $b $length $ohm]
+      dict lappend edges $b [list $a $length $ohm]
+    }
+  }
+  # A pin joins the wires that reach it at different access points:
+  # the nodes inside its box are joined by edges of no length.
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set inside {}
+    dict for {key point} $points {
+      lassign $point px py
+      if {$px >= [$box xMin] - 20 && $px <= [$box xMax] + 20 && $py >= [$box yMin] - 20 && $py <= [$box yMax] + 20} {
+        lappend inside $key
+      }
+    }
+    for {set i 1} {$i < [llength $inside]} {incr i} {
+      set a [lindex $inside 0]
+      set b [lindex $inside $i]
+      dict lappend edges $a [list $b 0.0 0.0]
+      dict lappend edges $b [list $a 0.0 0.0]
+    }
+  }
+  return [dict create nodes $points edges $edges]
+}
+
+proc nearest_node {graph xy} {
+  lassign $xy x y
+  set best {}
+  set best_distance {}
+  dict for {key point} [dict get $graph nodes] {
+    lassign $point px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $key
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Shortest paths from the driver's node along the wire. Returns a dict:
+# distance (key -> um) and parent (key -> {parent length_um ohm}).
+proc wire_tree {graph root} {
+  set distance [dict create $root 0.0]
+  set parent [dict create]
+  set done [dict create]
+  set edges [dict get $graph edges]
+  while {1} {
+    set best {}
+    dict for {key value} $distance {
+      if {![dict exists $done $key] && ($best eq "" || $value < [dict get $distance $best])} {
+        set best $key
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    dict set done $best 1
+    if {![dict exists $edges $best]} {
+      continue
+    }
+    foreach edge [dict get $edges $best] {
+      lassign $edge other length ohm
+      set candidate [expr {[dict get $distance $best] + $length}]
+      if {![dict exists $distance $other] || $candidate < [dict get $distance $other]} {
+        dict set distance $other $candidate
+        dict set parent $other [list $best $length $ohm]
+      }
+    }
+  }
+  return [dict create distance $distance parent $parent]
+}
+
+# Repeater points of a net. Going out from the root, each edge adds its
+# resistance and capacitance to what lies behind the last repeater; a
+# repeater goes where 0.5 R C reaches repeat_delay, and the sum starts
+# again from it. Returns a list of {x y distance_um child_key}, child_key
+# being the node at the far end of the edge that holds the repeater.
+proc repeater_points {graph tree root} {
+  set children [dict create]
+  dict for {child entry} [dict get $tree parent] {
+    dict lappend children [lindex $entry 0] $child
+  }
+  set points {}
+  # Stack of {key ohm_behind um_behind}
+  set stack [list [list $root 0.0 0.0]]
+  while {[llength $stack]} {
+    lassign [lindex $stack end] key ohm_behind um_behind
+    set stack [lrange $stack 0 end-1]
+    if {![dict exists $children $key]} {
+      continue
+    }
+    lassign [dict get $graph nodes $key] kx ky
+    foreach child [dict get $children $key] {
+      lassign [dict get $tree parent $child] from length ohm
+      lassign [dict get $graph nodes $child] cx cy
+      set r $ohm_behind
+      set l $um_behind
+      set along 0.0
+      # Step along the edge a micron at a time.
+      while {$along < $length} {
+        set step [expr {min(1.0, $length - $along)}]
+        set along [expr {$along + $step}]
+        set r [expr {$r + $step * $ohm}]
+        set l [expr {$l + $step}]
+        if {0.5 * $r * $l * $::wire_ff_per_um * 1e-3 >= $::repeat_delay && $along < $length} {
+          set fraction [expr {$along / $length}]
+          set x [expr {round($kx + ($cx - $kx) * $fraction)}]
+          set y [expr {round($ky + ($cy - $ky) * $fraction)}]
+          lappend points [list $x $y [expr {[dict get $tree distance $key] + $along}] $child]
+          set r 0.0
+          set l 0.0
+        }
+      }
+      lappend stack [list $child $r $l]
+    }
+  }
+  return $points
+}
+
+# Whether node key lies in the subtree below (or at) node top
+proc in_subtree {tree key top} {
+  while {1} {
+    if {$key eq $top} {
+      return 1
+    }
+    if {![dict exists $tree parent $key]} {
+      return 0
+    }
+    set key [lindex [dict get $tree parent $key] 0]
+  }
+}
+
+# ------------------------------------------------------------------
+# Selection
+# ------------------------------------------------------------------
+
+set signal_nets {}
+set clock_leaves {}
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if {$type ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set driver NULL
+  set worst_slew 0.0
+  set flops_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    set slew [pin_value [sta_pin $iterm] slew_max]
+    if {$slew ne "" && $slew > $worst_slew} {
+      set worst_slew $slew
+    }
+    if {![string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      set flops_only 0
+    }
+  }
+  if {$type eq "CLOCK"} {
+    if {$driver ne "NULL" && $flops_only && [string match BUF* [[[$driver getInst] getMaster] getName]] \
+        && $worst_slew > $clock_slew_select} {
+      lappend clock_leaves $net
+      puts [format "repeat: clock leaf %-34s slew %5.1f ps" [$net getName] $worst_slew]
+    }
+    continue
+  }
+  if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  if {$worst_slew > $slew_select} {
+    lappend signal_nets $net
+  }
+}
+puts "repeat: [llength $signal_nets] signal nets and [llength $clock_leaves] clock leaves selected"
+
+# Repeater plans: net -> list of {x y distance child_key}, and the
+# tree and load nodes that the insertion needs.
+set plans {}
+set unplanned 0
+foreach net $signal_nets {
+  set graph [wire_graph $net]
+  if {![dict size [dict get $graph nodes]]} {
+    puts "repeat: net [$net getName] has no routed wire, left"
+    incr unplanned
+    continue
+  }
+  set driver_xy {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver_xy [pin_xy $iterm]
+    }
+  }
+  if {$driver_xy eq ""} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver_xy [bterm_xy $bterm]
+      }
+    }
+  }
+  if {$driver_xy eq ""} {
+    puts "repeat: net [$net getName] has no driver, left"
+    incr unplanned
+    continue
+  }
+  set root [nearest_node $graph $driver_xy]
+  set tree [wire_tree $graph $root]
+  set loads {}
+  set reached 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set key [nearest_node $graph [pin_xy $iterm]]
+    if {![dict exists $tree distance $key]} {
+      set reached 0
+    }
+    lappend loads [list $iterm $key]
+  }
+  if {!$reached} {
+    puts "repeat: net [$net getName] has a load that its wire does not reach, left"
+    incr unplanned
+    continue
+  }
+  set points [repeater_points $graph $tree $root]
+  set far 0.0
+  foreach load $loads {
+    set far [expr {max($far, [dict get $tree distance [lindex $load 1]])}]
+  }
+  puts [format "repeat: net %-30s %3d loads, wire %6.1f um to the furthest, %d repeaters" \
+    [$net getName] [llength $loads] $far [llength $points]]
+  if {![llength $points]} {
+    incr unplanned
+    continue
+  }
+  lappend plans [list $net $tree $loads $points]
+}
+puts "repeat: [llength $plans] nets get repeaters, $unplanned selected nets are left as they are"
+
+if {$dry_run} {
+  puts "repeat: dry run, nothing changed"
+  exit
+}
+
+# ------------------------------------------------------------------
+# Changes
+# ------------------------------------------------------------------
+
+set places {}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -start_incremental
+
+# Repeaters of a net go in from the furthest out, so that each nearer
+# one drives the loads beyond it that no further repeater took, and the
+# inputs of the further repeaters next below it.
+set repeaters 0
+foreach plan $plans {
+  lassign $plan net tree loads points
+  set net_name [$net getName]
+  # Items: {instance pin key distance}
+  set items {}
+  foreach load $loads {
+    lassign $load iterm key
+    lappend items [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $key [dict get $tree distance $key]]
+  }
+  foreach point [lsort -real -decreasing -index 2 $points] {
+    lassign $point x y distance child
+    set taken {}
+    set kept {}
+    foreach item $items {
+      lassign $item inst_name pin_name key item_distance
+      if {$item_distance > $distance && [in_subtree $tree $key $child]} {
+        lappend taken $item
+      } else {
+        lappend kept $item
+      }
+    }
+    if {![llength $taken]} {
+      continue
+    }
+    set pins {}
+    foreach item $taken {
+      set pin [sta::find_pin [lindex $item 0]/[lindex $item 1]]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "no pin [lindex $item 0]/[lindex $item 1] on net $net_name"
+      }
+      lappend pins $pin
+    }
+    # insert_buffer appends a number to the names that it is given, so
+    # the new repeater is found as the driver of its first load.
+    insert_buffer -buffer_cell $repeater_cell -net [sta::find_net $net_name] -load_pins $pins \
+      -location [list [um $x] [um $y]] -buffer_name repeat_buffer_ -net_name repeat_net_
+    lassign [lindex $taken 0] inst_name pin_name
+    set new_net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    set repeater {}
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set repeater [$iterm getInst]
+      }
+    }
+    if {$repeater eq "" || [[$repeater getMaster] getName] ne $repeater_cell} {
+      error "no repeater found on the new net [$new_net getName] of $net_name"
+    }
+    # The new repeater is an item of the original net at its own point.
+    set input {}
+    foreach iterm [$repeater getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [[$iterm getMTerm] getName]
+      }
+    }
+    set items [concat $kept [list [list [$repeater getName] $input $child $distance]]]
+    incr repeaters
+  }
+}
+puts "repeat: $repeaters repeaters inserted"
+
+global_connect
+
+# Hold, then the setup misses left, on the estimates of the changed
+# nets and the extraction of the rest
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/$source_stage.spef
+}
+report_stage_timing ${stage}_inserted
+repair_timing -hold -hold_margin $hold_margin -verbose
+# Setup repair as flow/lib/repair.tcl's repair_setup, but without
+# buffer removal: removing a buffer joins two routed nets, and the
+# incremental global router then stopped on the joined net (GRT-0703,
+# no segment reaches the pin position).
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+foreach pattern $::dont_use_cells {
+  set_dont_use [get_lib_cells */$pattern]
+}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+set_cell_rules
+report_stage_timing ${stage}_changed
+check_slvt_share $stage
+
+# Legalisation moves only new and resized cells.
+set moving {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend moving $name
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation] && $name ni $moving} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend changed $net
+    }
+  }
+}
+set changed [lsort -unique $changed]
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "repeat: [llength $moving] cells added or resized, [llength $changed] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
+global_connect
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+set channel [open $report_dir/${stage}_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+set channel [open $report_dir/${stage}_summary.txt w]
+puts $channel [format "%-18s %d" signal_nets [llength $signal_nets]]
+puts $channel [format "%-18s %d" nets_repeated [llength $plans]]
+puts $channel [format "%-18s %d" nets_left $unplanned]
+puts $channel [format "%-18s %d" repeaters $repeaters]
+puts $channel [format "%-18s %d" clock_leaves_over [llength $clock_leaves]]
+puts $channel [format "%-18s %d" cells_changed [llength $moving]]
+puts $channel [format "%-18s %d" nets_routed_again [llength $changed]]
+puts $channel [format "%-18s %d" drc_violations $violations]
+close $channel
+if {$violations} {
+  save_stage ${stage}_failed
+  error "detailed route left $violations violations, listed in $report_dir/${stage}_drc.rpt"
+}
+check_supplies -dont_require_terminals
+save_stage $stage

@@ -9,7 +9,7 @@ holds the register file behind a byte-serial register ring. The
 specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![Top routed with its eight partitions and the repeater rows between them, run R13](runs/R13-vrc-final.png)
+![Top routed with its eight partitions and the repeater rows between them, run R15](runs/R15-vrc-final.png)
 
 ## Status
 
@@ -23,12 +23,17 @@ the routed database followed: repair on extracted parasitics (R11, commit
 daee5c7), a routed ECO of the crossing nets, far gates and wide clock
 leaves (R12, commit 039759d) and driver sizing on R12's extraction (R13).
 They brought setup at SS from -95.4 to -7.1 ps and the slew misses at SS
-from 271 to 24 pins, with hold met at every corner; the timing, electrical,
-clock, parasitics, corners and equivalence checks were run on R13 and its
-other checks were not. Rebuilt from an empty build folder at commit 86fcf50 (R14), the
+from 271 to 24 pins, with hold met at every corner. A fourth stage puts
+repeaters along the routed wires that no driver size mends (R15,
+`5_5_repeat`): the top's setup and hold now pass sign-off at every corner
+in both modes (+22.9 ps setup at SS, +4.0 ps hold at FF), and 12 slew
+pins at SS and 7 clock pins at TT remain over their limits. Rebuilt from an empty build folder at commit 86fcf50 (R14), the
 partition repeated R6's figures and passed its sign-off again, and the
 top repeated R11's figures through the repair stage and R12's routed
-ECO; the top's driver sizing and finishing were not run again. The RTL is frozen at commit b41a42c (see below). The early
+ECO; the top's driver sizing and finishing were not run again. R15 rebuilt
+both levels once more from an empty build folder, repeated R13's figures at the
+driver sizing, and passed the partition's and the ECO partition's
+sign-off again. The RTL is frozen at commit b41a42c (see below). The early
 ray termination ECO is built into the routed partition, which passes its
 own sign-off (SIGNOFF PASS); the top has not been reassembled with it yet
 (`doc/eco.rst`). The open sign-off
@@ -43,9 +48,10 @@ latest measured figure.
 | Cells and SRAMs as placed | about 206,000 and 40 | 8 x 25,260 routed partitions + 20,954 routed top cells = 223,034, and 40 SRAMs | R6, R10 | 8.3% over the plan's estimate |
 | Setup at SS, partition | WNS 0 | +21.1 ps routed and extracted | R6, commit f45b846 | met |
 | Hold at FF, partition | 0 | +3.7 ps routed and extracted | R6, commit f45b846 | met |
-| Setup at SS, top | WNS 0 | -7.1 ps on 11 endpoints (-40.9 ps in all) in the pixel gather; outputs +51.3 ps | R13 sign-off (`--only` timing checks), stage `5_4_size`, commit 86fcf50 | open |
-| Hold at FF and SS, top | 0 | +2.2 ps at FF, +29.7 ps at SS | R13 sign-off | met |
-| Slew and clock slew, top | no pin over the limit | 24 pins over at SS (16 at TT, 16 at FF), worst 0.767 ns at a repeater input behind a wire-bound net; clock slew 75.2 ps against 60 at TT on 4 pins | R13 sign-off | open |
+| Setup at SS, top | WNS 0 | +22.9 ps (`rotation[0]` to `beam_voxels[63]`); outputs +116.2 ps | R15 sign-off (`--only` timing checks), stage `5_5_repeat`, commit named in `runs/index.rst` | met |
+| Hold at FF and SS, top | 0 | +4.0 ps at FF, +29.7 ps at SS | R15 sign-off | met |
+| Slew and clock slew, top | no pin over the limit | 12 pins over at SS (7 at TT, 5 at FF), worst 0.515 ns at a repeater input behind a weak driver; clock slew 84.4 ps against 60 at TT on 7 pins | R15 sign-off | open |
+| Slew at partition input pins (own check; sign-off does not judge them) | 320 ps, the library's limit at a BUFx4 input | 25 of 1,944 pins over, worst 1,034.8 ps; 16 of them behind the top's single TIELOx1 and TIEHIx1 | `scripts/target_pin_slew.tcl`, R15 (956 over on R13) | open |
 | Flat timing, eight contexts | no negative slack | setup -162.0 ps at SS into `u_pipe4`, hold -4.4 ps at SS on a scan input, -1.2 ps at FF; ring wrap and turn keep 307 ps of setup and 259 ps of hold; budgets break at `pix_ready` in two copies by up to 13.3 ps | `scripts/flat_timing.sh` on R6 and R10, func at SS and FF (7 min); shift and TT not run on R10 | open |
 | Clock skew, top against partition registers (DR6) | within 45 ps | -14.3 to +16.2 ps at SS, 0.0 to +21.3 ps at FF (flat) | `scripts/flat_timing.sh`, R10 | met |
 | Starting utilisation, with scan flops | 52% | 52.03% | `make targets-vrc_pipe`, R6 | met |
@@ -56,7 +62,7 @@ latest measured figure.
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R10 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.67% stacked | sign-off R6 and R10, `scripts/target_ir.tcl` | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with record, on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min, and on R14's rebuild from an empty build folder at commit 86fcf50 in 15 min | met |
-| Top sign-off | SIGNOFF PASS | FAIL on R13: slack, electrical, clocks; parasitics, corners, equiv pass; the decks, lvs, ir and the rest last ran on R10 (drc in 245 windows, lvs, ir, levels and 20 more passed there) | R13 `--only` run of 4 min; R10, commit fce031d, `--only` runs of 23, 10 and 99 min | open |
+| Top sign-off | SIGNOFF PASS | not passed on R15: slack, parasitics, corners and equiv pass; electrical and clocks open (pending); the decks, lvs, ir and the rest last ran on R10 (drc in 245 windows, lvs, ir, levels and 20 more passed there) | R15 `--only` run of 2 min; R10, commit fce031d, `--only` runs of 23, 10 and 99 min | open |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
 | Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R10 sign-off | met |
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R10 sign-off | met |
@@ -87,8 +93,10 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - The partition's clock insertion delay is 206 ps at SS (R6), against the first estimate of 85 ps.
 - Hold at FF inside the partition is +3.7 ps, below the 6 ps that flat timing may take away.
 - The top's strip trees have leaf nets spanning up to 138 um, so 10 clock pins see more than 60 ps of slew at TT (R10). The tree builder formed them so despite the cluster limits it was given.
-- The global router gives no route over the partitions on M7: 3 of 259 long M7 segments of R12 lie over a partition, and the crossing nets detour through the column channels (R12). R13 counts 267 selected nets whose routed wire alone is estimated above 110 ps (Elmore); they are not mended, and no driver size can mend them.
-- Configuration nets into partition pins reach about 1.8 ns of slew at SS in R13. The partition's Liberty view gives its input pins no transition limit, so sign-off does not judge them. The partition was timed with its budgeted input transition, which these nets exceed; the effect inside the partition was not measured.
+- The global router gives no route over the partitions on M7: 3 of 259 long M7 segments of R12 lie over a partition, and the crossing nets detour through the column channels (R12). R15 mends the slew behind these detours with 1,362 repeaters along the routed wires, not the detours themselves.
+- The repeater stage spaces repeaters by wire delay alone and keeps each net's own driver, so a weak driver can still face a long first wire (`tile_start[6]`: an INVx1, 36 fF, 0.515 ns at SS in R15).
+- One TIELOx1 and one TIEHIx1 drive the `cfg_pipe_index` constants of all eight partitions across the die, so 16 partition pins see up to 1,034.8 ps of slew (R15). The repeater stage leaves tie nets alone. The partition's Liberty view gives its input pins no transition limit, so sign-off does not judge them; `scripts/target_pin_slew.tcl` does.
+- Splitting a wide clock leaf by a second leaf buffer on its parent net had the parent net routed again and delayed a sibling leaf by 25 ps at FF (R15's second attempt), so the wide leaves of R15 stand unsplit.
 - The early termination top (`make eco-vrc`, `signoff/vrc_eco.toml`) is written but has not been run.
 - Global routing estimates the long wires into the bottom row 100 to 150 ps short at SS, so repair on those estimates leaves setup and slew misses after routing (R9, R10). R9 and R10 differ only in the grid and their routed slack by 67 ps on the same placement.
 - The ECO's thirteen threshold registers join no scan chain, so the threshold and the comparison behind it are tested only in functional mode. The ECO's hold margin at FF is +2.8 ps.
@@ -124,10 +132,10 @@ levels.
 | `make abstract-vrc_pipe` | partition LEF and Liberty for each corner |
 | `make place-vrc` | top synthesis, floorplan, power grid and global placement |
 | `make final-vrc_pipe` | partition clock tree, routing, fill, GDS and extracted timing |
-| `make final-vrc` | top clock trunk and trees, routing, repair on extracted parasitics (`make repair-vrc`), the routed ECO of crossing nets and clock leaves (`make eco-route-vrc`), driver sizing on its extraction (`make size-vrc`), fill, GDS and extracted timing |
+| `make final-vrc` | top clock trunk and trees, routing, repair on extracted parasitics (`make repair-vrc`), the routed ECO of crossing nets and clock leaves (`make eco-route-vrc`), driver sizing on its extraction (`make size-vrc`), repeaters along the routed wires (`make repeat-vrc`), fill, GDS and extracted timing |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, in `build/handoff/` |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, then the project's own checks |
-| `make targets-vrc_pipe`, `make targets-vrc` | the targets that sign-off does not measure: utilisation, SLVT share, channels, clock arrival at port registers, IR split |
+| `make targets-vrc_pipe`, `make targets-vrc` | the targets that sign-off does not measure: utilisation, SLVT share, channels, clock arrival at port registers, IR split, slew at the partition input pins |
 | `make scan-shift` | shift through every scan chain of both routed netlists |
 | `make fourstate` | four-state reset check of the RTL and both netlists in Icarus |
 | `make eco-bench` | the testbench on the RTL with the early termination patch applied to a copy, with the change's own cases |
