@@ -144,12 +144,39 @@ which was not examined.
 
 .. image:: R15-vrc-final.png
 
-6 Whole sign-off
+6 Flat timing and scan shift
+============================
+
+``make flat-timing`` (``scripts/flat_timing.sh``, two threads) timed
+both final netlists with their extracted parasitics, the partition in
+all eight copies, in func at SS, FF and TT and in shift at SS and FF::
+
+    mode   corner       setup      hold bnd_setup  bnd_hold    budget      skew     s  result
+    func   slow          21.1      29.7     172.2      63.0      -0.8      32.8   120  FLAT FAIL
+    func   fast         148.8       3.3     408.7      20.7      15.0      16.8   109  FLAT PASS
+    func   typical      111.3      16.4     328.0      38.8      23.1      16.3   109  FLAT PASS
+    shift  slow        3225.3      29.7    4369.5      63.0      31.1      32.8    79  FLAT PASS
+    shift  fast        3336.4       4.0    4584.9      20.7      15.1      16.8    69  FLAT PASS
+
+The whole design meets setup (+21.1 ps at SS) and hold (+3.3 ps at FF)
+flat, where R10 missed setup by 162.0 ps; every boundary path keeps at
+least 172.2 ps of setup and 20.7 ps of hold. The one set of partition
+budgets breaks in one place: the part inside ``u_pipe7`` behind its
+``tile_start`` input has -0.8 ps at SS, the input whose INVx2 driver
+leaves 382.3 ps of slew at the pin (section 5). The top's registers and
+the copies' registers they feed arrive within 32.8 ps of each other at
+SS (DR6 allows 45). The ring wrap and turn keep at least 307.2 ps of
+setup and 214.2 ps of hold.
+
+``make scan-shift`` passed: 4 of 4 partition chains and 36 of 36 top
+chains shift through the routed netlists.
+
+7 Whole sign-off
 ================
 
-See section 7 for the whole run's result.
+See section 8 for the whole run's result.
 
-7 Next
+8 Next
 ======
 
 - Give each repeated net a strong driver or a first repeater beside a

@@ -52,8 +52,8 @@ latest measured figure.
 | Hold at FF and SS, top | 0 | +4.0 ps at FF, +29.7 ps at SS | R15 sign-off | met |
 | Slew and clock slew, top | no pin over the limit | 12 pins over at SS (7 at TT, 5 at FF), worst 0.515 ns at a repeater input behind a weak driver; clock slew 84.4 ps against 60 at TT on 7 pins | R15 sign-off | open |
 | Slew at partition input pins (own check; sign-off does not judge them) | 320 ps, the library's limit at a BUFx4 input | 25 of 1,944 pins over, worst 1,034.8 ps; 16 of them behind the top's single TIELOx1 and TIEHIx1 | `scripts/target_pin_slew.tcl`, R15 (956 over on R13) | open |
-| Flat timing, eight contexts | no negative slack | setup -162.0 ps at SS into `u_pipe4`, hold -4.4 ps at SS on a scan input, -1.2 ps at FF; ring wrap and turn keep 307 ps of setup and 259 ps of hold; budgets break at `pix_ready` in two copies by up to 13.3 ps | `scripts/flat_timing.sh` on R6 and R10, func at SS and FF (7 min); shift and TT not run on R10 | open |
-| Clock skew, top against partition registers (DR6) | within 45 ps | -14.3 to +16.2 ps at SS, 0.0 to +21.3 ps at FF (flat) | `scripts/flat_timing.sh`, R10 | met |
+| Flat timing, eight contexts | no negative slack | setup +21.1 ps at SS, hold +3.3 ps at FF; every boundary path keeps 172.2 ps of setup and 20.7 ps of hold; ring wrap and turn keep 307.2 ps of setup and 214.2 ps of hold; the budgets break once, -0.8 ps inside `u_pipe7` behind `tile_start` at SS | `make flat-timing` on R15, func at SS, FF and TT, shift at SS and FF | open by 0.8 ps |
+| Clock skew, top against partition registers (DR6) | within 45 ps | -32.8 to +15.1 ps at SS, -6.2 to +16.8 ps at FF (flat) | `make flat-timing`, R15 | met |
 | Starting utilisation, with scan flops | 52% | 52.03% | `make targets-vrc_pipe`, R6 | met |
 | Channels and side margins | at most 12 um | 11.934 um within rows, 10.530 um between rows | `scripts/target_channels.tcl`, R10 | met |
 | SLVT share | at most 35% | 0.5% partition, 0.0% top (8 of 20,954 cells) | target scripts, R6 and R10 | met |
@@ -66,7 +66,7 @@ latest measured figure.
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
 | Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R10 sign-off | met |
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R10 sign-off | met |
-| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `tests/scan/run.sh`, R6 and R8; not run on R10 | met on R8 |
+| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `make scan-shift` on R15 | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R8 | `make views` recipe, `build/handoff/` | written; the top's fail sign-off |
 | Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 28 checks: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved, IR 0.43%; `make eco-bench` 5 of 5; top not reassembled | `signoff run signoff/vrc_pipe_eco.toml --record` at commit 188ce65, 25 min | partition met, top open |
 
@@ -100,7 +100,7 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - The early termination top (`make eco-vrc`, `signoff/vrc_eco.toml`) is written but has not been run.
 - Global routing estimates the long wires into the bottom row 100 to 150 ps short at SS, so repair on those estimates leaves setup and slew misses after routing (R9, R10). R9 and R10 differ only in the grid and their routed slack by 67 ps on the same placement.
 - The ECO's thirteen threshold registers join no scan chain, so the threshold and the comparison behind it are tested only in functional mode. The ECO's hold margin at FF is +2.8 ps.
-- The flat timing breaks the one set of partition budgets at `pix_ready` in three copies (up to -14.0 ps of the 40% inside the partition at SS), and its budget split counts the port net outside the copy.
+- The flat timing of R15 breaks the one set of partition budgets once, by 0.8 ps inside `u_pipe7` behind its `tile_start` input at SS, an input with 382.3 ps of slew; its budget split counts the port net outside the copy. Flat hold at FF is +3.3 ps, a thin margin.
 - The top's hand-off views were written from R8, which fails sign-off. The view-writing and collecting commands were run directly on R8's databases, since the build folder's checksums followed commit b41a42c.
 - The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
 - The finishing stage does not count the DRC report of its incremental route after a clock ECO.
