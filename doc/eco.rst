@@ -256,5 +256,14 @@ again with the changed partition's layout. It stops when the changed
 partition's LEF differs from the one the top was routed with, or when the
 patch touches a file outside the partition's RTL. ``signoff/vrc_eco.toml``
 signs off that top against the changed partition's views and its
-sign-off report. The script and the configuration are written; neither
-has been run yet.
+sign-off report. The script also compares the copied database, DEF,
+SPEF and netlist with the frozen top's byte for byte, and stops on any
+difference.
+
+``make eco-vrc`` and ``signoff run signoff/vrc_eco.toml`` were first run
+on R15's top, then on R16's (see the run record of R15 and R16). The
+sign-off ends open: the frozen top's slew and clock slew misses carry
+over, and the frozen check stops with ``frozen.start is the final layout
+itself``, since the reassembled top's database is the frozen one. That
+check is a 'tool:' row of ``signoff/pending``, with the script's byte
+comparison standing in for it.

@@ -2,9 +2,9 @@
 .. R15-vrc-repeaters.rst  Repeaters along the top's routed wires
 .. ------------------------------------------------------------------
 
-===============================================
-R15 Repeaters Along the Top's Routed Wires
-===============================================
+=======================================================
+R15 and R16 Repeaters Along the Top's Routed Wires
+=======================================================
 
 1 Runs
 ======
@@ -29,7 +29,11 @@ Sign-off runs:
 - ``signoff run signoff/vrc.toml --only
   slack,electrical,clocks,parasitics,corners,equiv -j 8 --out
   build/signoff/vrc-timing`` on the finished top (2 minutes), and the
-  whole ``signoff run signoff/vrc.toml -j 11`` (section 6).
+  whole ``signoff run signoff/vrc.toml -j 11`` (section 8), on R15 and
+  again on R16.
+
+Paths through the partitions' SRAMs rest on their typical-only views,
+derated 10%, so the slack figures below are estimates on those paths.
 
 2 Driver sizing repeated R13
 ============================
@@ -144,7 +148,46 @@ which was not examined.
 
 .. image:: R15-vrc-final.png
 
-6 Flat timing and scan shift
+6 R16: strong drivers and tie cells
+===================================
+
+R16 ran the same stage with two additions, again from ``5_4_size``
+(``make final-vrc``): each repeated net's own driver, if a buffer or
+inverter weaker than BUFx12f or INVx8, takes BUFx16f or INVx8, and any
+other driver gets a repeater beside it; and each load of a constant that
+lies more than 20 um from its tie cell gets a tie cell of its own beside
+it. The stage resized 9 drivers, inserted 1,367 repeaters (5 of them
+beside drivers), added 22 tie cells on the two constant nets over the
+slew limit, changed 1,412 cells and routed 1,897 nets again, with no
+router violation.
+
+=========================  ================  ================
+Figure                     R15               R16
+=========================  ================  ================
+Setup at SS, flow          +6.8 ps           +7.6 ps
+Hold at FF, flow           +4.0 ps           +4.2 ps
+Setup at SS, sign-off      +22.9 ps          +21.7 ps
+Hold at FF, sign-off       +4.0 ps           +4.2 ps
+Slew pins over, SS         12                9
+Slew pins over, TT / FF    7 / 5             6 / 6
+Worst slew at SS           0.515 ns          0.456 ns
+Clock slew at TT           84.4 ps, 7 pins   86.4 ps, 7 pins
+Partition pins over 320    25                9
+Worst partition pin slew   1,034.8 ps        493.3 ps
+=========================  ================  ================
+
+The tie cells took every ``cfg_pipe_index`` pin under the limit, and
+``tile_start[6]`` left the list. The worst slew is now on a net that
+the stage did not select: ``net9441``, a BUFx16f (``wire9442``) with
+14 ps at its output and 455 ps at its one load, the pixel gather's
+``capture_data[19]`` register. The stage selects on the sized top's
+extraction, where that pin stood at 339 ps or less in R15 and under the
+290 ps selection here; its route changed when the nets around it were
+routed again. The other pins over are repeater inputs at up to 356 ps.
+
+.. image:: R16-vrc-final.png
+
+7 Flat timing and scan shift
 ============================
 
 ``make flat-timing`` (``scripts/flat_timing.sh``, two threads) timed
@@ -168,20 +211,70 @@ the copies' registers they feed arrive within 32.8 ps of each other at
 SS (DR6 allows 45). The ring wrap and turn keep at least 307.2 ps of
 setup and 214.2 ps of hold.
 
-``make scan-shift`` passed: 4 of 4 partition chains and 36 of 36 top
-chains shift through the routed netlists.
+On R16 the same run passed in every mode and corner::
 
-7 Whole sign-off
+    mode   corner       setup      hold bnd_setup  bnd_hold    budget      skew     s  result
+    func   slow          21.1      29.7     176.6      65.5       6.8      24.2   106  FLAT PASS
+    func   fast         150.0       3.3     404.4      18.2      15.0      12.0   118  FLAT PASS
+    func   typical      113.2      16.6     322.7      33.9      23.1       9.2   113  FLAT PASS
+    shift  slow        3226.1      29.7    4364.7      65.5      31.1      24.2    85  FLAT PASS
+    shift  fast        3337.0       4.2    4581.1      18.2      15.1      12.0    80  FLAT PASS
+
+``u_pipe7``'s ``tile_start`` budget rose to +6.8 ps once its driver was
+strong, the skew between the top's and the copies' registers fell to
+24.2 ps at SS and 12.0 ps at FF, and the ring wrap and turn keep at
+least 318.2 ps of setup and 222.0 ps of hold.
+
+``make scan-shift`` passed on R15 and on R16: 4 of 4 partition chains and 36 of 36
+top chains shift through the routed netlists.
+
+8 Whole sign-off
 ================
 
-See section 8 for the whole run's result.
+``signoff run signoff/vrc.toml -j 11`` on R15 took 19 minutes and ended::
 
-8 Next
+    PASS  drc          3 of 3 items passed, 1146 s
+            note: the deck ran on 245 of the die's 1222 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN vrc (not signed off): 27 passed; open: clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check passed except the two pending misses (electrical, clocks)
+and the record, which waits for a pass: lvs, ir (1.23% on VDD, 1.25% on
+VSS), routing (no open, short or rule violation), bench, coverage (lines
+99.8%, branches 99.0%), mutants (30 of 30, control 18 of 20, the two
+survivors of the README), gate simulation, crossings and the rest. The
+top's cells as placed number 22,579; its power on the workload is
+320.5 mW, of which 306.2 mW in the partitions' views.
+
+``make targets-vrc`` then passed every target but the new one: SLVT
+share 0.1% (31 of 22,579 cells), channels 11.934 um within rows and
+10.530 um between them, port registers and partitions within 44.2 ps of
+the top's mean arrival at SS (window 45.5), IR drop stacked with the
+partition's 1.66% on VDD and 1.67% on VSS; partition input slew failed
+(section 5).
+
+R16's whole run (``signoff run signoff/vrc.toml -j 11``, 20 minutes)
+ended the same way, ``SIGNOFF OPEN vrc (not signed off): 27 passed;
+open: clocks, electrical, record``, with drc in 1,181 s, IR drop 1.23%
+on VDD and 1.25% on VSS, 22,605 cells placed at the top and 320.5 mW.
+
+``make eco-vrc`` reassembled the early termination top for the first
+time (about a minute), and ``signoff run signoff/vrc_eco.toml`` was run
+on R15's copy in 26 minutes: ``SIGNOFF OPEN vrc_eco (not signed off):
+27 passed; open: frozen, clocks, electrical, record``. Its frozen check
+stops on a start database equal to the final one (``frozen.start is the
+final layout itself``), which ``signoff/pending`` lists as a tool row,
+with the reassembly script's byte comparison standing in (seen to fail
+on a copy with one line added to the DEF); its electrical and clock
+misses are the frozen top's.
+
+9 Next
 ======
 
-- Give each repeated net a strong driver or a first repeater beside a
-  weak one, and one tie cell beside each partition pin that a constant
-  drives.
+- Run the repeater stage a second time on its own extraction, for the
+  nets whose routes changed under it.
 - Split the wide clock leaves by a buffer between the leaf driver and
   its far sinks, or by moving the sinks, without routing their parent
   net again.

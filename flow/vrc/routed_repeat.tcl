@@ -19,6 +19,11 @@
 # - going out from the driver (or from the last repeater), a repeater
 #   goes where the Elmore delay of the wire behind it reaches
 #   repeat_delay, and it drives every load beyond that point;
+# - the net's own driver, if a buffer or inverter, takes a strong cell,
+#   and any other driver gets a repeater beside it, since a weak driver
+#   left in front of a long first wire kept 0.5 ns of slew (R15);
+# - a constant whose tie cell drives loads across the die gets a tie
+#   cell beside each far load;
 # - clock leaves whose sinks still see too much slew are listed, not
 #   changed: a second leaf buffer on the parent net, as the routed ECO
 #   adds, had the parent net routed again, and in the stage's first run
@@ -45,6 +50,15 @@ set repeat_delay      25.0
 set layer_ohm_per_um  {M1 70.4 M2 46.2 M3 36.3 M4 20.3 M5 19.3 M6 11.9 M7 12.5}
 set wire_ff_per_um    0.2
 set repeater_cell     BUFx12f_ASAP7_75t_L
+# The net's own driver: a buffer or inverter weaker than these takes the
+# strong cell; any other driver gets a repeater beside it.
+set strong_buffer     BUFx16f_ASAP7_75t_L
+set strong_inverter   INVx8_ASAP7_75t_L
+set strong_buffers    {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set strong_inverters  {INVx8_ASAP7_75t_L INVx11_ASAP7_75t_L INVx13_ASAP7_75t_L INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL}
+# A constant's load further than tie_span (um) from its tie cell gets a
+# tie cell of its own beside it.
+set tie_span          20.0
 set hold_margin       5
 set setup_margin      3
 
@@ -334,6 +348,7 @@ proc in_subtree {tree key top} {
 
 set signal_nets {}
 set clock_leaves {}
+set tie_nets {}
 foreach net [$block getNets] {
   set type [$net getSigType]
   if {$type ni {SIGNAL CLOCK}} {
@@ -364,13 +379,16 @@ foreach net [$block getNets] {
     continue
   }
   if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    if {$worst_slew > $slew_select} {
+      lappend tie_nets $net
+    }
     continue
   }
   if {$worst_slew > $slew_select} {
     lappend signal_nets $net
   }
 }
-puts "repeat: [llength $signal_nets] signal nets and [llength $clock_leaves] clock leaves selected"
+puts "repeat: [llength $signal_nets] signal nets, [llength $tie_nets] tie nets and [llength $clock_leaves] clock leaves selected"
 
 # Repeater plans: net -> list of {x y distance child_key}, and the
 # tree and load nodes that the insertion needs.
@@ -431,7 +449,7 @@ foreach net $signal_nets {
     incr unplanned
     continue
   }
-  lappend plans [list $net $tree $loads $points]
+  lappend plans [list $net $tree $loads $points [dict get $graph nodes $root] $root]
 }
 puts "repeat: [llength $plans] nets get repeaters, $unplanned selected nets are left as they are"
 
@@ -458,9 +476,34 @@ global_route -start_incremental
 # one drives the loads beyond it that no further repeater took, and the
 # inputs of the further repeaters next below it.
 set repeaters 0
+set drivers_resized 0
 foreach plan $plans {
-  lassign $plan net tree loads points
+  lassign $plan net tree loads points root_xy root
   set net_name [$net getName]
+  # The net's own driver is made strong, or gets a repeater beside it.
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && ![$inst isFixed]} {
+      if {$master ni $strong_buffers} {
+        replace_cell [sta::find_instance [$inst getName]] $strong_buffer
+        incr drivers_resized
+      }
+    } elseif {[string match INVx* $master] && ![$inst isFixed]} {
+      if {$master ni $strong_inverters} {
+        replace_cell [sta::find_instance [$inst getName]] $strong_inverter
+        incr drivers_resized
+      }
+    } else {
+      lappend points [list {*}$root_xy 0.0 $root]
+    }
+  }
   # Items: {instance pin key distance}
   set items {}
   foreach load $loads {
@@ -516,7 +559,51 @@ foreach plan $plans {
     incr repeaters
   }
 }
-puts "repeat: $repeaters repeaters inserted"
+puts "repeat: $repeaters repeaters inserted, $drivers_resized drivers resized"
+
+# Constants: each load far from its tie cell gets a tie cell of the
+# same kind beside it, on a net of its own.
+set ties_added 0
+foreach net $tie_nets {
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [pin_xy $driver] dx dy
+  set master [[$driver getInst] getMaster]
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver} {
+      continue
+    }
+    lassign [pin_xy $iterm] lx ly
+    if {[um [expr {abs($lx - $dx) + abs($ly - $dy)}]] <= $tie_span} {
+      continue
+    }
+    set name repeat_tie_$ties_added
+    set tie [odb::dbInst_create $block $master $name]
+    set tie_net [odb::dbNet_create $block ${name}_net]
+    $tie_net setSigType SIGNAL
+    $iterm disconnect
+    $iterm connect $tie_net
+    foreach pin [$tie getITerms] {
+      if {[$pin isOutputSignal]} {
+        $pin connect $tie_net
+      }
+    }
+    $tie setLocation $lx $ly
+    $tie setPlacementStatus PLACED
+    incr ties_added
+  }
+  # A tie cell left with no load goes.
+  if {[llength [$net getITerms]] == 1} {
+    set inst [$driver getInst]
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $inst
+  }
+}
+puts "repeat: $ties_added tie cells added beside their loads"
 
 global_connect
 
@@ -599,6 +686,9 @@ puts $channel [format "%-18s %d" signal_nets [llength $signal_nets]]
 puts $channel [format "%-18s %d" nets_repeated [llength $plans]]
 puts $channel [format "%-18s %d" nets_left $unplanned]
 puts $channel [format "%-18s %d" repeaters $repeaters]
+puts $channel [format "%-18s %d" drivers_resized $drivers_resized]
+puts $channel [format "%-18s %d" tie_nets [llength $tie_nets]]
+puts $channel [format "%-18s %d" ties_added $ties_added]
 puts $channel [format "%-18s %d" clock_leaves_over [llength $clock_leaves]]
 puts $channel [format "%-18s %d" cells_changed [llength $moving]]
 puts $channel [format "%-18s %d" nets_routed_again [llength $changed]]

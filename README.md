@@ -9,69 +9,71 @@ holds the register file behind a byte-serial register ring. The
 specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![Top routed with its eight partitions and the repeater rows between them, run R15](runs/R15-vrc-final.png)
+![Top routed with its eight partitions and the repeater rows between them, run R16](runs/R16-vrc-final.png)
 
 ## Status
 
 The design is not signed off as a whole. The partition is routed to GDS
-on its final outline and signed off (run R6, SIGNOFF PASS). The top is
-routed to GDS with the eight partitions merged (run R10, commit fce031d,
-no router violation). R10's sign-off passed drc, ir, lvs, levels and the
-clock windows at the port registers, and failed slack, electrical and
-clock slew on long wires and wide clock leaves. Three scripted stages on
-the routed database followed: repair on extracted parasitics (R11, commit
-daee5c7), a routed ECO of the crossing nets, far gates and wide clock
-leaves (R12, commit 039759d) and driver sizing on R12's extraction (R13).
-They brought setup at SS from -95.4 to -7.1 ps and the slew misses at SS
-from 271 to 24 pins, with hold met at every corner. A fourth stage puts
-repeaters along the routed wires that no driver size mends (R15,
-`5_5_repeat`): the top's setup and hold now pass sign-off at every corner
-in both modes (+22.9 ps setup at SS, +4.0 ps hold at FF), and 12 slew
-pins at SS and 7 clock pins at TT remain over their limits. Rebuilt from an empty build folder at commit 86fcf50 (R14), the
-partition repeated R6's figures and passed its sign-off again, and the
-top repeated R11's figures through the repair stage and R12's routed
-ECO; the top's driver sizing and finishing were not run again. R15 rebuilt
-both levels once more from an empty build folder, repeated R13's figures at the
-driver sizing, and passed the partition's and the ECO partition's
-sign-off again. The RTL is frozen at commit b41a42c (see below). The early
-ray termination ECO is built into the routed partition, which passes its
-own sign-off (SIGNOFF PASS); the top has not been reassembled with it yet
-(`doc/eco.rst`). The open sign-off
-items stand in `signoff/pending`. The table gives each target against its
-latest measured figure.
+on its final outline and signed off (run R6, SIGNOFF PASS, repeated on
+the rebuilds R14 and R15). The top is routed to GDS with the eight
+partitions merged; its latest run, R16, ends in `SIGNOFF OPEN`: 27 checks
+pass, drc, lvs, ir, slack (setup +21.7 ps at SS, hold +4.2 ps at FF in
+both modes), bench, coverage, mutants and gate simulation among them,
+and two stand open in `signoff/pending`: 9 slew pins at SS (worst
+0.456 ns against 0.32) and the clock slew at 7 pins at TT (86.4 ps
+against 60). Flat timing of both levels passes in every mode and corner
+on R16.
+
+The top's closure came in scripted stages on the routed database, each
+restarting from the one before: repair on extracted parasitics (R11),
+a routed ECO of the crossing nets, far gates and wide clock leaves
+(R12), driver sizing (R13) and repeaters along the routed wires with
+strong drivers and tie cells of their own for far constants (R15 and
+R16, `5_5_repeat`). Together they took setup at SS from -95.4 to
++21.7 ps and the slew misses at SS from 271 to 9 pins. R15 and R16 were
+built from an empty build folder, and repeated R13's figures up to the
+driver sizing.
+
+The RTL is frozen at commit b41a42c (see below). The early ray
+termination ECO is built into the routed partition, which passes its
+own sign-off (SIGNOFF PASS); the top reassembled with it
+(`make eco-vrc`) ends in `SIGNOFF OPEN` with the frozen top's two misses
+and a frozen check that the sign-off command cannot run on it
+(`doc/eco.rst`, `signoff/pending`). The table gives each target against
+its latest measured figure.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
 | Throughput, `slice_cycles` | at most 553 | 529 | sign-off bench, R6 and R10 | met on RTL and gates |
 | Partition cells, synthesis | about 24,000 (limit 48,000) | 22,210 | R6, commit f45b846 | met |
 | Top cells, synthesis | about 14,000 (limit 28,000) | 16,379 | R10, commit fce031d | within limit |
-| Cells and SRAMs as placed | about 206,000 and 40 | 8 x 25,260 routed partitions + 20,954 routed top cells = 223,034, and 40 SRAMs | R6, R10 | 8.3% over the plan's estimate |
+| Cells and SRAMs as placed | about 206,000 and 40 | 8 x 25,260 routed partitions + 22,605 routed top cells = 224,685, and 40 SRAMs | R6, R16 | 9.1% over the plan's estimate |
 | Setup at SS, partition | WNS 0 | +21.1 ps routed and extracted | R6, commit f45b846 | met |
 | Hold at FF, partition | 0 | +3.7 ps routed and extracted | R6, commit f45b846 | met |
-| Setup at SS, top | WNS 0 | +22.9 ps (`rotation[0]` to `beam_voxels[63]`); outputs +116.2 ps | R15 sign-off (`--only` timing checks), stage `5_5_repeat`, commit named in `runs/index.rst` | met |
-| Hold at FF and SS, top | 0 | +4.0 ps at FF, +29.7 ps at SS | R15 sign-off | met |
-| Slew and clock slew, top | no pin over the limit | 12 pins over at SS (7 at TT, 5 at FF), worst 0.515 ns at a repeater input behind a weak driver; clock slew 84.4 ps against 60 at TT on 7 pins | R15 sign-off | open |
-| Slew at partition input pins (own check; sign-off does not judge them) | 320 ps, the library's limit at a BUFx4 input | 25 of 1,944 pins over, worst 1,034.8 ps; 16 of them behind the top's single TIELOx1 and TIEHIx1 | `scripts/target_pin_slew.tcl`, R15 (956 over on R13) | open |
-| Flat timing, eight contexts | no negative slack | setup +21.1 ps at SS, hold +3.3 ps at FF; every boundary path keeps 172.2 ps of setup and 20.7 ps of hold; ring wrap and turn keep 307.2 ps of setup and 214.2 ps of hold; the budgets break once, -0.8 ps inside `u_pipe7` behind `tile_start` at SS | `make flat-timing` on R15, func at SS, FF and TT, shift at SS and FF | open by 0.8 ps |
-| Clock skew, top against partition registers (DR6) | within 45 ps | -32.8 to +15.1 ps at SS, -6.2 to +16.8 ps at FF (flat) | `make flat-timing`, R15 | met |
+| Setup at SS, top | WNS 0 | +21.7 ps (`rotation[0]` to `beam_voxels[63]`); outputs above +116 ps | R16 sign-off, stage `5_5_repeat`, commit named in `runs/index.rst` | met |
+| Hold at FF and SS, top | 0 | +4.2 ps at FF, +29.7 ps at SS | R16 sign-off | met |
+| Slew and clock slew, top | no pin over the limit | 9 pins over at SS (6 at TT, 6 at FF), worst 0.456 ns at a pixel gather register behind a net that the repeater stage did not select; clock slew 86.4 ps against 60 at TT on 7 pins | R16 sign-off | open |
+| Slew at partition input pins (own check; sign-off does not judge them) | 320 ps, the library's limit at a BUFx4 input | 9 of 1,944 pins over, worst 493.3 ps at `u_pipe5/beam_voxel[16]` | `scripts/target_pin_slew.tcl`, R16 (956 over on R13, 25 on R15) | open |
+| Flat timing, eight contexts | no negative slack | setup +21.1 ps at SS, hold +3.3 ps at FF; every boundary path keeps 176.6 ps of setup and 18.2 ps of hold; ring wrap and turn keep 318.2 ps of setup and 222.0 ps of hold; the one set of partition budgets holds in every copy (+6.8 ps at worst, `u_pipe7` behind `tile_start` at SS) | `make flat-timing` on R16, func at SS, FF and TT, shift at SS and FF (FLAT PASS; R15 broke the budget by 0.8 ps) | met |
+| Clock skew, top against partition registers (DR6) | within 45 ps | -24.2 to +6.6 ps at SS, +0.6 to +12.0 ps at FF (flat) | `make flat-timing`, R16 | met |
 | Starting utilisation, with scan flops | 52% | 52.03% | `make targets-vrc_pipe`, R6 | met |
-| Channels and side margins | at most 12 um | 11.934 um within rows, 10.530 um between rows | `scripts/target_channels.tcl`, R10 | met |
-| SLVT share | at most 35% | 0.5% partition, 0.0% top (8 of 20,954 cells) | target scripts, R6 and R10 | met |
+| Channels and side margins | at most 12 um | 11.934 um within rows, 10.530 um between rows | `scripts/target_channels.tcl`, R16 | met |
+| SLVT share | at most 35% | 0.5% partition, 0.1% top (31 of 22,605 cells) | target scripts, R6 and R16 | met |
 | Partition port registers against its abstract | within 45 ps | 24.5 ps SS, 15.4 ps FF, 18.4 ps TT | `make targets-vrc_pipe`, R6 | met |
-| Top port registers and partitions against the top's mean arrival | within 45.5 ps | one top register at +45.7 ps at SS; all others and every partition within, at every corner | `scripts/target_clock.tcl`, R10 | open by 0.2 ps |
-| Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R10 | met |
-| Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.67% stacked | sign-off R6 and R10, `scripts/target_ir.tcl` | met |
+| Top port registers and partitions against the top's mean arrival | within 45.5 ps | 39.0 ps at SS, 36.2 ps at FF, 36.9 ps at TT, each at a top register | `scripts/target_clock.tcl`, R16 | met |
+| Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R16 | met |
+| Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R16, `scripts/target_ir.tcl` | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with record, on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min, and on R14's rebuild from an empty build folder at commit 86fcf50 in 15 min | met |
-| Top sign-off | SIGNOFF PASS | not passed on R15: slack, parasitics, corners and equiv pass; electrical and clocks open (pending); the decks, lvs, ir and the rest last ran on R10 (drc in 245 windows, lvs, ir, levels and 20 more passed there) | R15 `--only` run of 2 min; R10, commit fce031d, `--only` runs of 23, 10 and 99 min | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on R16: 27 checks pass, drc, lvs and ir among them; electrical and clocks open (pending); record waits for a pass | R16, whole `signoff run signoff/vrc.toml -j 11`, 20 min (R15 the same, 19 min) | open |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
-| Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R10 sign-off | met |
-| Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R10 sign-off | met |
-| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `make scan-shift` on R15 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R8 | `make views` recipe, `build/handoff/` | written; the top's fail sign-off |
+| Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 and R16 sign-off | met |
+| Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6, R15 and R16 sign-off | met |
+| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `make scan-shift` on R15 and R16 | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R16 by `make views` | `build/handoff/` | written; the top's are not signed off |
 | Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 28 checks: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved, IR 0.43%; `make eco-bench` 5 of 5; top not reassembled | `signoff run signoff/vrc_pipe_eco.toml --record` at commit 188ce65, 25 min | partition met, top open |
 
 Figures before routing are estimates: the wires are not routed, and the
-SRAM views are typical only (derated 10%). The routed figures of R6 and R10
+SRAM views are typical only (derated 10%). The routed figures of R6, R10, R15 and R16
 also rest on the typical-only SRAM views for paths through the SRAMs.
 
 RTL freeze: the RTL is frozen at commit b41a42c. Its last change added an
@@ -94,14 +96,14 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - Hold at FF inside the partition is +3.7 ps, below the 6 ps that flat timing may take away.
 - The top's strip trees have leaf nets spanning up to 138 um, so 10 clock pins see more than 60 ps of slew at TT (R10). The tree builder formed them so despite the cluster limits it was given.
 - The global router gives no route over the partitions on M7: 3 of 259 long M7 segments of R12 lie over a partition, and the crossing nets detour through the column channels (R12). R15 mends the slew behind these detours with 1,362 repeaters along the routed wires, not the detours themselves.
-- The repeater stage spaces repeaters by wire delay alone and keeps each net's own driver, so a weak driver can still face a long first wire (`tile_start[6]`: an INVx1, 36 fF, 0.515 ns at SS in R15).
-- One TIELOx1 and one TIEHIx1 drive the `cfg_pipe_index` constants of all eight partitions across the die, so 16 partition pins see up to 1,034.8 ps of slew (R15). The repeater stage leaves tie nets alone. The partition's Liberty view gives its input pins no transition limit, so sign-off does not judge them; `scripts/target_pin_slew.tcl` does.
+- The repeater stage selects its nets on the sized top's extraction and runs once, so a net whose route changes under it is not mended (`net9441`, 0.456 ns at SS in R16).
+- The partition's Liberty view gives its input pins no transition limit, so sign-off does not judge them; `scripts/target_pin_slew.tcl` does, and 9 pins remain over 320 ps in R16.
 - Splitting a wide clock leaf by a second leaf buffer on its parent net had the parent net routed again and delayed a sibling leaf by 25 ps at FF (R15's second attempt), so the wide leaves of R15 stand unsplit.
-- The early termination top (`make eco-vrc`, `signoff/vrc_eco.toml`) is written but has not been run.
+- The early termination top's frozen check cannot run: sign-off stops when the start database equals the final one, which it does for a reassembled top (a 'tool:' row in `signoff/pending`); `eco/vrc_reassemble.sh` compares the copied database, DEF, SPEF and netlist byte for byte in its place.
 - Global routing estimates the long wires into the bottom row 100 to 150 ps short at SS, so repair on those estimates leaves setup and slew misses after routing (R9, R10). R9 and R10 differ only in the grid and their routed slack by 67 ps on the same placement.
 - The ECO's thirteen threshold registers join no scan chain, so the threshold and the comparison behind it are tested only in functional mode. The ECO's hold margin at FF is +2.8 ps.
-- The flat timing of R15 breaks the one set of partition budgets once, by 0.8 ps inside `u_pipe7` behind its `tile_start` input at SS, an input with 382.3 ps of slew; its budget split counts the port net outside the copy. Flat hold at FF is +3.3 ps, a thin margin.
-- The top's hand-off views were written from R8, which fails sign-off. The view-writing and collecting commands were run directly on R8's databases, since the build folder's checksums followed commit b41a42c.
+- The flat timing's budget split counts the port net outside the copy. Flat hold at FF is +3.3 ps (R16), a thin margin; the worst budget, +6.8 ps inside `u_pipe7` behind `tile_start` at SS, was -0.8 ps in R15.
+- The top's hand-off views were written from R16 by `make views`; R16 is not signed off (electrical and clock slew).
 - The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
 - The finishing stage does not count the DRC report of its incremental route after a clock ECO.
 
@@ -140,7 +142,7 @@ levels.
 | `make fourstate` | four-state reset check of the RTL and both netlists in Icarus |
 | `make eco-bench` | the testbench on the RTL with the early termination patch applied to a copy, with the change's own cases |
 | `make eco-vrc_pipe` | the early termination change merged into a copy of the routed partition, with its fill, GDS, SPEF and views, in `build/eco/vrc_pipe` |
-| `make eco-vrc` | the top reassembled with the ECO partition, in `build/eco/vrc` (written, not yet run) |
+| `make eco-vrc` | the top reassembled with the ECO partition, in `build/eco/vrc` |
 | `make picture-LEVEL` | a small PNG of the placed level (`PICTURE_STAGE=6_final` for the finished one) |
 
 `python3 model/gen_cases.py` regenerates the bench's cases in
