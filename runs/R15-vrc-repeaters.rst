@@ -268,7 +268,11 @@ stops on a start database equal to the final one (``frozen.start is the
 final layout itself``), which ``signoff/pending`` lists as a tool row,
 with the reassembly script's byte comparison standing in (seen to fail
 on a copy with one line added to the DEF); its electrical and clock
-misses are the frozen top's.
+misses are the frozen top's. The same pair of commands on R16's top
+(``signoff run signoff/vrc_eco.toml -j 11``, 27 minutes) ended the
+same way: ``SIGNOFF OPEN vrc_eco (not signed off): 27 passed; open:
+frozen, clocks, electrical, record``, with setup +21.7 ps and hold
++4.2 ps.
 
 9 Next
 ======

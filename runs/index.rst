@@ -38,7 +38,7 @@ R13    86fcf50   vrc        final       -7.1       -63.1      +2.2      0       
 R14    86fcf50   vrc_pipe   final       +21.1      0.0        +3.7      0         0    101.3 x 106.1 um, R6 rebuilt
 R14    86fcf50   vrc        repair      +5.6       0.0        +6.0      0         0    464.1 x 259.5 um, R11 rebuilt
 R15    b610988   vrc        final       +22.9      0.0        +4.0      0         0    464.1 x 259.5 um, R13 with repeaters
-R16    (below)   vrc        final       +21.7      0.0        +4.2      0         0    464.1 x 259.5 um, R15 with drivers and ties
+R16    aab1a49   vrc        final       +21.7      0.0        +4.2      0         0    464.1 x 259.5 um, R15 with drivers and ties
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
 The RTL is frozen at commit b41a42c, the commit of R8's top. R6's

@@ -70,7 +70,7 @@ its latest measured figure.
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6, R15 and R16 sign-off | met |
 | Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `make scan-shift` on R15 and R16 | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R16 by `make views` | `build/handoff/` | written; the top's are not signed off |
-| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 28 checks: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved, IR 0.43%; `make eco-bench` 5 of 5; top not reassembled | `signoff run signoff/vrc_pipe_eco.toml --record` at commit 188ce65, 25 min | partition met, top open |
+| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 29 checks: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R16: SIGNOFF OPEN, 27 checks pass (setup +21.7 ps, hold +4.2 ps), open: the frozen top's electrical and clocks, and frozen (a 'tool:' row) | partition: `signoff run signoff/vrc_pipe_eco.toml --record` at commit 188ce65 and again on R15's rebuild; top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11` on R16, 27 min | partition met, top open |
 
 Figures before routing are estimates: the wires are not routed, and the
 SRAM views are typical only (derated 10%). The routed figures of R6, R10, R15 and R16
@@ -94,11 +94,11 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - `scan_en` is buffered as a chain of about 23 buffers in series, not a tree.
 - The partition's clock insertion delay is 206 ps at SS (R6), against the first estimate of 85 ps.
 - Hold at FF inside the partition is +3.7 ps, below the 6 ps that flat timing may take away.
-- The top's strip trees have leaf nets spanning up to 138 um, so 10 clock pins see more than 60 ps of slew at TT (R10). The tree builder formed them so despite the cluster limits it was given.
-- The global router gives no route over the partitions on M7: 3 of 259 long M7 segments of R12 lie over a partition, and the crossing nets detour through the column channels (R12). R15 mends the slew behind these detours with 1,362 repeaters along the routed wires, not the detours themselves.
+- The top's strip trees have wide leaf nets, so 7 clock pins see up to 86.4 ps of slew at TT against 60 (R16; 10 pins in R10). The tree builder formed them so despite the cluster limits it was given.
+- The global router gives no route over the partitions on M7: 3 of 259 long M7 segments of R12 lie over a partition, and the crossing nets detour through the column channels (R12). R16 mends the slew behind these detours with 1,367 repeaters along the routed wires, not the detours themselves.
 - The repeater stage selects its nets on the sized top's extraction and runs once, so a net whose route changes under it is not mended (`net9441`, 0.456 ns at SS in R16).
 - The partition's Liberty view gives its input pins no transition limit, so sign-off does not judge them; `scripts/target_pin_slew.tcl` does, and 9 pins remain over 320 ps in R16.
-- Splitting a wide clock leaf by a second leaf buffer on its parent net had the parent net routed again and delayed a sibling leaf by 25 ps at FF (R15's second attempt), so the wide leaves of R15 stand unsplit.
+- Splitting a wide clock leaf by a second leaf buffer on its parent net had the parent net routed again and delayed a sibling leaf by 25 ps at FF (R15's second attempt), so the wide leaves of R15 and R16 stand unsplit.
 - The early termination top's frozen check cannot run: sign-off stops when the start database equals the final one, which it does for a reassembled top (a 'tool:' row in `signoff/pending`); `eco/vrc_reassemble.sh` compares the copied database, DEF, SPEF and netlist byte for byte in its place.
 - Global routing estimates the long wires into the bottom row 100 to 150 ps short at SS, so repair on those estimates leaves setup and slew misses after routing (R9, R10). R9 and R10 differ only in the grid and their routed slack by 67 ps on the same placement.
 - The ECO's thirteen threshold registers join no scan chain, so the threshold and the comparison behind it are tested only in functional mode. The ECO's hold margin at FF is +2.8 ps.
