@@ -24,11 +24,11 @@
 #   left in front of a long first wire kept 0.5 ns of slew (R15);
 # - a constant whose tie cell drives loads across the die gets a tie
 #   cell beside each far load;
-# - clock leaves whose sinks still see too much slew are listed, not
-#   changed: a second leaf buffer on the parent net, as the routed ECO
-#   adds, had the parent net routed again, and in the stage's first run
-#   that delayed a sibling leaf by 25 ps at FF and broke hold on 60
-#   endpoints (-18.7 ps).
+# - a clock leaf whose sinks still see too much slew has its buffer
+#   moved to the middle of its sinks; a second leaf buffer on the parent
+#   net, as the routed ECO adds, delayed a sibling leaf by 25 ps at FF
+#   and broke hold on 60 endpoints (-18.7 ps) in the stage's first run,
+#   and second leaf buffers on the leaf net broke hold and port skew.
 #
 # Hold and the setup misses left are mended after the changes. Only the
 # new and resized cells move in legalisation, and only their nets are
@@ -59,12 +59,16 @@ set strong_inverters  {INVx8_ASAP7_75t_L INVx11_ASAP7_75t_L INVx13_ASAP7_75t_L I
 # A constant's load further than tie_span (um) from its tie cell gets a
 # tie cell of its own beside it.
 set tie_span          20.0
+# A listed clock leaf's buffer further than clock_move_span (um) from
+# the middle of its sinks moves there, in the first pass only.
+set clock_move_span   10.0
+set move_clock_leaves [expr {![info exists ::env(MOVE_CLOCK_LEAVES)] || $::env(MOVE_CLOCK_LEAVES) ne "0"}]
 set hold_margin       5
 set setup_margin      3
 
 set dry_run [expr {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN) eq "1"}]
 set source_stage [expr {[info exists ::env(SOURCE_STAGE)] ? $::env(SOURCE_STAGE) : "5_4_size"}]
-set stage 5_5_repeat
+set stage [expr {[info exists ::env(REPEAT_STAGE)] ? $::env(REPEAT_STAGE) : "5_5_repeat"}]
 
 # ------------------------------------------------------------------
 # Design and extracted timing
@@ -605,6 +609,60 @@ foreach net $tie_nets {
 }
 puts "repeat: $ties_added tie cells added beside their loads"
 
+# Clock leaves: a listed leaf's buffer moves to the middle of its sinks'
+# bounding box, when it lies further than clock_move_span from it, so
+# that no sink is further along the leaf's wire than half its spread.
+# No stage is added: a second leaf buffer among the far sinks alone
+# (this stage's first trials) made the finishing stage read the leaf as
+# a trunk with flops on it and buffer each near flop after the last
+# repair (hold at FF -5.6 ps), and it clocked the far port registers
+# 34 ps later, over the port skew window (53.9 ps at SS against 45.5).
+# The move has the leaf's parent net routed again; only the first pass
+# moves (MOVE_CLOCK_LEAVES), so that the second pass repairs hold with
+# every clock net routed and extracted.
+set moved_leaves {}
+foreach net $clock_leaves {
+  set net_name [$net getName]
+  set driver NULL
+  set x_min {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    lassign [pin_xy $iterm] x y
+    if {$x_min eq ""} {
+      lassign [list $x $x $y $y] x_min x_max y_min y_max
+    }
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  set inst [$driver getInst]
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set cx [expr {($x_min + $x_max) / 2}]
+  set cy [expr {($y_min + $y_max) / 2}]
+  lassign [pin_xy $driver] dx dy
+  set distance [um [expr {abs($cx - $dx) + abs($cy - $dy)}]]
+  if {$distance <= $clock_move_span} {
+    puts [format "repeat: clock leaf %s: its buffer lies %.1f um from the middle of its sinks, left" $net_name $distance]
+    continue
+  }
+  if {!$move_clock_leaves} {
+    puts [format "repeat: clock leaf %s: its buffer lies %.1f um from the middle of its sinks, listed only" $net_name $distance]
+    continue
+  }
+  $inst setLocation [expr {$cx - $width / 2}] [expr {$cy - $height / 2}]
+  $inst setPlacementStatus PLACED
+  lappend moved_leaves [$inst getName]
+  puts [format "repeat: clock leaf %s: its buffer %s moved %.1f um to the middle of its %d sinks (%.1f x %.1f um)" \
+    $net_name [$inst getName] $distance [expr {[llength [$net getITerms]] - 1}] [um [expr {$x_max - $x_min}]] [um [expr {$y_max - $y_min}]]]
+}
+puts "repeat: [llength $moved_leaves] clock leaf buffers moved"
+
 global_connect
 
 # Hold, then the setup misses left, on the estimates of the changed
@@ -628,14 +686,30 @@ set_cell_rules
 report_stage_timing ${stage}_changed
 check_slvt_share $stage
 
-# Legalisation moves only new and resized cells.
+# Legalisation moves only new and resized cells. A cell that only took
+# another threshold voltage keeps its place and its wires, since the
+# platform's views of one cell in each flavour differ only in their
+# implant layers; in the stage's first run with clock leaves split, the
+# wires of such a cell's nets were routed again, and one of them, at an
+# input under an M7 strap's via stack, kept two shorts to VDD on M3
+# through three routes.
+proc footprint {master} {
+  return [regsub {_ASAP7_75t_(SL|L|R)$} $master {}]
+}
 set moving {}
 set locked {}
+set vt_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name] || [footprint [dict get $masters $name]] ne [footprint $master] || $name in $moved_leaves} {
     lappend moving $name
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    continue
+  }
+  if {[dict get $masters $name] ne $master} {
+    incr vt_swaps
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -669,9 +743,72 @@ foreach net $changed {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "repeat: [llength $moving] cells added or resized, [llength $changed] nets routed again"
+puts "repeat: [llength $moving] cells added or resized, $vt_swaps given another threshold voltage in place, [llength $changed] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
+
+# The incremental detailed route can stop with DRT-1231 (a pin without
+# an access point) on a net that was not routed again, whose pin lost
+# its access to a new neighbour; in the stage's first run with clock
+# leaves split it stopped so on a flop's SE pin in its third iteration,
+# and its second route then left three shorts to VDD on M3 beside the
+# die's north edge. The wires of the nets of such pins, or of the signal
+# nets in a violation, are destroyed, and the route is run again, at
+# most twice; violations left after that fail the stage below.
+set rerouted_nets {}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  set nets {}
+  if {$failed} {
+    set pins [lsort -unique [regexp -all -inline -line {Pin \S+ does not have access point} $route_log]]
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt > 2} {
+      error "detailed route stopped: $message"
+    }
+    set cause "a pin without access"
+    foreach line $pins {
+      regexp {^Pin (\S+)/([^/\s]+) does not have} $line -> inst_name pin_name
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        error "detailed route named a pin of an unknown instance: $line"
+      }
+      lappend nets [[$inst findITerm $pin_name] getNet]
+    }
+  } else {
+    set channel [open $report_dir/${stage}_drc.rpt]
+    set report [read $channel]
+    close $channel
+    if {![regexp -line {^\s*violation type:} $report] || $attempt > 2} {
+      break
+    }
+    set cause "a violation"
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $report] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "the route's violation report names an unknown net $name"
+      }
+      lappend nets $net
+    }
+  }
+  set count 0
+  foreach net [lsort -unique $nets] {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted_nets [$net getName]
+    puts "repeat: [$net getName] routed again, since detailed route left $cause on it"
+    incr count
+  }
+  if {!$count} {
+    if {$failed} {
+      error "detailed route stopped: $message, on supply nets only"
+    }
+    break
+  }
+}
 global_connect
 
 # ------------------------------------------------------------------
@@ -690,8 +827,11 @@ puts $channel [format "%-18s %d" drivers_resized $drivers_resized]
 puts $channel [format "%-18s %d" tie_nets [llength $tie_nets]]
 puts $channel [format "%-18s %d" ties_added $ties_added]
 puts $channel [format "%-18s %d" clock_leaves_over [llength $clock_leaves]]
+puts $channel [format "%-18s %d" clock_leaves_moved [llength $moved_leaves]]
 puts $channel [format "%-18s %d" cells_changed [llength $moving]]
+puts $channel [format "%-18s %d" vt_swaps_in_place $vt_swaps]
 puts $channel [format "%-18s %d" nets_routed_again [llength $changed]]
+puts $channel [format "%-18s %d" nets_routed_after [llength [lsort -unique $rerouted_nets]]]
 puts $channel [format "%-18s %d" drc_violations $violations]
 close $channel
 if {$violations} {

@@ -145,11 +145,24 @@ build/vrc/5_5_repeat.odb: build/vrc/5_4_size.odb FORCE
 	  $(record); \
 	fi
 
-build/vrc/6_final.odb: build/vrc/5_5_repeat.odb build/vrc_pipe/6_final.odb FORCE
+# A second pass of the same stage, on the first pass's own extraction,
+# takes the nets whose routes changed when the first pass routed its
+# nets again, and the repeater inputs that its wire estimate left over
+# the limit.
+build/vrc/5_6_repeat.odb: build/vrc/5_5_repeat.odb FORCE
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_repeat.tcl flow/vrc/setup.tcl \
+	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
+	  echo "second repeater pass of vrc on extracted parasitics"; \
+	  BLOCK=vrc STAGE=5_5_repeat $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_6_extract.log flow/vrc/extract_stage.tcl; \
+	  BLOCK=vrc SOURCE_STAGE=5_5_repeat REPEAT_STAGE=5_6_repeat MOVE_CLOCK_LEAVES=0 $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_6_repeat.log flow/vrc/routed_repeat.tcl; \
+	  $(record); \
+	fi
+
+build/vrc/6_final.odb: build/vrc/5_6_repeat.odb build/vrc_pipe/6_final.odb FORCE
 	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/lib/finish.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing) $(vrc_pipe_views)/vrc_pipe.lef build/vrc_pipe/6_final.gds); then \
 	  echo "fill, GDS and routed timing of vrc"; \
-	  BLOCK=vrc ROUTED_STAGE=5_5_repeat $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/6_final.log flow/lib/finish.tcl; \
+	  BLOCK=vrc ROUTED_STAGE=5_6_repeat $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/6_final.log flow/lib/finish.tcl; \
 	  $(record); \
 	fi
 
@@ -181,7 +194,7 @@ $(vrc_views)/vrc_%.lib: build/vrc/6_final.odb FORCE
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: abstract-vrc_pipe abstract-vrc synth-vrc floorplan-vrc place-vrc cts-vrc route-vrc repair-vrc eco-route-vrc size-vrc repeat-vrc final-vrc
+.PHONY: abstract-vrc_pipe abstract-vrc synth-vrc floorplan-vrc place-vrc cts-vrc route-vrc repair-vrc eco-route-vrc size-vrc repeat-vrc repeat2-vrc final-vrc
 
 abstract-vrc_pipe: $(vrc_pipe_views)/vrc_pipe.lef $(vrc_pipe_libs) ;
 
@@ -204,5 +217,7 @@ eco-route-vrc: build/vrc/5_3_eco.odb ;
 size-vrc: build/vrc/5_4_size.odb ;
 
 repeat-vrc: build/vrc/5_5_repeat.odb ;
+
+repeat2-vrc: build/vrc/5_6_repeat.odb ;
 
 final-vrc: build/vrc/6_final.odb ;
