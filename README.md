@@ -9,30 +9,36 @@ holds the register file behind a byte-serial register ring. The
 specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![Top routed with its eight partitions and the repeater rows between them, run R16](runs/R16-vrc-final.png)
+![Top routed with its eight partitions and the repeater rows between them, run R17](runs/R17-vrc-final.png)
 
 ## Status
 
-The design is not signed off as a whole. The partition is routed to GDS
-on its final outline and signed off (run R6, SIGNOFF PASS, repeated on
-the rebuilds R14 and R15). The top is routed to GDS with the eight
-partitions merged; its latest run, R16, ends in `SIGNOFF OPEN`: 27 checks
-pass, drc, lvs, ir, slack (setup +21.7 ps at SS, hold +4.2 ps at FF in
-both modes), bench, coverage, mutants and gate simulation among them,
-and two stand open in `signoff/pending`: 9 slew pins at SS (worst
-0.456 ns against 0.32) and the clock slew at 7 pins at TT (86.4 ps
-against 60). Flat timing of both levels passes in every mode and corner
-on R16.
+The design is not signed off as a whole yet: both levels pass `signoff`,
+but one target of the project's own misses. The partition is routed to
+GDS on its final outline and signed off (run R6, SIGNOFF PASS, repeated
+on the rebuilds R14 and R15). The top is routed to GDS with the eight
+partitions merged, and its latest run, R17 (commit d43226f), ends in
+`SIGNOFF PASS vrc: 29 passed`, recorded in `runs/signoff.csv`: drc, lvs,
+ir, routing, slack (setup +20.1 ps at SS, hold +5.2 ps at FF in both
+modes), electrical (worst slew 0.303 ns against 0.32), clocks (clock
+slew 54.1 ps against 60 at TT, port skew 22.8 ps against 45.5 at SS),
+bench, coverage, mutants and gate simulation among them. Flat timing of
+both levels passes in every mode and corner on R17, and every scan chain
+shifts. The miss is `scripts/target_clock.tcl`: top registers facing the
+partitions arrive up to 60.5 ps after the top's mean at SS, against
+45.5 (39.0 on R16); it stands in `signoff/pending` as `vrc_port_clock`.
 
 The top's closure came in scripted stages on the routed database, each
 restarting from the one before: repair on extracted parasitics (R11),
 a routed ECO of the crossing nets, far gates and wide clock leaves
-(R12), driver sizing (R13) and repeaters along the routed wires with
+(R12), driver sizing (R13), repeaters along the routed wires with
 strong drivers and tie cells of their own for far constants (R15 and
-R16, `5_5_repeat`). Together they took setup at SS from -95.4 to
-+21.7 ps and the slew misses at SS from 271 to 9 pins. R15 and R16 were
-built from an empty build folder, and repeated R13's figures up to the
-driver sizing.
+R16, `5_5_repeat`), and a second repeater pass on the first pass's own
+extraction with the far clock leaf buffers moved to their sinks' middle
+(R17, `5_6_repeat`). Together they took setup at SS from -95.4 to
++20.1 ps and the slew misses at SS from 271 pins to none. R15 and R16
+were built from an empty build folder, and repeated R13's figures up to
+the driver sizing; R17 restarted from R16's driver sizing.
 
 The RTL is frozen at commit b41a42c (see below). The early ray
 termination ECO is built into the routed partition, which passes its
@@ -47,33 +53,33 @@ its latest measured figure.
 | Throughput, `slice_cycles` | at most 553 | 529 | sign-off bench, R6 and R10 | met on RTL and gates |
 | Partition cells, synthesis | about 24,000 (limit 48,000) | 22,210 | R6, commit f45b846 | met |
 | Top cells, synthesis | about 14,000 (limit 28,000) | 16,379 | R10, commit fce031d | within limit |
-| Cells and SRAMs as placed | about 206,000 and 40 | 8 x 25,260 routed partitions + 22,605 routed top cells = 224,685, and 40 SRAMs | R6, R16 | 9.1% over the plan's estimate |
+| Cells and SRAMs as placed | about 206,000 and 40 | 8 x 25,260 routed partitions + 22,662 routed top cells = 224,742, and 40 SRAMs | R6, R17 | 9.1% over the plan's estimate |
 | Setup at SS, partition | WNS 0 | +21.1 ps routed and extracted | R6, commit f45b846 | met |
 | Hold at FF, partition | 0 | +3.7 ps routed and extracted | R6, commit f45b846 | met |
-| Setup at SS, top | WNS 0 | +21.7 ps (`rotation[0]` to `beam_voxels[63]`); outputs above +116 ps | R16 sign-off, stage `5_5_repeat`, commit named in `runs/index.rst` | met |
-| Hold at FF and SS, top | 0 | +4.2 ps at FF, +29.7 ps at SS | R16 sign-off | met |
-| Slew and clock slew, top | no pin over the limit | 9 pins over at SS (6 at TT, 6 at FF), worst 0.456 ns at a pixel gather register behind a net that the repeater stage did not select; clock slew 86.4 ps against 60 at TT on 7 pins | R16 sign-off | open |
-| Slew at partition input pins (own check; sign-off does not judge them) | 320 ps, the library's limit at a BUFx4 input | 9 of 1,944 pins over, worst 493.3 ps at `u_pipe5/beam_voxel[16]` | `scripts/target_pin_slew.tcl`, R16 (956 over on R13, 25 on R15) | open |
-| Flat timing, eight contexts | no negative slack | setup +21.1 ps at SS, hold +3.3 ps at FF; every boundary path keeps 176.6 ps of setup and 18.2 ps of hold; ring wrap and turn keep 318.2 ps of setup and 222.0 ps of hold; the one set of partition budgets holds in every copy (+6.8 ps at worst, `u_pipe7` behind `tile_start` at SS) | `make flat-timing` on R16, func at SS, FF and TT, shift at SS and FF (FLAT PASS; R15 broke the budget by 0.8 ps) | met |
-| Clock skew, top against partition registers (DR6) | within 45 ps | -24.2 to +6.6 ps at SS, +0.6 to +12.0 ps at FF (flat) | `make flat-timing`, R16 | met |
+| Setup at SS, top | WNS 0 | +20.1 ps (`rotation[0]` to `beam_voxels[63]`); outputs above +116 ps | R17 sign-off, stage `5_6_repeat`, commit d43226f | met |
+| Hold at FF and SS, top | 0 | +5.2 ps at FF, +29.4 ps at SS | R17 sign-off | met |
+| Slew and clock slew, top | no pin over the limit | no pin over: worst slew 0.303 ns at SS (`repeat_buffer_10932/A`), clock slew 54.1 ps at TT (`beam_fy[36]`); R16 had 9 slew pins up to 0.456 ns and 7 clock pins up to 86.4 ps | R17 sign-off | met |
+| Slew at partition input pins (own check; sign-off does not judge them) | 320 ps, the library's limit at a BUFx4 input | 0 of 1,944 pins over, worst 316.1 ps at `u_pipe4/beam_row[4]` | `scripts/target_pin_slew.tcl`, R17 (956 over on R13, 25 on R15, 9 on R16) | met |
+| Flat timing, eight contexts | no negative slack | setup +20.1 ps at SS, hold +3.3 ps at FF; every boundary path keeps 152.6 ps of setup and 18.8 ps of hold; ring wrap and turn keep 312.2 ps of setup and 217.4 ps of hold at SS, 121.1 ps of hold at FF; the one set of partition budgets holds in every copy (+7.3 ps at worst, `u_pipe7` behind `tile_start` at SS) | `make flat-timing` on R17, func at SS, FF and TT, shift at SS and FF (FLAT PASS; R15 broke the budget by 0.8 ps) | met |
+| Clock skew, top against partition registers (DR6) | within 45 ps | -29.2 to +13.5 ps at SS, -3.1 to +17.7 ps at FF (flat) | `make flat-timing`, R17 | met |
 | Starting utilisation, with scan flops | 52% | 52.03% | `make targets-vrc_pipe`, R6 | met |
-| Channels and side margins | at most 12 um | 11.934 um within rows, 10.530 um between rows | `scripts/target_channels.tcl`, R16 | met |
-| SLVT share | at most 35% | 0.5% partition, 0.1% top (31 of 22,605 cells) | target scripts, R6 and R16 | met |
+| Channels and side margins | at most 12 um | 11.934 um within rows, 10.530 um between rows | `scripts/target_channels.tcl`, R17 | met |
+| SLVT share | at most 35% | 0.5% partition, 0.1% top (31 of 22,662 cells) | target scripts, R6 and R17 | met |
 | Partition port registers against its abstract | within 45 ps | 24.5 ps SS, 15.4 ps FF, 18.4 ps TT | `make targets-vrc_pipe`, R6 | met |
-| Top port registers and partitions against the top's mean arrival | within 45.5 ps | 39.0 ps at SS, 36.2 ps at FF, 36.9 ps at TT, each at a top register | `scripts/target_clock.tcl`, R16 | met |
-| Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R16 | met |
-| Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R16, `scripts/target_ir.tcl` | met |
+| Top port registers and partitions against the top's mean arrival | within 45.5 ps | 60.5 ps at SS, 47.6 ps at FF, 52.2 ps at TT, each at a top register (`tile_init_clip[44]` at SS); R16 read 39.0, 36.2 and 36.9 ps | `scripts/target_clock.tcl`, R17 | open (`vrc_port_clock` in `signoff/pending`) |
+| Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R17 | met |
+| Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R17, `scripts/target_ir.tcl` | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with record, on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min, and on R14's rebuild from an empty build folder at commit 86fcf50 in 15 min | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on R16: 27 checks pass, drc, lvs and ir among them; electrical and clocks open (pending); record waits for a pass | R16, whole `signoff run signoff/vrc.toml -j 11`, 20 min (R15 the same, 19 min) | open |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv` | R17, whole `signoff run signoff/vrc.toml -j 11 --record` at commit d43226f, 20 min | met |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
-| Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 and R16 sign-off | met |
-| Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6, R15 and R16 sign-off | met |
-| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `make scan-shift` on R15 and R16 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R16 by `make views` | `build/handoff/` | written; the top's are not signed off |
+| Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15, R16 and R17 sign-off | met |
+| Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6, R15, R16 and R17 sign-off | met |
+| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `make scan-shift` on R15, R16 and R17 | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R17 by `make views`, each timing view in a session of its own | `build/handoff/` | written; R17 passes sign-off, with one target of the project's own open |
 | Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 29 checks: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R16: SIGNOFF OPEN, 27 checks pass (setup +21.7 ps, hold +4.2 ps), open: the frozen top's electrical and clocks, and frozen (a 'tool:' row) | partition: `signoff run signoff/vrc_pipe_eco.toml --record` at commit 188ce65 and again on R15's rebuild; top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11` on R16, 27 min | partition met, top open |
 
 Figures before routing are estimates: the wires are not routed, and the
-SRAM views are typical only (derated 10%). The routed figures of R6, R10, R15 and R16
+SRAM views are typical only (derated 10%). The routed figures of R6, R10, R15, R16 and R17
 also rest on the typical-only SRAM views for paths through the SRAMs.
 
 RTL freeze: the RTL is frozen at commit b41a42c. Its last change added an
@@ -94,18 +100,19 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - `scan_en` is buffered as a chain of about 23 buffers in series, not a tree.
 - The partition's clock insertion delay is 206 ps at SS (R6), against the first estimate of 85 ps.
 - Hold at FF inside the partition is +3.7 ps, below the 6 ps that flat timing may take away.
-- The top's strip trees have wide leaf nets, so 7 clock pins see up to 86.4 ps of slew at TT against 60 (R16; 10 pins in R10). The tree builder formed them so despite the cluster limits it was given.
-- The global router gives no route over the partitions on M7: 3 of 259 long M7 segments of R12 lie over a partition, and the crossing nets detour through the column channels (R12). R16 mends the slew behind these detours with 1,367 repeaters along the routed wires, not the detours themselves.
-- The repeater stage selects its nets on the sized top's extraction and runs once, so a net whose route changes under it is not mended (`net9441`, 0.456 ns at SS in R16).
-- The partition's Liberty view gives its input pins no transition limit, so sign-off does not judge them; `scripts/target_pin_slew.tcl` does, and 9 pins remain over 320 ps in R16.
-- Splitting a wide clock leaf by a second leaf buffer on its parent net had the parent net routed again and delayed a sibling leaf by 25 ps at FF (R15's second attempt), so the wide leaves of R15 and R16 stand unsplit.
+- The top's strip trees have wide leaf nets, formed so by the tree builder despite the cluster limits it was given. R17 moves the buffers of the four worst leaves to their sinks' middle (clock slew 54.1 ps at TT, against 86.4 on 7 pins in R16); two more leaves, `clknet_leaf_83` and `clknet_leaf_111`, see over 58 ps at SS and are only listed by the second pass. The moves had the leaves' parent nets routed again, and the top registers facing the partitions now arrive up to 60.5 ps after the top's mean at SS, over the 45.5 ps of `scripts/target_clock.tcl` (39.0 ps on R16).
+- The global router gives no route over the partitions on M7: 3 of 259 long M7 segments of R12 lie over a partition, and the crossing nets detour through the column channels (R12). R16 and R17 mend the slew behind these detours with 1,414 repeaters along the routed wires, not the detours themselves.
+- The repeater stage runs twice, each pass selecting on its input's extraction, so a net whose route changes under the second pass is not mended; R17's worst slew, 0.303 ns at SS, leaves 17 ps to the limit.
+- The partition's Liberty view gives its input pins no transition limit, so sign-off does not judge them; `scripts/target_pin_slew.tcl` does, and R17's worst is 316.1 ps against 320 (9 pins over in R16).
+- A second leaf buffer on a wide leaf's parent net delayed a sibling leaf by 25 ps at FF (R15's second attempt), and one among the far sinks on the leaf net itself made the finishing stage's trunk rule buffer the near flops after the last repair (hold -5.6 ps at FF) and clocked far port registers 34 ps late (R17's trials); R17 moves the leaf buffers instead. The repeater stage's first pass repairs hold on placement estimates of the moved leaves' wires, which read 17 ps too optimistic at FF; the second pass repairs it on the routed clock.
 - The early termination top's frozen check cannot run: sign-off stops when the start database equals the final one, which it does for a reassembled top (a 'tool:' row in `signoff/pending`); `eco/vrc_reassemble.sh` compares the copied database, DEF, SPEF and netlist byte for byte in its place.
 - Global routing estimates the long wires into the bottom row 100 to 150 ps short at SS, so repair on those estimates leaves setup and slew misses after routing (R9, R10). R9 and R10 differ only in the grid and their routed slack by 67 ps on the same placement.
 - The ECO's thirteen threshold registers join no scan chain, so the threshold and the comparison behind it are tested only in functional mode. The ECO's hold margin at FF is +2.8 ps.
-- The flat timing's budget split counts the port net outside the copy. Flat hold at FF is +3.3 ps (R16), a thin margin; the worst budget, +6.8 ps inside `u_pipe7` behind `tile_start` at SS, was -0.8 ps in R15.
-- The top's hand-off views were written from R16 by `make views`; R16 is not signed off (electrical and clock slew).
+- The flat timing's budget split counts the port net outside the copy. Flat hold at FF is +3.3 ps (R16 and R17), a thin margin; the worst budget, +7.3 ps inside `u_pipe7` behind `tile_start` at SS (R17), was -0.8 ps in R15.
+- The top's hand-off views were written from R17 by `make views`; R17 passes `signoff`, but its port register arrivals miss the project's own target (`vrc_port_clock`).
 - The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
 - The finishing stage does not count the DRC report of its incremental route after a clock ECO.
+- The repeater stage runs its detailed route again, at most twice, after a stop with DRT-1231 or on violations, with the wires of the named nets destroyed. In R17's trials the first kind of rerun routed past the stop, but the second left the same three shorts to VDD on M3 at an M7 strap's via stacks after each route, until swaps of threshold voltage kept their wires; R17 itself needed no rerun.
 
 ## Tools
 
@@ -134,7 +141,7 @@ levels.
 | `make abstract-vrc_pipe` | partition LEF and Liberty for each corner |
 | `make place-vrc` | top synthesis, floorplan, power grid and global placement |
 | `make final-vrc_pipe` | partition clock tree, routing, fill, GDS and extracted timing |
-| `make final-vrc` | top clock trunk and trees, routing, repair on extracted parasitics (`make repair-vrc`), the routed ECO of crossing nets and clock leaves (`make eco-route-vrc`), driver sizing on its extraction (`make size-vrc`), repeaters along the routed wires (`make repeat-vrc`), fill, GDS and extracted timing |
+| `make final-vrc` | top clock trunk and trees, routing, repair on extracted parasitics (`make repair-vrc`), the routed ECO of crossing nets and clock leaves (`make eco-route-vrc`), driver sizing on its extraction (`make size-vrc`), repeaters along the routed wires with far clock leaf buffers moved (`make repeat-vrc`), a second repeater pass on that pass's extraction (`make repeat2-vrc`), fill, GDS and extracted timing |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, in `build/handoff/` |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, then the project's own checks |
 | `make targets-vrc_pipe`, `make targets-vrc` | the targets that sign-off does not measure: utilisation, SLVT share, channels, clock arrival at port registers, IR split, slew at the partition input pins |
