@@ -261,9 +261,10 @@ SPEF and netlist with the frozen top's byte for byte, and stops on any
 difference.
 
 ``make eco-vrc`` and ``signoff run signoff/vrc_eco.toml`` were first run
-on R15's top, then on R16's (see the run record of R15 and R16). The
-sign-off ends open: the frozen top's slew and clock slew misses carry
-over, and the frozen check stops with ``frozen.start is the final layout
+on R15's top, then on R16's (see the run record of R15 and R16), where
+the frozen top's slew and clock slew misses carried over. On R17's top,
+which passes its own sign-off, they were run again (see the run record
+of R17). The frozen check stops with ``frozen.start is the final layout
 itself``, since the reassembled top's database is the frozen one. That
 check is a 'tool:' row of ``signoff/pending``, with the script's byte
 comparison standing in for it.

@@ -197,18 +197,45 @@ nets) and the rest passed as in R16.
   are ``u_depth_converter.gen_queue[2].queue_entry[21]`` and ``[2]``
   (+60.8 ps, not facing a partition), ``tile_init_clip[44]`` and
   ``[42]`` (+60.5 and +60.3 ps) and then ``beam_*`` registers of the
-  north strip at +49 to +54 ps, from sign-off's own clock arrivals. The
-  leaf moves are R17's only clock change, and they had the four leaves'
-  parent nets routed again; that is the likely cause, but which leaves
-  these registers hang on was not looked up. The miss stands in
-  ``signoff/pending`` as ``vrc_port_clock``.
+  north strip at +49 to +54 ps, from sign-off's own clock arrivals.
+  Looked up in the final database, the first three hang on
+  ``clknet_leaf_111`` and the ``beam_*`` registers on the routed ECO's
+  ``eco_clock_split_7`` and ``eco_clock_split_2``, and all three are
+  leaves of ``clknet_4_14__leaf_clock_north_net``: the parent net of
+  ``clknet_leaf_98``, whose buffer the first pass moved 41.8 um. That
+  net, already 152 um wide with 100 ps of slew at its far buffer input
+  in R16, was routed again to the moved buffer, and every leaf on it now
+  clocks later. The miss stands in ``signoff/pending`` as
+  ``vrc_port_clock``.
 - ``make views`` wrote the top's LEF and its three Liberty views from
   R17, each in a session of its own, and collected both levels' views
   in ``build/handoff/``.
 
-6 Next
+6 Early termination top
+=======================
+
+``make eco-vrc`` reassembled R17's top with the changed partition (15
+seconds; the script found the database, DEF, SPEF and netlist equal to
+the frozen top's), and ``signoff run signoff/vrc_eco.toml -j 11
+--record`` (19 minutes) ended::
+
+    PASS  drc          3 of 3 items passed, 1128 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN vrc_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+
+Its only open item is the frozen check, which stops again with
+``frozen.start is the final layout itself`` (the 'tool:' row of
+``signoff/pending``, tried again on this run). Setup is +20.1 ps at SS
+and hold +5.2 ps at FF, as on the frozen top; power on the workload is
+320.8 mW. The pending rows ``vrc_eco:electrical``, ``vrc_eco:clocks``
+and ``vrc_eco:record`` were removed before the run. The command wrote
+the run's figures to ``runs/signoff.csv`` though the verdict is open;
+they are kept, since the one open item is the tool row.
+
+7 Next
 ======
 
-- Bring the facing registers back within 45.5 ps: find the leaves of
-  the late registers, and balance the parent nets of the moved leaves,
-  or move the leaves' sinks rather than their buffers.
+- Bring the facing registers back within 45.5 ps: leave
+  ``clknet_leaf_98``'s buffer in place (its parent net is the long
+  ``clknet_4_14__leaf_clock_north_net``) and mend that leaf another way,
+  or move a leaf's buffer only where its parent net's wire does not grow.

@@ -42,10 +42,10 @@ the driver sizing; R17 restarted from R16's driver sizing.
 
 The RTL is frozen at commit b41a42c (see below). The early ray
 termination ECO is built into the routed partition, which passes its
-own sign-off (SIGNOFF PASS); the top reassembled with it
-(`make eco-vrc`) ends in `SIGNOFF OPEN` with the frozen top's two misses
-and a frozen check that the sign-off command cannot run on it
-(`doc/eco.rst`, `signoff/pending`). The table gives each target against
+own sign-off (SIGNOFF PASS); the top reassembled with it on R17
+(`make eco-vrc`) ends in `SIGNOFF OPEN` with 29 checks passed and only
+the frozen check open, which the sign-off command cannot run on a
+reassembled top (a 'tool:' row; `doc/eco.rst`, `signoff/pending`). The table gives each target against
 its latest measured figure.
 
 | Target | Limit | Measured | Where | State |
@@ -76,7 +76,7 @@ its latest measured figure.
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6, R15, R16 and R17 sign-off | met |
 | Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `make scan-shift` on R15, R16 and R17 | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R17 by `make views`, each timing view in a session of its own | `build/handoff/` | written; R17 passes sign-off, with one target of the project's own open |
-| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 29 checks: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R16: SIGNOFF OPEN, 27 checks pass (setup +21.7 ps, hold +4.2 ps), open: the frozen top's electrical and clocks, and frozen (a 'tool:' row) | partition: `signoff run signoff/vrc_pipe_eco.toml --record` at commit 188ce65 and again on R15's rebuild; top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11` on R16, 27 min | partition met, top open |
+| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 29 checks: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R17: SIGNOFF OPEN, 29 checks pass (setup +20.1 ps, hold +5.2 ps, drc, lvs, ir), open: frozen only (a 'tool:' row); the run wrote its figures to `runs/signoff.csv` | partition: `signoff run signoff/vrc_pipe_eco.toml --record` at commit 188ce65 and again on R15's rebuild; top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` on R17, 19 min | partition met, top open on the tool row alone |
 
 Figures before routing are estimates: the wires are not routed, and the
 SRAM views are typical only (derated 10%). The routed figures of R6, R10, R15, R16 and R17
@@ -100,7 +100,7 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - `scan_en` is buffered as a chain of about 23 buffers in series, not a tree.
 - The partition's clock insertion delay is 206 ps at SS (R6), against the first estimate of 85 ps.
 - Hold at FF inside the partition is +3.7 ps, below the 6 ps that flat timing may take away.
-- The top's strip trees have wide leaf nets, formed so by the tree builder despite the cluster limits it was given. R17 moves the buffers of the four worst leaves to their sinks' middle (clock slew 54.1 ps at TT, against 86.4 on 7 pins in R16); two more leaves, `clknet_leaf_83` and `clknet_leaf_111`, see over 58 ps at SS and are only listed by the second pass. The moves had the leaves' parent nets routed again, and the top registers facing the partitions now arrive up to 60.5 ps after the top's mean at SS, over the 45.5 ps of `scripts/target_clock.tcl` (39.0 ps on R16).
+- The top's strip trees have wide leaf nets, formed so by the tree builder despite the cluster limits it was given. R17 moves the buffers of the four worst leaves to their sinks' middle (clock slew 54.1 ps at TT, against 86.4 on 7 pins in R16); two more leaves, `clknet_leaf_83` and `clknet_leaf_111`, see over 58 ps at SS and are only listed by the second pass. The moves had the leaves' parent nets routed again; `clknet_leaf_98`'s parent, the 152 um wide `clknet_4_14__leaf_clock_north_net`, now clocks every leaf on it later, and the top registers facing the partitions arrive up to 60.5 ps after the top's mean at SS, over the 45.5 ps of `scripts/target_clock.tcl` (39.0 ps on R16).
 - The global router gives no route over the partitions on M7: 3 of 259 long M7 segments of R12 lie over a partition, and the crossing nets detour through the column channels (R12). R16 and R17 mend the slew behind these detours with 1,414 repeaters along the routed wires, not the detours themselves.
 - The repeater stage runs twice, each pass selecting on its input's extraction, so a net whose route changes under the second pass is not mended; R17's worst slew, 0.303 ns at SS, leaves 17 ps to the limit.
 - The partition's Liberty view gives its input pins no transition limit, so sign-off does not judge them; `scripts/target_pin_slew.tcl` does, and R17's worst is 316.1 ps against 320 (9 pins over in R16).
