@@ -84,7 +84,13 @@ set_propagated_clock [all_clocks]
 set_cell_rules
 set_platform_rc
 set_grid_layer_rc
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# The global router gives the clock range to clock nets without a
+# register clock pin, the trunks. A trunk routed again here, the parent
+# of a moved leaf buffer, keeps M6 and M7 as the repaired top's trunks
+# have them: with the stage's clock range of M4 to M7 it went to M4 and
+# M5 in R17, its far inputs rose from 117 to 152 ps of slew at SS, and
+# every leaf on it clocked 13 to 27 ps later.
+set_routing_layers -signal [join $signal_layers -] -clock M6-M7
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
