@@ -158,11 +158,27 @@ build/vrc/5_6_repeat.odb: build/vrc/5_5_repeat.odb FORCE
 	  $(record); \
 	fi
 
-build/vrc/6_final.odb: build/vrc/5_6_repeat.odb build/vrc_pipe/6_final.odb FORCE
+# A third pass, on the second pass's extraction, takes the nets that the
+# second pass's own wires pushed over: in R18's first build four nets of
+# 248 to 279 ps rose by 19 to 25% in coupling under the second pass's
+# new wires, one of them to 345 ps. Selecting from 250 ps in the second
+# pass instead (R18's second build) took 108 nets, and two of its new
+# repeater spans, planned on the old wires' layers, were routed again on
+# M3 alone over 118 um, which left 20.9 ps of setup and one slew pin.
+build/vrc/5_7_repeat.odb: build/vrc/5_6_repeat.odb FORCE
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_repeat.tcl flow/vrc/setup.tcl \
+	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
+	  echo "third repeater pass of vrc on extracted parasitics"; \
+	  BLOCK=vrc STAGE=5_6_repeat $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_7_extract.log flow/vrc/extract_stage.tcl; \
+	  BLOCK=vrc SOURCE_STAGE=5_6_repeat REPEAT_STAGE=5_7_repeat MOVE_CLOCK_LEAVES=0 $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_7_repeat.log flow/vrc/routed_repeat.tcl; \
+	  $(record); \
+	fi
+
+build/vrc/6_final.odb: build/vrc/5_7_repeat.odb build/vrc_pipe/6_final.odb FORCE
 	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/lib/finish.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing) $(vrc_pipe_views)/vrc_pipe.lef build/vrc_pipe/6_final.gds); then \
 	  echo "fill, GDS and routed timing of vrc"; \
-	  BLOCK=vrc ROUTED_STAGE=5_6_repeat $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/6_final.log flow/lib/finish.tcl; \
+	  BLOCK=vrc ROUTED_STAGE=5_7_repeat $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/6_final.log flow/lib/finish.tcl; \
 	  $(record); \
 	fi
 
@@ -194,7 +210,7 @@ $(vrc_views)/vrc_%.lib: build/vrc/6_final.odb FORCE
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: abstract-vrc_pipe abstract-vrc synth-vrc floorplan-vrc place-vrc cts-vrc route-vrc repair-vrc eco-route-vrc size-vrc repeat-vrc repeat2-vrc final-vrc
+.PHONY: abstract-vrc_pipe abstract-vrc synth-vrc floorplan-vrc place-vrc cts-vrc route-vrc repair-vrc eco-route-vrc size-vrc repeat-vrc repeat2-vrc repeat3-vrc final-vrc
 
 abstract-vrc_pipe: $(vrc_pipe_views)/vrc_pipe.lef $(vrc_pipe_libs) ;
 
@@ -219,5 +235,7 @@ size-vrc: build/vrc/5_4_size.odb ;
 repeat-vrc: build/vrc/5_5_repeat.odb ;
 
 repeat2-vrc: build/vrc/5_6_repeat.odb ;
+
+repeat3-vrc: build/vrc/5_7_repeat.odb ;
 
 final-vrc: build/vrc/6_final.odb ;
