@@ -2,20 +2,20 @@ name,figure,value
 vrc,bench_frame_end_ns,41904.5
 vrc,bench_frame_start_ns,16007.6
 vrc,bench_slice_cycles,529
-vrc,cell_area_um2,3562.23
+vrc,cell_area_um2,3564.24
 vrc,core_area_um2,117321
 vrc,die_area_um2,120428
 vrc,excepted_endpoints,5544
 vrc,exceptions,11
-vrc,hold_slack_ns,0.005164
+vrc,hold_slack_ns,0.006419
 vrc,max_delays_ns,14.909
 vrc,multicycles,7
 vrc,period_ns,0.909
-vrc,power_mw,320.566
-vrc,setup_slack_ns,0.020091
+vrc,power_mw,320.55
+vrc,setup_slack_ns,0.023444
 vrc,synth_cells,16379
 vrc,timed_endpoints,17636
-vrc,wire_length_um,476044
+vrc,wire_length_um,475995
 vrc_eco,bench_frame_end_ns,41904.5
 vrc_eco,bench_frame_start_ns,16007.6
 vrc_eco,bench_slice_cycles,529
