@@ -262,9 +262,10 @@ difference.
 
 ``make eco-vrc`` and ``signoff run signoff/vrc_eco.toml`` were first run
 on R15's top, then on R16's (see the run record of R15 and R16), where
-the frozen top's slew and clock slew misses carried over. On R17's top,
-which passes its own sign-off, they were run again (see the run record
-of R17). The frozen check stops with ``frozen.start is the final layout
-itself``, since the reassembled top's database is the frozen one. That
+the frozen top's slew and clock slew misses carried over. On R17's and
+R18's tops, which pass their own sign-off, they were run again (see the
+run records of R17 and R18). The frozen check stops with
+``frozen.start is the final layout itself``, since the reassembled
+top's database is the frozen one. That
 check is a 'tool:' row of ``signoff/pending``, with the script's byte
 comparison standing in for it.

@@ -19,20 +19,20 @@ vrc,wire_length_um,475995
 vrc_eco,bench_frame_end_ns,41904.5
 vrc_eco,bench_frame_start_ns,16007.6
 vrc_eco,bench_slice_cycles,529
-vrc_eco,cell_area_um2,3562.23
+vrc_eco,cell_area_um2,3564.24
 vrc_eco,core_area_um2,117321
 vrc_eco,die_area_um2,120428
 vrc_eco,excepted_endpoints,5960
 vrc_eco,exceptions,11
-vrc_eco,hold_slack_ns,0.005164
+vrc_eco,hold_slack_ns,0.006419
 vrc_eco,max_delays_ns,14.909
 vrc_eco,multicycles,7
 vrc_eco,period_ns,0.909
-vrc_eco,power_mw,320.824
-vrc_eco,setup_slack_ns,0.020091
+vrc_eco,power_mw,320.807
+vrc_eco,setup_slack_ns,0.023444
 vrc_eco,synth_cells,16379
 vrc_eco,timed_endpoints,17844
-vrc_eco,wire_length_um,476044
+vrc_eco,wire_length_um,475995
 vrc_pipe,bench_frame_end_ns,41904.5
 vrc_pipe,bench_frame_start_ns,16007.6
 vrc_pipe,bench_slice_cycles,529

@@ -160,8 +160,8 @@ build/vrc/5_6_repeat.odb: build/vrc/5_5_repeat.odb FORCE
 
 # A third pass, on the second pass's extraction, takes the nets that the
 # second pass's own wires pushed over: in R18's first build four nets of
-# 248 to 279 ps rose by 19 to 25% in coupling under the second pass's
-# new wires, one of them to 345 ps. Selecting from 250 ps in the second
+# 248 to 279 ps rose by 19 to 25% through the coupling of the second
+# pass's new wires, one of them to 345 ps. Selecting from 250 ps in the second
 # pass instead (R18's second build) took 108 nets, and two of its new
 # repeater spans, planned on the old wires' layers, were routed again on
 # M3 alone over 118 um, which left 20.9 ps of setup and one slew pin.

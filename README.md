@@ -9,24 +9,26 @@ holds the register file behind a byte-serial register ring. The
 specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![Top routed with its eight partitions and the repeater rows between them, run R17](runs/R17-vrc-final.png)
+![Top routed with its eight partitions and the repeater rows between them, run R18](runs/R18-vrc-final.png)
 
 ## Status
 
-The design is not signed off as a whole yet: both levels pass `signoff`,
-but one target of the project's own misses. The partition is routed to
-GDS on its final outline and signed off (run R6, SIGNOFF PASS, repeated
-on the rebuilds R14 and R15). The top is routed to GDS with the eight
-partitions merged, and its latest run, R17 (commit d43226f), ends in
-`SIGNOFF PASS vrc: 29 passed`, recorded in `runs/signoff.csv`: drc, lvs,
-ir, routing, slack (setup +20.1 ps at SS, hold +5.2 ps at FF in both
-modes), electrical (worst slew 0.303 ns against 0.32), clocks (clock
-slew 54.1 ps against 60 at TT, port skew 22.8 ps against 45.5 at SS),
-bench, coverage, mutants and gate simulation among them. Flat timing of
-both levels passes in every mode and corner on R17, and every scan chain
-shifts. The miss is `scripts/target_clock.tcl`: top registers facing the
-partitions arrive up to 60.5 ps after the top's mean at SS, against
-45.5 (39.0 on R16); it stands in `signoff/pending` as `vrc_port_clock`.
+Both levels pass `signoff`, and every target of the project's own
+scripts is met; the one item left open is the early termination top's
+frozen check, which the sign-off command cannot run (a 'tool:' row,
+below). The partition is routed to GDS on its final outline and signed
+off (run R6, SIGNOFF PASS, repeated on the rebuilds R14 and R15). The
+top is routed to GDS with the eight partitions merged, and its latest
+run, R18 (flow commit 76967cd), ends in `SIGNOFF PASS vrc: 29 passed`,
+recorded in `runs/signoff.csv`: drc, lvs, ir, routing, slack (setup
++23.4 ps at SS, hold +6.4 ps at FF in both modes), electrical (worst
+slew 0.290 ns against 0.32), clocks (clock slew 54.0 ps against 60 at
+TT, port skew 22.0 ps against 45.5 at SS), bench, coverage, mutants and
+gate simulation among them. Flat timing of both levels passes in every
+mode and corner on R18, every scan chain shifts, and `make targets-vrc`
+passes: the top registers facing the partitions arrive within 40.4 ps
+of the top's mean at SS, against 45.5 (60.5 on R17, whose miss was
+listed as `vrc_port_clock` and is closed).
 
 The top's closure came in scripted stages on the routed database, each
 restarting from the one before: repair on extracted parasitics (R11),
@@ -35,14 +37,16 @@ a routed ECO of the crossing nets, far gates and wide clock leaves
 strong drivers and tie cells of their own for far constants (R15 and
 R16, `5_5_repeat`), and a second repeater pass on the first pass's own
 extraction with the far clock leaf buffers moved to their sinks' middle
-(R17, `5_6_repeat`). Together they took setup at SS from -95.4 to
-+20.1 ps and the slew misses at SS from 271 pins to none. R15 and R16
+(R17, `5_6_repeat`), and a third pass on the second's extraction, with
+the trunk clock nets that the passes route again kept on M6 and M7
+(R18, `5_7_repeat`). Together they took setup at SS from -95.4 to
++23.4 ps and the slew misses at SS from 271 pins to none. R15 and R16
 were built from an empty build folder, and repeated R13's figures up to
-the driver sizing; R17 restarted from R16's driver sizing.
+the driver sizing; R17 and R18 restarted from R16's driver sizing.
 
 The RTL is frozen at commit b41a42c (see below). The early ray
 termination ECO is built into the routed partition, which passes its
-own sign-off (SIGNOFF PASS); the top reassembled with it on R17
+own sign-off (SIGNOFF PASS); the top reassembled with it on R18
 (`make eco-vrc`) ends in `SIGNOFF OPEN` with 29 checks passed and only
 the frozen check open, which the sign-off command cannot run on a
 reassembled top (a 'tool:' row; `doc/eco.rst`, `signoff/pending`). The table gives each target against
@@ -53,33 +57,33 @@ its latest measured figure.
 | Throughput, `slice_cycles` | at most 553 | 529 | sign-off bench, R6 and R10 | met on RTL and gates |
 | Partition cells, synthesis | about 24,000 (limit 48,000) | 22,210 | R6, commit f45b846 | met |
 | Top cells, synthesis | about 14,000 (limit 28,000) | 16,379 | R10, commit fce031d | within limit |
-| Cells and SRAMs as placed | about 206,000 and 40 | 8 x 25,260 routed partitions + 22,662 routed top cells = 224,742, and 40 SRAMs | R6, R17 | 9.1% over the plan's estimate |
+| Cells and SRAMs as placed | about 206,000 and 40 | 8 x 25,260 routed partitions + 22,664 routed top cells = 224,744, and 40 SRAMs | R6, R18 | 9.1% over the plan's estimate |
 | Setup at SS, partition | WNS 0 | +21.1 ps routed and extracted | R6, commit f45b846 | met |
 | Hold at FF, partition | 0 | +3.7 ps routed and extracted | R6, commit f45b846 | met |
-| Setup at SS, top | WNS 0 | +20.1 ps (`rotation[0]` to `beam_voxels[63]`); outputs above +116 ps | R17 sign-off, stage `5_6_repeat`, commit d43226f | met |
-| Hold at FF and SS, top | 0 | +5.2 ps at FF, +29.4 ps at SS | R17 sign-off | met |
-| Slew and clock slew, top | no pin over the limit | no pin over: worst slew 0.303 ns at SS (`repeat_buffer_10932/A`), clock slew 54.1 ps at TT (`beam_fy[36]`); R16 had 9 slew pins up to 0.456 ns and 7 clock pins up to 86.4 ps | R17 sign-off | met |
-| Slew at partition input pins (own check; sign-off does not judge them) | 320 ps, the library's limit at a BUFx4 input | 0 of 1,944 pins over, worst 316.1 ps at `u_pipe4/beam_row[4]` | `scripts/target_pin_slew.tcl`, R17 (956 over on R13, 25 on R15, 9 on R16) | met |
-| Flat timing, eight contexts | no negative slack | setup +20.1 ps at SS, hold +3.3 ps at FF; every boundary path keeps 152.6 ps of setup and 18.8 ps of hold; ring wrap and turn keep 312.2 ps of setup and 217.4 ps of hold at SS, 121.1 ps of hold at FF; the one set of partition budgets holds in every copy (+7.3 ps at worst, `u_pipe7` behind `tile_start` at SS) | `make flat-timing` on R17, func at SS, FF and TT, shift at SS and FF (FLAT PASS; R15 broke the budget by 0.8 ps) | met |
-| Clock skew, top against partition registers (DR6) | within 45 ps | -29.2 to +13.5 ps at SS, -3.1 to +17.7 ps at FF (flat) | `make flat-timing`, R17 | met |
+| Setup at SS, top | WNS 0 | +23.4 ps (`u_beam_sequencer.frame_state[2]` to `beam_flush[3]`); outputs above +112 ps | R18 sign-off, stage `5_7_repeat`, commit 76967cd | met |
+| Hold at FF and SS, top | 0 | +6.4 ps at FF, +29.1 ps at SS | R18 sign-off | met |
+| Slew and clock slew, top | no pin over the limit | no pin over: worst slew 0.290 ns at SS (`repeat_buffer_10936/A`), clock slew 54.0 ps at TT (`beam_fy[36]`); R16 had 9 slew pins up to 0.456 ns and 7 clock pins up to 86.4 ps | R18 sign-off | met |
+| Slew at partition input pins (own check; sign-off does not judge them) | 320 ps, the library's limit at a BUFx4 input | 0 of 1,944 pins over, worst 288.5 ps at `u_pipe5/beam_fx[1]` | `scripts/target_pin_slew.tcl`, R18 (956 over on R13, 25 on R15, 9 on R16, none on R17 with 316.1 ps) | met |
+| Flat timing, eight contexts | no negative slack | setup +21.1 ps at SS, hold +3.3 ps at FF; every boundary path keeps 153.2 ps of setup and 27.1 ps of hold; ring wrap and turn keep 369.2 ps of setup and 219.2 ps of hold at SS, 122.3 ps of hold at FF; the one set of partition budgets holds in every copy (+9.9 ps at worst, `u_pipe2` behind `pix_ready` at SS) | `make flat-timing` on R18, func at SS, FF and TT, shift at SS and FF (FLAT PASS; R15 broke the budget by 0.8 ps) | met |
+| Clock skew, top against partition registers (DR6) | within 45 ps | -27.4 to +4.6 ps at SS, -1.5 to +9.0 ps at FF (flat) | `make flat-timing`, R18 | met |
 | Starting utilisation, with scan flops | 52% | 52.03% | `make targets-vrc_pipe`, R6 | met |
-| Channels and side margins | at most 12 um | 11.934 um within rows, 10.530 um between rows | `scripts/target_channels.tcl`, R17 | met |
-| SLVT share | at most 35% | 0.5% partition, 0.1% top (31 of 22,662 cells) | target scripts, R6 and R17 | met |
+| Channels and side margins | at most 12 um | 11.934 um within rows, 10.530 um between rows | `scripts/target_channels.tcl`, R18 | met |
+| SLVT share | at most 35% | 0.5% partition, 0.1% top (31 of 22,664 cells) | target scripts, R6 and R18 | met |
 | Partition port registers against its abstract | within 45 ps | 24.5 ps SS, 15.4 ps FF, 18.4 ps TT | `make targets-vrc_pipe`, R6 | met |
-| Top port registers and partitions against the top's mean arrival | within 45.5 ps | 60.5 ps at SS, 47.6 ps at FF, 52.2 ps at TT, each at a top register (`tile_init_clip[44]` at SS); R16 read 39.0, 36.2 and 36.9 ps | `scripts/target_clock.tcl`, R17 | open (`vrc_port_clock` in `signoff/pending`) |
-| Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R17 | met |
-| Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R17, `scripts/target_ir.tcl` | met |
+| Top port registers and partitions against the top's mean arrival | within 45.5 ps | 40.4 ps at SS, 30.2 ps at FF, 33.7 ps at TT, each at a top register; R17 read 60.5, 47.6 and 52.2 ps | `scripts/target_clock.tcl` (`make targets-vrc`), R18 | met |
+| Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R18 | met |
+| Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R18, `scripts/target_ir.tcl` | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with record, on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min, and on R14's rebuild from an empty build folder at commit 86fcf50 in 15 min | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv` | R17, whole `signoff run signoff/vrc.toml -j 11 --record` at commit d43226f, 20 min | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv` | R18, whole `signoff run signoff/vrc.toml -j 11 --record` on flow commit 76967cd, 18 min (R17 passed too, at d43226f) | met |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
-| Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15, R16 and R17 sign-off | met |
-| Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6, R15, R16 and R17 sign-off | met |
-| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `make scan-shift` on R15, R16 and R17 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R17 by `make views`, each timing view in a session of its own | `build/handoff/` | written; R17 passes sign-off, with one target of the project's own open |
-| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 29 checks: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R17: SIGNOFF OPEN, 29 checks pass (setup +20.1 ps, hold +5.2 ps, drc, lvs, ir), open: frozen only (a 'tool:' row); the run wrote its figures to `runs/signoff.csv` | partition: `signoff run signoff/vrc_pipe_eco.toml --record` at commit 188ce65 and again on R15's rebuild; top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` on R17, 19 min | partition met, top open on the tool row alone |
+| Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off | met |
+| Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off | met |
+| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `make scan-shift` on R15 to R18 | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R18 by `make views`, each timing view in a session of its own | `build/handoff/` | written; both levels pass sign-off and the project's own targets |
+| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 29 checks: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18: SIGNOFF OPEN, 29 checks pass (setup +23.4 ps, hold +6.4 ps, drc, lvs, ir), open: frozen only (a 'tool:' row, tried again on R18); the run wrote its figures to `runs/signoff.csv` | partition: `signoff run signoff/vrc_pipe_eco.toml --record` at commit 188ce65 and again on R15's rebuild; top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` on R18, 18 min | partition met, top open on the tool row alone |
 
 Figures before routing are estimates: the wires are not routed, and the
-SRAM views are typical only (derated 10%). The routed figures of R6, R10, R15, R16 and R17
+SRAM views are typical only (derated 10%). The routed figures of R6, R10 and R15 to R18
 also rest on the typical-only SRAM views for paths through the SRAMs.
 
 RTL freeze: the RTL is frozen at commit b41a42c. Its last change added an
@@ -100,16 +104,15 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - `scan_en` is buffered as a chain of about 23 buffers in series, not a tree.
 - The partition's clock insertion delay is 206 ps at SS (R6), against the first estimate of 85 ps.
 - Hold at FF inside the partition is +3.7 ps, below the 6 ps that flat timing may take away.
-- The top's strip trees have wide leaf nets, formed so by the tree builder despite the cluster limits it was given. R17 moves the buffers of the four worst leaves to their sinks' middle (clock slew 54.1 ps at TT, against 86.4 on 7 pins in R16); two more leaves, `clknet_leaf_83` and `clknet_leaf_111`, see over 58 ps at SS and are only listed by the second pass. The moves had the leaves' parent nets routed again; `clknet_leaf_98`'s parent, the 152 um wide `clknet_4_14__leaf_clock_north_net`, now clocks every leaf on it later, and the top registers facing the partitions arrive up to 60.5 ps after the top's mean at SS, over the 45.5 ps of `scripts/target_clock.tcl` (39.0 ps on R16).
+- The top's strip trees have wide leaf nets, formed so by the tree builder despite the cluster limits it was given. R17 and R18 move the buffers of the four worst leaves to their sinks' middle (clock slew 54.0 ps at TT in R18, against 86.4 on 7 pins in R16); two more leaves, `clknet_leaf_83` and `clknet_leaf_111`, see over 58 ps at SS and are only listed by the second pass. The moves have the leaves' parent nets routed again; in R17 `clknet_leaf_98`'s parent, the 152 um wide `clknet_4_14__leaf_clock_north_net`, went from M6 and M7 to M4 and M5 and clocked every leaf on it 13 to 27 ps later (facing registers 60.5 ps off the top's mean at SS). R18 keeps such trunks on M6 and M7 (40.4 ps against 45.5), but that parent net still spans 152 um from a driver at its west end, with 110 ps of slew at its far inputs at SS; R18 leaves 5.1 ps to the target.
 - The global router gives no route over the partitions on M7: 3 of 259 long M7 segments of R12 lie over a partition, and the crossing nets detour through the column channels (R12). R16 and R17 mend the slew behind these detours with 1,414 repeaters along the routed wires, not the detours themselves.
-- The repeater stage runs twice, each pass selecting on its input's extraction, so a net whose route changes under the second pass is not mended; R17's worst slew, 0.303 ns at SS, leaves 17 ps to the limit.
-- The partition's Liberty view gives its input pins no transition limit, so sign-off does not judge them; `scripts/target_pin_slew.tcl` does, and R17's worst is 316.1 ps against 320 (9 pins over in R16).
+- The repeater stage runs three times, each pass selecting on its input's extraction over 290 ps; a net that the third pass's 14 rerouted nets push over is not mended. In R18 the second pass's new wires raised four nets' slew by 19 to 25% through coupling, to 310 to 345 ps, and the third pass took them and one more net over 290 ps; the finished top's worst slew is 0.290 ns at SS, 30 ps under the limit. A second pass selecting from 250 ps (R18's second build) took 108 nets and routed two repeater spans again on M3 alone, planned on the old wires' layers, and lost 20.9 ps of setup: the stage plans spacing on the layers of the wire it reads, not of the wire that the router gives the new nets.
+- The partition's Liberty view gives its input pins no transition limit, so sign-off does not judge them; `scripts/target_pin_slew.tcl` does, and R18's worst is 288.5 ps against 320 (316.1 in R17, 9 pins over in R16).
 - A second leaf buffer on a wide leaf's parent net delayed a sibling leaf by 25 ps at FF (R15's second attempt), and one among the far sinks on the leaf net itself made the finishing stage's trunk rule buffer the near flops after the last repair (hold -5.6 ps at FF) and clocked far port registers 34 ps late (R17's trials); R17 moves the leaf buffers instead. The repeater stage's first pass repairs hold on placement estimates of the moved leaves' wires, which read 17 ps too optimistic at FF; the second pass repairs it on the routed clock.
 - The early termination top's frozen check cannot run: sign-off stops when the start database equals the final one, which it does for a reassembled top (a 'tool:' row in `signoff/pending`); `eco/vrc_reassemble.sh` compares the copied database, DEF, SPEF and netlist byte for byte in its place.
 - Global routing estimates the long wires into the bottom row 100 to 150 ps short at SS, so repair on those estimates leaves setup and slew misses after routing (R9, R10). R9 and R10 differ only in the grid and their routed slack by 67 ps on the same placement.
 - The ECO's thirteen threshold registers join no scan chain, so the threshold and the comparison behind it are tested only in functional mode. The ECO's hold margin at FF is +2.8 ps.
-- The flat timing's budget split counts the port net outside the copy. Flat hold at FF is +3.3 ps (R16 and R17), a thin margin; the worst budget, +7.3 ps inside `u_pipe7` behind `tile_start` at SS (R17), was -0.8 ps in R15.
-- The top's hand-off views were written from R17 by `make views`; R17 passes `signoff`, but its port register arrivals miss the project's own target (`vrc_port_clock`).
+- The flat timing's budget split counts the port net outside the copy. Flat hold at FF is +3.3 ps (R16 to R18, inside the partition), a thin margin; the worst budget, +9.9 ps inside `u_pipe2` behind `pix_ready` at SS (R18), was +7.3 ps in R17 and -0.8 ps in R15.
 - The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
 - The finishing stage does not count the DRC report of its incremental route after a clock ECO.
 - The repeater stage runs its detailed route again, at most twice, after a stop with DRT-1231 or on violations, with the wires of the named nets destroyed. In R17's trials the first kind of rerun routed past the stop, but the second left the same three shorts to VDD on M3 at an M7 strap's via stacks after each route, until swaps of threshold voltage kept their wires; R17 itself needed no rerun.
@@ -141,7 +144,7 @@ levels.
 | `make abstract-vrc_pipe` | partition LEF and Liberty for each corner |
 | `make place-vrc` | top synthesis, floorplan, power grid and global placement |
 | `make final-vrc_pipe` | partition clock tree, routing, fill, GDS and extracted timing |
-| `make final-vrc` | top clock trunk and trees, routing, repair on extracted parasitics (`make repair-vrc`), the routed ECO of crossing nets and clock leaves (`make eco-route-vrc`), driver sizing on its extraction (`make size-vrc`), repeaters along the routed wires with far clock leaf buffers moved (`make repeat-vrc`), a second repeater pass on that pass's extraction (`make repeat2-vrc`), fill, GDS and extracted timing |
+| `make final-vrc` | top clock trunk and trees, routing, repair on extracted parasitics (`make repair-vrc`), the routed ECO of crossing nets and clock leaves (`make eco-route-vrc`), driver sizing on its extraction (`make size-vrc`), repeaters along the routed wires with far clock leaf buffers moved (`make repeat-vrc`), a second and a third repeater pass, each on the pass before's extraction (`make repeat2-vrc`, `make repeat3-vrc`), fill, GDS and extracted timing |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, in `build/handoff/` |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, then the project's own checks |
 | `make targets-vrc_pipe`, `make targets-vrc` | the targets that sign-off does not measure: utilisation, SLVT share, channels, clock arrival at port registers, IR split, slew at the partition input pins |
