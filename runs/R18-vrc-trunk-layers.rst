@@ -81,8 +81,10 @@ second pass's wires pushed over.
 
 ``make final-vrc`` with both changes ran ``5_5_repeat``,
 ``5_6_repeat``, ``5_7_repeat`` and ``6_final`` in 58 minutes. The first
-two passes repeated the first build's figures (the stage summaries are
-equal; the databases differ in a few bytes).
+two passes repeated the first build's figures: the stage summaries are
+equal, and the DEF written from the first pass's database is the same
+byte for byte in both builds (the database files themselves differ in
+their bytes, at the same size).
 
 First pass (``5_5_repeat``, on ``5_4_size``'s extraction): 472 signal
 nets, 1,367 repeaters, 9 drivers resized and 22 tie cells, and the same

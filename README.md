@@ -35,9 +35,9 @@ restarting from the one before: repair on extracted parasitics (R11),
 a routed ECO of the crossing nets, far gates and wide clock leaves
 (R12), driver sizing (R13), repeaters along the routed wires with
 strong drivers and tie cells of their own for far constants (R15 and
-R16, `5_5_repeat`), and a second repeater pass on the first pass's own
+R16, `5_5_repeat`), a second repeater pass on the first pass's own
 extraction with the far clock leaf buffers moved to their sinks' middle
-(R17, `5_6_repeat`), and a third pass on the second's extraction, with
+(R17, `5_6_repeat`), then a third pass on the second's extraction, with
 the trunk clock nets that the passes route again kept on M6 and M7
 (R18, `5_7_repeat`). Together they took setup at SS from -95.4 to
 +23.4 ps and the slew misses at SS from 271 pins to none. R15 and R16
