@@ -82,7 +82,7 @@ build/%/5_route.odb: build/%/4_cts.odb FORCE
 	fi
 
 build/%/6_final.odb: build/%/5_route.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/lib/finish.tcl flow/$*/setup.tcl constraints/$*.sdc); then \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/lib/drc_count.tcl flow/lib/finish.tcl flow/$*/setup.tcl constraints/$*.sdc); then \
 	  echo "fill, GDS and routed timing of $*"; \
 	  $(call openroad_stage,6_final,finish); \
 	  $(record); \
@@ -245,6 +245,7 @@ signoff_cores ?= 14
 # placed partition and of the synthesized top.
 ci: ci-flow synth-vrc abstract-vrc_pipe
 	python3 model/test_model.py
+	tclsh tests/drc_count/test.tcl
 	tests/fourstate/run.sh
 	$(SIGNOFF) run signoff/vrc_pipe.toml --only lock,design,bench,coverage,mutants -j $(signoff_cores) --out build/signoff/ci_vrc_pipe
 	$(SIGNOFF) run signoff/vrc.toml --only lock,design,bench,coverage,mutants -j $(signoff_cores) --out build/signoff/ci_vrc

@@ -6,6 +6,7 @@ source flow/lib/session.tcl
 source flow/lib/checks.tcl
 source flow/lib/repair.tcl
 source flow/lib/clock_leaves.tcl
+source flow/lib/drc_count.tcl
 
 # ------------------------------------------------------------------
 # Design
@@ -72,8 +73,19 @@ if {[llength $trunk_sinks]} {
   }
   puts "clock ECO: [expr {[llength $trunk_sinks] / 2}] leaf buffers, [llength [lsort -unique $changed]] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $report_dir/6_final_drc.rpt -verbose 1
+  set drc_file $report_dir/6_final_drc.rpt
+  file delete -force $drc_file
+  detailed_route -output_drc $drc_file -verbose 1
   global_connect
+
+  # The incremental route is held to the same bar as the routing stage:
+  # no violation left.
+  set violations [route_violations $drc_file]
+  puts "clock ECO: detailed route left $violations violations"
+  if {$violations} {
+    save_stage 6_final_failed
+    error "the clock ECO's detailed route left $violations violations, listed in $drc_file"
+  }
 }
 
 # ------------------------------------------------------------------
