@@ -160,6 +160,14 @@ if [ $level = vrc ]; then
   # The partition is built once as its own block, not once a copy.
   hierarchy=$work/hierarchy.vlt
   printf '`verilator_config\nhier_block -module "%s"\n' $partition > $hierarchy
+
+  # Verilator's makefile for a hierarchical build gives the block's
+  # source and makefile one rule with two targets, so that make with
+  # more than one job can verilate the block twice at once into the
+  # same folder; the library then lacks the block's model and the link
+  # fails (seen once, in R19's run of the top). The top is built with
+  # one job.
+  threads=1
 fi
 
 table=$work/chains.txt
