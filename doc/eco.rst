@@ -264,7 +264,9 @@ difference.
 on R15's top, then on R16's (see the run record of R15 and R16), where
 the frozen top's slew and clock slew misses carried over. On R17's and
 R18's tops, which pass their own sign-off, they were run again (see the
-run records of R17 and R18). The frozen check stops with
+run records of R17 and R18), and twice more in R19, on R18's files and
+after the finishing stage was run again (run record R19, 29 checks
+passed each time). The frozen check stops with
 ``frozen.start is the final layout itself``, since the reassembled
 top's database is the frozen one. That
 check is a 'tool:' row of ``signoff/pending``, with the script's byte
