@@ -140,14 +140,16 @@ eco-vrc_pipe: $(eco_pipe_dir)/6_final.odb $(eco_pipe_views)/vrc_pipe.lef \
 # Top
 # ------------------------------------------------------------------
 
-# The routed top with the changed partition's GDS. Its netlist, cells
-# and wires are the frozen top's, which the script checks it may keep.
+# The routed top on the changed partition's abstract and GDS. Its
+# netlist, cells and wires are the frozen top's, which the script checks
+# it may keep.
 eco_top_dir := build/eco/vrc
 
 $(eco_top_dir)/6_final.odb: build/vrc/6_final.odb $(eco_pipe_views)/vrc_pipe.lef $(eco_pipe_dir)/6_final.gds FORCE
 	@mkdir -p $(@D)
 	@if $(call changed,build/vrc/6_final.odb build/vrc/1_synth.v build/vrc_pipe/views/vrc_pipe.lef \
-	    $(eco_pipe_views)/vrc_pipe.lef $(eco_pipe_dir)/6_final.gds $(eco_pipe_patch) eco/vrc_reassemble.sh); then \
+	    build/vrc/6_final.def build/vrc/6_final.spef $(eco_pipe_views)/vrc_pipe.lef $(eco_pipe_dir)/6_final.gds \
+	    $(eco_pipe_patch) eco/vrc_reassemble.sh eco/vrc_reassemble.tcl $(flow_lib) flow/vrc/setup.tcl); then \
 	  eco/vrc_reassemble.sh; \
 	  $(record); \
 	fi

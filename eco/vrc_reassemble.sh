@@ -5,7 +5,9 @@
 
 # Run from the project's root. The change touches the partition's
 # compositor alone, so the top keeps its netlist, cells and wires: its
-# database is copied, and only the GDS is merged again with the changed
+# database is read again from the frozen top's DEF with the changed
+# partition's abstract (eco/vrc_reassemble.tcl), its parasitics and
+# netlist are copied, and the GDS is merged again with the changed
 # partition's layout. The script stops when the changed partition's
 # abstract differs from the one that the top was routed with, or when
 # the patch touches a file outside the partition's RTL.
@@ -23,6 +25,7 @@ for file in "$frozen_dir/6_final.odb" "$frozen_dir/6_final.def" "$frozen_dir/6_f
   [ -e "$file" ] || { echo "vrc_reassemble: $file not found"; exit 1; }
 done
 command -v klayout > /dev/null || { echo "vrc_reassemble: klayout is not installed"; exit 1; }
+command -v openroad > /dev/null || { echo "vrc_reassemble: openroad is not installed"; exit 1; }
 
 # The abstracts must agree in everything but their comment lines.
 if ! cmp -s <(grep -v '^#' "$frozen_lef") <(grep -v '^#' "$eco_pipe/views/vrc_pipe.lef") 2>/dev/null; then
@@ -38,15 +41,20 @@ if [ -n "$outside" ]; then
 fi
 
 mkdir -p "$out/logs"
-cp "$frozen_dir/6_final.odb" "$frozen_dir/6_final.def" "$frozen_dir/6_final.spef" "$frozen_dir/1_synth.v" "$out/"
+rm -f "$out/6_final.odb" "$out/6_final.def"
+cp "$frozen_dir/6_final.spef" "$frozen_dir/1_synth.v" "$out/"
+BLOCK=vrc openroad -no_init -exit eco/vrc_reassemble.tcl > "$out/logs/6_final_odb.log" 2>&1 \
+  || { echo "vrc_reassemble: the database was not written, see $out/logs/6_final_odb.log"; exit 1; }
 
-# The top's database, layout, parasitics and netlist stay the frozen
-# top's byte for byte. Sign-off's frozen check does not judge a start
-# database that equals the final one, so this comparison stands in.
-for name in 6_final.odb 6_final.def 6_final.spef 1_synth.v; do
+# The DEF written back from the new database, the parasitics and the
+# netlist stay the frozen top's byte for byte; sign-off's frozen check
+# compares the database itself with the frozen one.
+for name in 6_final.def 6_final.spef 1_synth.v; do
+  [ -s "$out/$name" ] || { echo "vrc_reassemble: $out/$name not written"; exit 1; }
   cmp -s "$frozen_dir/$name" "$out/$name" || { echo "vrc_reassemble: $out/$name differs from $frozen_dir/$name"; exit 1; }
 done
-echo "vrc_reassemble: database, DEF, SPEF and netlist equal the frozen top's"
+[ -s "$out/6_final.odb" ] || { echo "vrc_reassemble: $out/6_final.odb not written"; exit 1; }
+echo "vrc_reassemble: DEF, SPEF and netlist equal the frozen top's"
 
 # The same cell layouts as the top's own finishing stage: LVT and SLVT.
 platform_gds="${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/gds"
