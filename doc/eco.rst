@@ -250,24 +250,21 @@ check allowed the thirteen new flops on the clock tree, which its
 
 The change touches the partition's compositor alone and leaves its
 abstract as it was, so the top keeps its netlist, cells and wires.
-``eco/vrc_reassemble.sh`` (``make eco-vrc``) copies the routed top's
-database, netlist and SPEF into ``build/eco/vrc`` and merges its GDS
+``eco/vrc_reassemble.sh`` (``make eco-vrc``) reads the frozen top's DEF
+again in OpenROAD with the changed partition's abstract
+(``eco/vrc_reassemble.tcl``), writes the database and DEF into
+``build/eco/vrc``, copies the SPEF and netlist, and merges the GDS
 again with the changed partition's layout. It stops when the changed
-partition's LEF differs from the one the top was routed with, or when the
-patch touches a file outside the partition's RTL. ``signoff/vrc_eco.toml``
-signs off that top against the changed partition's views and its
-sign-off report. The script also compares the copied database, DEF,
-SPEF and netlist with the frozen top's byte for byte, and stops on any
-difference.
+partition's LEF differs from the one the top was routed with, when the
+patch touches a file outside the partition's RTL, or when the DEF
+written back, the SPEF or the netlist differs from the frozen top's.
+``signoff/vrc_eco.toml`` signs off that top against the changed
+partition's views and its sign-off report, and its frozen check
+compares the database with the frozen top's.
 
-``make eco-vrc`` and ``signoff run signoff/vrc_eco.toml`` were first run
-on R15's top, then on R16's (see the run record of R15 and R16), where
-the frozen top's slew and clock slew misses carried over. On R17's and
-R18's tops, which pass their own sign-off, they were run again (see the
-run records of R17 and R18), and twice more in R19, on R18's files and
-after the finishing stage was run again (run record R19, 29 checks
-passed each time). The frozen check stops with
-``frozen.start is the final layout itself``, since the reassembled
-top's database is the frozen one. That
-check is a 'tool:' row of ``signoff/pending``, with the script's byte
-comparison standing in for it.
+Up to R19 the script copied the frozen database itself, and the
+frozen check stopped with ``frozen.start is the final layout itself``.
+With the database read from DEF, ``make eco-vrc`` and ``signoff run
+signoff/vrc_eco.toml -j 11 --record`` gave SIGNOFF PASS with 30 checks
+in R20 (commit 142e86c), on R18's layout, the frozen check passing 8 of 8 items (see the
+run record of R20).

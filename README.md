@@ -13,10 +13,9 @@ specification is `doc/specification.rst`, the ports and registers are in
 
 ## Status
 
-Both levels pass `signoff`, and every target of the project's own
-scripts is met; the one item left open is the early termination top's
-frozen check, which the sign-off command cannot run (a 'tool:' row,
-below). The partition is routed to GDS on its final outline and signed
+Both levels pass `signoff`, the early termination ECO passes it at both
+levels, and every target of the project's own scripts is met;
+`signoff/pending` lists nothing. The partition is routed to GDS on its final outline and signed
 off (run R6, SIGNOFF PASS, repeated on the rebuilds R14 and R15). The
 top is routed to GDS with the eight partitions merged, and its latest
 layout, R18 (flow commit 76967cd), finished again in R19 (commit
@@ -47,11 +46,11 @@ the driver sizing; R17 and R18 restarted from R16's driver sizing.
 
 The RTL is frozen at commit b41a42c (see below). The early ray
 termination ECO is built into the routed partition, which passes its
-own sign-off (SIGNOFF PASS); the top reassembled with it on R18, and
-again on R19 (`make eco-vrc`), ends in `SIGNOFF OPEN` with 29 checks passed and only
-the frozen check open, which the sign-off command cannot run on a
-reassembled top (a 'tool:' row; `doc/eco.rst`, `signoff/pending`). The table gives each target against
-its latest measured figure.
+own sign-off (SIGNOFF PASS). The top reassembled with it (`make
+eco-vrc`), whose database is now read again from the frozen top's DEF
+with the changed partition's abstract, ends in `SIGNOFF PASS vrc_eco:
+30 passed` in R20, the frozen check included (`doc/eco.rst`). The table
+gives each target against its latest measured figure.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
@@ -81,7 +80,7 @@ its latest measured figure.
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off | met |
 | Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `make scan-shift` on R15 to R19 | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R18 by `make views`, again in R19, each timing view in a session of its own | `build/handoff/` | written; both levels pass sign-off and the project's own targets |
-| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 29 checks: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18: SIGNOFF OPEN, 29 checks pass (setup +23.4 ps, hold +6.4 ps, drc, lvs, ir), open: frozen only (a 'tool:' row, tried again on R18 and twice in R19, on R18's files and after the rebuild, with the same stop); the run wrote its figures to `runs/signoff.csv` | partition: `signoff run signoff/vrc_pipe_eco.toml --record` at commit 188ce65, again on R15's rebuild and in R19 (28 passed, 4.7 min); top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` on R18, 18 min, and in R19, 17 min | partition met, top open on the tool row alone |
+| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 29 checks: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 30 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir), recorded in `runs/signoff.csv`; up to R19 the frozen check stopped on a byte-copied database (`frozen.start is the final layout itself`) | partition: `signoff run signoff/vrc_pipe_eco.toml --record` at commit 188ce65, again on R15's rebuild and in R19 (28 passed, 4.7 min); top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` in R20 at commit 142e86c (run record R20), 17 min | met |
 
 Figures before routing are estimates: the wires are not routed, and the
 SRAM views are typical only (derated 10%). The routed figures of R6, R10 and R15 to R18
@@ -110,7 +109,7 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - The repeater stage runs three times, each pass selecting on its input's extraction over 290 ps; a net that the third pass's 14 rerouted nets push over is not mended. In R18 the second pass's new wires raised four nets' slew by 19 to 25% through coupling, to 310 to 345 ps, and the third pass took them and one more net over 290 ps; the finished top's worst slew is 0.290 ns at SS, 30 ps under the limit. A second pass selecting from 250 ps (R18's second build) took 108 nets and routed two repeater spans again on M3 alone, planned on the old wires' layers, and lost 20.9 ps of setup: the stage plans spacing on the layers of the wire it reads, not of the wire that the router gives the new nets.
 - The partition's Liberty view gives its input pins no transition limit, so sign-off does not judge them; `scripts/target_pin_slew.tcl` does, and R18's worst is 288.5 ps against 320 (316.1 in R17, 9 pins over in R16).
 - A second leaf buffer on a wide leaf's parent net delayed a sibling leaf by 25 ps at FF (R15's second attempt), and one among the far sinks on the leaf net itself made the finishing stage's trunk rule buffer the near flops after the last repair (hold -5.6 ps at FF) and clocked far port registers 34 ps late (R17's trials); R17 moves the leaf buffers instead. The repeater stage's first pass repairs hold on placement estimates of the moved leaves' wires, which read 17 ps too optimistic at FF; the second pass repairs it on the routed clock.
-- The early termination top's frozen check cannot run: sign-off stops when the start database equals the final one, which it does for a reassembled top (a 'tool:' row in `signoff/pending`); `eco/vrc_reassemble.sh` compares the copied database, DEF, SPEF and netlist byte for byte in its place.
+- The early termination top's database is read again from the frozen top's DEF (R20), so it holds no routing guides or pin access data; a later routed ECO at the top would have to start from the frozen database instead.
 - Global routing estimates the long wires into the bottom row 100 to 150 ps short at SS, so repair on those estimates leaves setup and slew misses after routing (R9, R10). R9 and R10 differ only in the grid and their routed slack by 67 ps on the same placement.
 - The ECO's thirteen threshold registers join no scan chain, so the threshold and the comparison behind it are tested only in functional mode. The ECO's hold margin at FF is +2.8 ps.
 - The flat timing's budget split counts the port net outside the copy. Flat hold at FF is +3.3 ps (R16 to R18, inside the partition), a thin margin; the worst budget, +9.9 ps inside `u_pipe2` behind `pix_ready` at SS (R18), was +7.3 ps in R17 and -0.8 ps in R15.
