@@ -197,6 +197,14 @@ fourstate: build/vrc_pipe/1_synth.v build/vrc/1_synth.v
 	tests/fourstate/run.sh
 
 # ------------------------------------------------------------------
+# Slot register hold
+# ------------------------------------------------------------------
+
+# The top's slot register holds in every freeze, which no port shows.
+slot-hold:
+	tests/slot_hold/run.sh
+
+# ------------------------------------------------------------------
 # Hand-off views and sign-off
 # ------------------------------------------------------------------
 
@@ -228,6 +236,7 @@ signoff: final-vrc_pipe final-vrc views
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
+	$(MAKE) --no-print-directory slot-hold || status=1; \
 	$(MAKE) --no-print-directory eco-rtl eco-vrc_pipe eco-vrc || status=1; \
 	$(SIGNOFF) run signoff/vrc_pipe_eco.toml -j $(signoff_cores) || status=1; \
 	$(SIGNOFF) run signoff/vrc_eco.toml -j $(signoff_cores) || status=1; \
@@ -247,11 +256,12 @@ ci: ci-flow synth-vrc abstract-vrc_pipe
 	python3 model/test_model.py
 	tclsh tests/drc_count/test.tcl
 	tests/fourstate/run.sh
+	tests/slot_hold/run.sh
 	$(SIGNOFF) run signoff/vrc_pipe.toml --only lock,design,bench,coverage,mutants -j $(signoff_cores) --out build/signoff/ci_vrc_pipe
 	$(SIGNOFF) run signoff/vrc.toml --only lock,design,bench,coverage,mutants -j $(signoff_cores) --out build/signoff/ci_vrc
 	$(SIGNOFF) run signoff/vrc_pipe.toml --early build/vrc_pipe/3_place.odb -j $(signoff_cores)
 	$(SIGNOFF) run signoff/vrc.toml --early build/vrc/1_synth.v -j $(signoff_cores)
 
-.PHONY: FORCE ci-flow ci picture-% fourstate targets-vrc_pipe targets-vrc scan-shift views signoff flat-timing
+.PHONY: FORCE ci-flow ci picture-% fourstate slot-hold targets-vrc_pipe targets-vrc scan-shift views signoff flat-timing
 include eco/eco.mk
 include eco/layout.mk
