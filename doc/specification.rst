@@ -335,6 +335,9 @@ which the beat that completes its beam is accepted, if no freeze intervenes:
 input register, crossbar and window, slot register, partition input register,
 resampler.
 
+The slot register loads only in a slot and holds through a freeze, like
+every stage that carries slot data.
+
 4.2 Partition
 -------------
 
