@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
-.. R20-eco-reassembly.rst  ECO top rebuilt from DEF, frozen check runs
+.. R20-eco-reassembly.rst  ECO top from DEF, slot register hold
 .. ------------------------------------------------------------------
 
-==========================================================
-R20 Early Termination Top Rebuilt from the Frozen DEF
-==========================================================
+==============================================================
+R20 Early Termination Top from the Frozen DEF, Slot Hold Check
+==============================================================
 
 1 Cause
 =======
@@ -69,10 +69,49 @@ The mutants check drew survivor 112 (the beam registers' slot enable
 stuck at 1, control logic) and survivor 29 (an address constant of the
 classifier's table write), and passed its bars.
 
-4 Open
+4 Slot register hold
+====================
+
+The top's mutants 111 and 112 stick the slot register's load enable
+(``slot_issue`` in the beam sequencer) at 1, so that register loads in
+every freeze too. The partitions take its fields only through stages on
+the slot clock, so no port of the top shows it, and both survive every
+draw. A bench of the same top around the top-level testbench reads the
+register by its hierarchical names. It cannot serve as an extra bench
+of sign-off: built by hand with the mutants check's own design file
+(``build/signoff/vrc/mutants/mutated.v``), in which the design is
+flattened and the sequencer's scope is gone, it stops with::
+
+    %Error: tests/slot_hold/vrc_slot_hold_tb.sv:31:35: Can't find definition
+      of 'u_beam_sequencer' in dotted scope/variable: 'u_bench.dut.u_beam_sequencer'
+
+It therefore runs as a check of the project's own, ``make slot-hold``
+(``tests/slot_hold``, in ``make ci`` and ``make signoff``), on the RTL
+in Verilator. In every cycle after reset without a slot, the six field
+registers and the four pass flags must keep their value at the next
+edge, and ``beam_valid`` must follow the slot of the cycle before. The
+specification's section 4.1 now states the rule.
+
+======================  ==============  =============  =======================
+Run                     Freeze cycles   Slot cycles    Copy with enable at 1
+======================  ==============  =============  =======================
+``+test=bubbles``       11,562          2,144          fails at 139 ns
+``+test=backpressure``  41,282          21,968         fails at 139 ns
+======================  ==============  =============  =======================
+
+The build takes 33 s and both runs under a second. The copy with the
+enable stuck at 1 failed both runs::
+
+    FAIL bubbles: BENCH FAIL: slot register changed in a freeze at 139000: beam_sample
+    SLOT HOLD FAIL: 2 of 2 runs failed
+
+In sign-off the two mutants stay survivors, which the bars allow
+(18 of 20 in control logic).
+
+5 Open
 ======
 
 Nothing stands in ``signoff/pending``. The facing registers' 5.1 ps to
 their target and the other weaknesses of the README are unchanged. The
-partition, the frozen top and the own checks were not run again in R20,
-as no input of theirs changed.
+partition, flat timing, targets, scan shift and four-state checks were
+not run again in R20, as no input of theirs changed.

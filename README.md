@@ -78,6 +78,7 @@ gives each target against its latest measured figure.
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
 | Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off | met |
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off | met |
+| Slot register hold (own check) | held in every freeze | 11,562 freeze and 2,144 slot cycles (bubbles), 41,282 and 21,968 (backpressure), no change in a freeze; a copy with the slot enable stuck at 1 fails both runs | `make slot-hold`, R20, commit e408135 | met |
 | Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `make scan-shift` on R15 to R19 | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R18 by `make views`, again in R19, each timing view in a session of its own | `build/handoff/` | written; both levels pass sign-off and the project's own targets |
 | Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 29 checks: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 30 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir), recorded in `runs/signoff.csv`; up to R19 the frozen check stopped on a byte-copied database (`frozen.start is the final layout itself`) | partition: `signoff run signoff/vrc_pipe_eco.toml --record` at commit 188ce65, again on R15's rebuild and in R19 (28 passed, 4.7 min); top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` in R20 at commit 142e86c (run record R20), 17 min | met |
@@ -95,7 +96,7 @@ need a reason from a report, a review finding or a failing test.
 
 These were found by runs, probes or reasoning and are not yet fixed.
 
-- Three top-level mutants survive the bench (the draw at commit 86fcf50 left the two beam-register mutants, 111 and 112, and did not draw the third). Two let the top's `beam_row` and `beam_voxel` registers load in cycles without a slot; the partitions read those fields only through registers clocked by the slot clock, which ticks only after a slot, so no port shows a difference outside reset. One moves a reset write in the classifier's composite-flag delay line, which leaves one stage unreset through a core reset; its stale bit can only cause one extra table read for a sample that is never composited. This rests on reasoning, since the formal proof does not finish at the top.
+- Three top-level mutants survive the bench (the draw at commit 86fcf50 left the two beam-register mutants, 111 and 112, and did not draw the third). Two let the top's `beam_row` and `beam_voxel` registers load in cycles without a slot; the partitions read those fields only through registers clocked by the slot clock, which ticks only after a slot, so no port shows a difference outside reset. `make slot-hold` (R20) catches both in its own bench, which reads the slot register by name, but sign-off's mutant builds flatten the design and lose those names, so that bench cannot join them as an extra bench and the two stay survivors there. One moves a reset write in the classifier's composite-flag delay line, which leaves one stage unreset through a core reset; its stale bit can only cause one extra table read for a sample that is never composited. This rests on reasoning, since the formal proof does not finish at the top.
 - The backpressure run kills the pixel-queue-count mutant only in partitions 4 to 7, with 21 beats of the first tile left untaken. Stopping at 23 would catch it everywhere but relies on the gather holding three beats, which no document states.
 - The beat-to-slot assertion covers the top's three cycles of the five-cycle voxel trip; the partition's two stages hold by construction and are not asserted.
 - Clip slice 511 is composited only in the model tests, since the bench's volumes have at most 20 slices.
@@ -133,7 +134,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the model tests, the finishing stage's route violation count
-(`tests/drc_count`), the bench with coverage and mutants at both levels
+(`tests/drc_count`), the four-state check, the slot register hold check
+(`tests/slot_hold`), the bench with coverage and mutants at both levels
 through `signoff run --only lock,design,bench,coverage,mutants`, the
 partition flow through global placement with its floorplan check, the
 partition views, the top's synthesis, and `signoff run --early` on both
@@ -152,6 +154,7 @@ levels.
 | `make targets-vrc_pipe`, `make targets-vrc` | the targets that sign-off does not measure: utilisation, SLVT share, channels, clock arrival at port registers, IR split, slew at the partition input pins |
 | `make scan-shift` | shift through every scan chain of both routed netlists |
 | `make fourstate` | four-state reset check of the RTL and both netlists in Icarus |
+| `make slot-hold` | the top's slot register held through every freeze, on the RTL in Verilator |
 | `make eco-bench` | the testbench on the RTL with the early termination patch applied to a copy, with the change's own cases |
 | `make eco-vrc_pipe` | the early termination change merged into a copy of the routed partition, with its fill, GDS, SPEF and views, in `build/eco/vrc_pipe` |
 | `make eco-vrc` | the top reassembled with the ECO partition, in `build/eco/vrc` |
@@ -175,4 +178,4 @@ levels.
 | `doc/` | specification, interface, budgets, integration notes and the review table |
 | `runs/` | run table and records |
 | `scripts/` | the floorplan check, the target scripts, flat timing and the layout picture |
-| `tests/` | the four-state reset check, the scan shift check and the route violation count's test |
+| `tests/` | the four-state reset check, the scan shift check, the slot register hold check and the route violation count's test |
