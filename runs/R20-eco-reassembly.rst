@@ -108,10 +108,28 @@ enable stuck at 1 failed both runs::
 In sign-off the two mutants stay survivors, which the bars allow
 (18 of 20 in control logic).
 
-5 Open
+5 Both levels again
+===================
+
+After the specification's new sentence (commit 90656c4), both levels'
+sign-off ran again on R18's databases, with ``-j 11 --record``, and
+wrote the same rows to ``runs/signoff.csv``:
+
+=========================================  ========  ============================================================
+Run                                        Time      Verdict
+=========================================  ========  ============================================================
+``signoff run signoff/vrc.toml``           20.0 min  SIGNOFF PASS vrc: 29 passed; setup +23.4 ps, hold +6.4 ps,
+                                                     power 320.55 mW
+``signoff run signoff/vrc_pipe.toml``      6.5 min   SIGNOFF PASS vrc_pipe: 27 passed; setup +21.1 ps, hold +3.7 ps
+=========================================  ========  ============================================================
+
+The top's mutants check drew survivors 111 and 112 again, the two
+mutants that ``make slot-hold`` catches.
+
+6 Open
 ======
 
 Nothing stands in ``signoff/pending``. The facing registers' 5.1 ps to
 their target and the other weaknesses of the README are unchanged. The
-partition, flat timing, targets, scan shift and four-state checks were
-not run again in R20, as no input of theirs changed.
+flat timing, targets, scan shift and four-state checks were not run
+again in R20, as no input of theirs changed.

@@ -19,8 +19,8 @@ levels, and every target of the project's own scripts is met;
 off (run R6, SIGNOFF PASS, repeated on the rebuilds R14 and R15). The
 top is routed to GDS with the eight partitions merged, and its latest
 layout, R18 (flow commit 76967cd), finished again in R19 (commit
-36c0776) with the same database, ends in `SIGNOFF PASS vrc: 29 passed`,
-recorded in `runs/signoff.csv`: drc, lvs, ir, routing, slack (setup
+36c0776) with the same database, ends in `SIGNOFF PASS vrc: 29 passed`
+(again in R20 at commit 90656c4), recorded in `runs/signoff.csv`: drc, lvs, ir, routing, slack (setup
 +23.4 ps at SS, hold +6.4 ps at FF in both modes), electrical (worst
 slew 0.290 ns against 0.32), clocks (clock slew 54.0 ps against 60 at
 TT, port skew 22.0 ps against 45.5 at SS), bench, coverage, mutants and
@@ -73,8 +73,8 @@ gives each target against its latest measured figure.
 | Top port registers and partitions against the top's mean arrival | within 45.5 ps | 40.4 ps at SS, 30.2 ps at FF, 33.7 ps at TT, each at a top register; R17 read 60.5, 47.6 and 52.2 ps | `scripts/target_clock.tcl` (`make targets-vrc`), R18 | met |
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R18 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R18, `scripts/target_ir.tcl` | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with record, on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min, on R14's rebuild from an empty build folder at commit 86fcf50 in 15 min, and in R19 at commit 36c0776 (27 passed, record not applicable: figures written, not compared), 7.7 min | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv` | R18, whole `signoff run signoff/vrc.toml -j 11 --record` on flow commit 76967cd, 18 min, and R19 on R18's database at commit 36c0776, 20 min (R17 passed too, at d43226f) | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with record, on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min, on R14's rebuild from an empty build folder at commit 86fcf50 in 15 min, in R19 at commit 36c0776 (27 passed, record not applicable: figures written, not compared), 7.7 min, and in R20 at commit 90656c4, 6.5 min | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv` | R18, whole `signoff run signoff/vrc.toml -j 11 --record` on flow commit 76967cd, 18 min, R19 on R18's database at commit 36c0776, 20 min, and R20 at commit 90656c4, 20 min (R17 passed too, at d43226f) | met |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
 | Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off | met |
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off | met |
