@@ -82,7 +82,7 @@ build/%/5_route.odb: build/%/4_cts.odb FORCE
 	fi
 
 build/%/6_final.odb: build/%/5_route.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/lib/drc_count.tcl flow/lib/finish.tcl flow/$*/setup.tcl constraints/$*.sdc); then \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/lib/drc_count.tcl flow/lib/finish.tcl flow/lib/gds_untimed.py flow/$*/setup.tcl constraints/$*.sdc); then \
 	  echo "fill, GDS and routed timing of $*"; \
 	  $(call openroad_stage,6_final,finish); \
 	  $(record); \

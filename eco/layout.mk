@@ -92,7 +92,7 @@ $(eco_pipe_dir)/5_route.odb: $(eco_pipe_dir)/termination.v FORCE
 # Fill, checks, GDS, netlist, DEF and SPEF by the flow's final stage
 $(eco_pipe_dir)/6_final.odb: $(eco_pipe_dir)/5_route.odb FORCE
 	@$(eco_pipe_links)
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/lib/finish.tcl flow/vrc_pipe/setup.tcl constraints/vrc_pipe.sdc); then \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/lib/finish.tcl flow/lib/gds_untimed.py flow/vrc_pipe/setup.tcl constraints/vrc_pipe.sdc); then \
 	  echo "fill, GDS and routed timing of the changed vrc_pipe"; \
 	  (cd $(eco_pipe_root) && BLOCK=vrc_pipe $(OPENROAD) -exit -no_init -threads $(eco_threads) \
 	    -log build/vrc_pipe/logs/6_final.log flow/lib/finish.tcl); \
@@ -149,7 +149,7 @@ $(eco_top_dir)/6_final.odb: build/vrc/6_final.odb $(eco_pipe_views)/vrc_pipe.lef
 	@mkdir -p $(@D)
 	@if $(call changed,build/vrc/6_final.odb build/vrc/1_synth.v build/vrc_pipe/views/vrc_pipe.lef \
 	    build/vrc/6_final.def build/vrc/6_final.spef $(eco_pipe_views)/vrc_pipe.lef $(eco_pipe_dir)/6_final.gds \
-	    $(eco_pipe_patch) eco/vrc_reassemble.sh eco/vrc_reassemble.tcl $(flow_lib) flow/vrc/setup.tcl); then \
+	    $(eco_pipe_patch) eco/vrc_reassemble.sh eco/vrc_reassemble.tcl flow/lib/gds_untimed.py $(flow_lib) flow/vrc/setup.tcl); then \
 	  eco/vrc_reassemble.sh; \
 	  $(record); \
 	fi

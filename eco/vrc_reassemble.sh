@@ -67,4 +67,6 @@ GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=vrc -rd in_def="$out/6_f
   -rm "$FLOW_HOME/util/def2stream.py" > "$out/logs/6_final_gds.log" 2>&1 \
   || { echo "vrc_reassemble: GDS merge failed, see $out/logs/6_final_gds.log"; exit 1; }
 [ -s "$out/6_final.gds" ] || { echo "vrc_reassemble: no GDS written"; exit 1; }
+python3 flow/lib/gds_untimed.py "$out/6_final.gds" >> "$out/logs/6_final_gds.log" 2>&1 \
+  || { echo "vrc_reassemble: GDS dates not cleared, see $out/logs/6_final_gds.log"; exit 1; }
 echo "reassembled top in $out with $eco_pipe/6_final.gds"

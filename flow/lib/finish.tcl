@@ -170,6 +170,7 @@ set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz -rd design_name=$design -rd in_def=$def_file -rd in_files=[join $cell_gds] \
   -rd layer_map= -rd seal_file= -rd out_file=$gds_file -rd tech_file=$technology_file \
   -rm $::env(FLOW_HOME)/util/def2stream.py > $build_dir/logs/6_final_gds.log 2>@1
+exec python3 flow/lib/gds_untimed.py $gds_file >> $build_dir/logs/6_final_gds.log 2>@1
 puts "wrote $gds_file"
 
 # ------------------------------------------------------------------
@@ -180,6 +181,13 @@ puts "wrote $gds_file"
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set spef_file $build_dir/6_final.spef
 write_spef $spef_file
+
+# The header's date is left empty, so that the same layout gives the
+# same file and starts no later stage again.
+exec sed -i {s/^\*DATE ".*"$/*DATE ""/} $spef_file
+if {[exec head -n 3 $spef_file | tail -n 1] ne {*DATE ""}} {
+  error "no SPEF date line found in $spef_file"
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $spef_file
 }

@@ -175,7 +175,7 @@ build/vrc/5_7_repeat.odb: build/vrc/5_6_repeat.odb FORCE
 	fi
 
 build/vrc/6_final.odb: build/vrc/5_7_repeat.odb build/vrc_pipe/6_final.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/lib/drc_count.tcl flow/lib/finish.tcl flow/vrc/setup.tcl \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/lib/drc_count.tcl flow/lib/finish.tcl flow/lib/gds_untimed.py flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing) $(vrc_pipe_views)/vrc_pipe.lef build/vrc_pipe/6_final.gds); then \
 	  echo "fill, GDS and routed timing of vrc"; \
 	  BLOCK=vrc ROUTED_STAGE=5_7_repeat $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/6_final.log flow/lib/finish.tcl; \
