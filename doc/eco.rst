@@ -254,7 +254,8 @@ abstract as it was, so the top keeps its netlist, cells and wires.
 again in OpenROAD with the changed partition's abstract
 (``eco/vrc_reassemble.tcl``), writes the database and DEF into
 ``build/eco/vrc``, copies the SPEF and netlist, and merges the GDS
-again with the changed partition's layout. It stops when the changed
+again with the changed partition's layout, with its dates cleared as
+the finishing stage clears them. It stops when the changed
 partition's LEF differs from the one the top was routed with, when the
 patch touches a file outside the partition's RTL, or when the DEF
 written back, the SPEF or the netlist differs from the frozen top's.

@@ -126,10 +126,58 @@ Run                                        Time      Verdict
 The top's mutants check drew survivors 111 and 112 again, the two
 mutants that ``make slot-hold`` catches.
 
-6 Open
+6 Dates in GDS and SPEF
+=======================
+
+Finishing an unchanged database gave new GDS and SPEF files (R19),
+since KLayout stamps the library and each cell with the time of writing
+and OpenROAD writes the date into the SPEF header. The partition's new
+files then started the early termination build (31 min) and every
+sign-off again. The finishing stage now clears the GDS dates in place
+(``flow/lib/gds_untimed.py``, also run by ``eco/vrc_reassemble.sh``)
+and leaves the SPEF's ``*DATE`` empty (commit c81d10b). The date script
+stopped on an empty file and on a file cut after 100 bytes::
+
+    gds_untimed: bad record of 14 bytes at 90 in .../bad.gds
+
+On a copy of the partition's GDS it changed only date bytes (1,316
+bytes in 94 records), as KLayout's own writer does without timestamps.
+
+The new stage ran at both levels (53 s and 2 min 23 s): databases, DEF
+and netlists equal R18's, GDS and SPEF new once. With the partition's
+checksum file removed, its finishing stage ran a second time, and the
+GDS, SPEF, database, DEF and netlist were equal byte for byte to the
+first run's.
+
+The new files restarted the early termination build once (``make
+eco-rtl eco-vrc_pipe eco-vrc``, 32 min, the same 90 cells, 118 nets and
+final slack as in R19) and every check. The top's sign-off was first
+started before the partition's, and failed::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail vrc_pipe: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL vrc (not signed off): 28 passed; failed: levels
+
+Its power check, without the partition's report, counted 14.36 mW and
+recorded it. In order, partition first, every run passed with R18's
+figures, and ``runs/signoff.csv`` holds the same rows as before:
+
+=============================================  ========  ===================================================
+Run                                            Time      Verdict
+=============================================  ========  ===================================================
+``signoff run signoff/vrc_pipe.toml``          5.5 min   SIGNOFF PASS vrc_pipe: 27 passed
+``signoff run signoff/vrc.toml``               21.1 min  SIGNOFF PASS vrc: 29 passed; power 320.55 mW
+``signoff run signoff/vrc_pipe_eco.toml``      6.8 min   SIGNOFF PASS vrc_pipe_eco: 28 passed
+``signoff run signoff/vrc_eco.toml``           21.4 min  SIGNOFF PASS vrc_eco: 30 passed, frozen 8 of 8
+``make flat-timing``                           8.0 min   FLAT PASS, setup +21.1 ps SS, hold +3.3 ps FF
+``make targets-vrc_pipe targets-vrc``          --        all PASS, facing registers 40.4 ps at SS
+``make scan-shift``                            --        4 of 4 and 36 of 36 chains
+``make fourstate``                             --        2 of 2
+``make views``                                 1.2 min   both levels' views written, SPEF date empty
+=============================================  ========  ===================================================
+
+7 Open
 ======
 
 Nothing stands in ``signoff/pending``. The facing registers' 5.1 ps to
-their target and the other weaknesses of the README are unchanged. The
-flat timing, targets, scan shift and four-state checks were not run
-again in R20, as no input of theirs changed.
+their target and the other weaknesses of the README are unchanged.

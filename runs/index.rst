@@ -43,6 +43,7 @@ R17    d43226f   vrc        final       +20.1      0.0        +5.2      0       
 R18    76967cd   vrc        final       +23.4      0.0        +6.4      0         0    464.1 x 259.5 um, trunk layers, third pass
 R19    36c0776   vrc        final       +23.4      0.0        +6.4      0         0    R18's layout, finishing stage again
 R20    142e86c   vrc_eco    final       +23.4      0.0        +6.4      0         0    R18's layout, ECO top read from DEF
+R20    c81d10b   vrc        final       +23.4      0.0        +6.4      0         0    R18's layout, GDS and SPEF undated
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
 The RTL is frozen at commit b41a42c, the commit of R8's top. R6's
@@ -67,4 +68,4 @@ reason from a report, a review finding or a failing test.
 - R17: a second repeater pass on the first pass's extraction and the far clock leaf buffers moved to their sinks' middle; the top's first SIGNOFF PASS (``R17-vrc-second-pass.rst``)
 - R18: the trunk clock nets that the repeater stage routes again kept on M6 and M7, and a third repeater pass; the top passes sign-off and every target of the project's own (``R18-vrc-trunk-layers.rst``)
 - R19: the finishing stage holds its clock ECO's route to no violation; both levels finished again with R18's databases, and every sign-off and own check run again (``R19-finish-checks.rst``)
-- R20: the early termination top read again from the frozen DEF with the changed abstract; its frozen check runs, and the ECO top passes sign-off; the slot register hold check (``R20-eco-reassembly.rst``)
+- R20: the early termination top read again from the frozen DEF with the changed abstract; its frozen check runs, and the ECO top passes sign-off; the slot register hold check; GDS and SPEF without dates (``R20-eco-reassembly.rst``)
