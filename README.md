@@ -25,7 +25,7 @@ layout, R18 (flow commit 76967cd), finished again in R19 (commit
 slew 0.290 ns against 0.32), clocks (clock slew 54.0 ps against 60 at
 TT, port skew 22.0 ps against 45.5 at SS), bench, coverage, mutants and
 gate simulation among them. Flat timing of both levels passes in every
-mode and corner on R18 and again on R19, every scan chain shifts, and `make targets-vrc`
+mode and corner on R18 and again on R19 and R20, every scan chain shifts, and `make targets-vrc`
 passes: the top registers facing the partitions arrive within 40.4 ps
 of the top's mean at SS, against 45.5 (60.5 on R17, whose miss was
 listed as `vrc_port_clock` and is closed).
