@@ -176,8 +176,19 @@ targets-vrc: build/vrc/2_floorplan.odb build/vrc/6_final.odb
 
 # Both levels' final netlists and parasitics, the partition read once
 # for each of its eight copies, timed flat in sta at every corner.
-flat-timing: build/vrc/6_final.odb build/vrc_pipe/6_final.odb abstract-vrc_pipe
-	THREADS=2 scripts/flat_timing.sh
+# The sessions run again only when an input's content changes.
+flat_inputs = scripts/flat_timing.sh scripts/flat_timing.tcl flow/lib/asap7.tcl flow/vrc_pipe/setup.tcl \
+              constraints/vrc.sdc constraints/vrc.func.sdc constraints/vrc.shift.sdc
+
+build/flat/reports/flat_timing.txt: build/vrc/6_final.odb build/vrc_pipe/6_final.odb abstract-vrc_pipe FORCE
+	@mkdir -p $(@D)
+	@if $(call changed,$(flat_inputs) signoff/vrc_pipe.toml build/vrc/6_final.v build/vrc/6_final.spef \
+	    build/vrc_pipe/6_final.v build/vrc_pipe/6_final.spef $(vrc_pipe_libs)); then \
+	  THREADS=2 scripts/flat_timing.sh && $(record); \
+	fi
+
+flat-timing: build/flat/reports/flat_timing.txt
+	@cat $<
 
 # ------------------------------------------------------------------
 # Scan shift
@@ -208,25 +219,46 @@ slot-hold:
 # Hand-off views and sign-off
 # ------------------------------------------------------------------
 
-# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both
-# levels, collected under build/handoff/LEVEL.
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of a level:
+# hand-off folder, level's build folder, level, netlist.
+define handoff_views
+	rm -rf $(1) && mkdir -p $(1)
+	cp $(2)/6_final.gds $(1)/$(3).gds
+	cp $(4) $(1)/$(3).v
+	cp $(2)/6_final.spef $(1)/$(3).spef
+	cp $(2)/views/$(3).lef $(1)/
+	cp $(foreach corner,$(vrc_pipe_corners),$(2)/views/$(3)_$(corner).lib) $(1)/
+	cp constraints/$(3).sdc constraints/$(3).func.sdc constraints/$(3).shift.sdc $(1)/
+	@echo "$(1): $$(ls $(1) | tr '\n' ' ')"
+endef
+
 views: abstract-vrc_pipe abstract-vrc
-	@for level in vrc_pipe vrc; do \
-	  folder=build/handoff/$$level; \
-	  rm -rf $$folder && mkdir -p $$folder; \
-	  cp build/$$level/6_final.gds $$folder/$$level.gds; \
-	  cp build/$$level/6_final.v $$folder/$$level.v; \
-	  cp build/$$level/6_final.spef $$folder/$$level.spef; \
-	  cp build/$$level/views/$$level.lef $$folder/; \
-	  for corner in $(vrc_pipe_corners); do cp build/$$level/views/$${level}_$$corner.lib $$folder/; done; \
-	  cp constraints/$$level.sdc constraints/$$level.func.sdc constraints/$$level.shift.sdc $$folder/; \
-	  echo "$$folder: $$(ls $$folder | tr '\n' ' ')"; \
-	done
+	$(call handoff_views,build/handoff/vrc_pipe,build/vrc_pipe,vrc_pipe,build/vrc_pipe/6_final.v)
+	$(call handoff_views,build/handoff/vrc,build/vrc,vrc,build/vrc/6_final.v)
+
+# The package for chip integration: the frozen views, the early
+# termination databases with their views, both flat timing reports, the
+# ECO's change list, and the documents on budgets, integration and the
+# change. The reassembled top keeps the frozen top's netlist.
+handoff_docs := doc/interface.rst doc/budgets.rst doc/integration.rst doc/eco.rst
+
+handoff: views eco-views flat-timing flat-timing-eco
+	$(call handoff_views,build/handoff/eco/vrc_pipe,build/eco/vrc_pipe,vrc_pipe,build/eco/vrc_pipe/6_final.v)
+	$(call handoff_views,build/handoff/eco/vrc,build/eco/vrc,vrc,build/vrc/6_final.v)
+	cp build/eco/vrc_pipe/6_final.odb build/eco/vrc_pipe/6_final.def build/handoff/eco/vrc_pipe/
+	cp build/eco/vrc/6_final.odb build/eco/vrc/6_final.def build/handoff/eco/vrc/
+	rm -rf build/handoff/reports build/handoff/doc && mkdir -p build/handoff/reports build/handoff/doc
+	cp build/flat/reports/flat_timing.txt build/handoff/reports/flat_timing.txt
+	cp build/eco/flat/reports/flat_timing.txt build/handoff/reports/flat_timing_eco.txt
+	cp build/eco/vrc_pipe/reports/eco_changes.txt build/handoff/reports/
+	cp $(handoff_docs) build/handoff/doc/
+	cd build/handoff && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
+	@echo "build/handoff: $$(wc -l < build/handoff/MANIFEST.sha256) files, listed in build/handoff/MANIFEST.sha256"
 
 # Both levels from the committed files to GDS, the sign-off of each,
 # then the project's own checks, then the early termination ECO at both
-# levels and its sign-off. Every step runs, and the target fails
-# if any of them failed.
+# levels, its sign-off and its flat timing, and last the hand-off
+# package. Every step runs, and the target fails if any of them failed.
 signoff: final-vrc_pipe final-vrc views
 	@status=0; \
 	$(SIGNOFF) run signoff/vrc_pipe.toml -j $(signoff_cores) || status=1; \
@@ -240,6 +272,8 @@ signoff: final-vrc_pipe final-vrc views
 	$(MAKE) --no-print-directory eco-rtl eco-vrc_pipe eco-vrc || status=1; \
 	$(SIGNOFF) run signoff/vrc_pipe_eco.toml -j $(signoff_cores) || status=1; \
 	$(SIGNOFF) run signoff/vrc_eco.toml -j $(signoff_cores) || status=1; \
+	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -262,6 +296,6 @@ ci: ci-flow synth-vrc abstract-vrc_pipe
 	$(SIGNOFF) run signoff/vrc_pipe.toml --early build/vrc_pipe/3_place.odb -j $(signoff_cores)
 	$(SIGNOFF) run signoff/vrc.toml --early build/vrc/1_synth.v -j $(signoff_cores)
 
-.PHONY: FORCE ci-flow ci picture-% fourstate slot-hold targets-vrc_pipe targets-vrc scan-shift views signoff flat-timing
+.PHONY: FORCE ci-flow ci picture-% fourstate slot-hold targets-vrc_pipe targets-vrc scan-shift views handoff signoff flat-timing
 include eco/eco.mk
 include eco/layout.mk

@@ -156,4 +156,60 @@ $(eco_top_dir)/6_final.odb: build/vrc/6_final.odb $(eco_pipe_views)/vrc_pipe.lef
 
 eco-vrc: $(eco_top_dir)/6_final.odb $(foreach corner,$(vrc_pipe_corners),$(eco_pipe_views)/vrc_pipe_$(corner).lib)
 
-.PHONY: eco-vrc
+# ------------------------------------------------------------------
+# Top views
+# ------------------------------------------------------------------
+
+# The top's view script runs from a scratch root whose build/vrc and
+# build/vrc_pipe are the ECO folders, so that its Liberty views time the
+# paths through the changed partition's views.
+eco_top_root      := build/eco/vrc-work/root
+eco_top_links     := mkdir -p $(eco_top_root)/build $(eco_top_dir)/views/logs \
+                     && ln -sfn $(CURDIR)/flow $(eco_top_root)/flow \
+                     && ln -sfn $(CURDIR)/constraints $(eco_top_root)/constraints \
+                     && ln -sfn $(CURDIR)/$(eco_top_dir) $(eco_top_root)/build/vrc \
+                     && ln -sfn $(CURDIR)/$(eco_pipe_dir) $(eco_top_root)/build/vrc_pipe
+eco_top_views     := $(eco_top_dir)/views
+eco_top_view_input = $(eco_top_dir)/6_final.odb $(eco_top_dir)/6_final.spef flow/lib/abstract.tcl $(flow_lib) \
+                     flow/vrc/setup.tcl constraints/vrc.sdc \
+                     $(foreach corner,$(vrc_pipe_corners),$(eco_pipe_views)/vrc_pipe_$(corner).lib)
+
+define eco_top_view
+	@$(eco_top_links)
+	@if $(call changed,$(eco_top_view_input)); then \
+	  echo "$(1) view of vrc with the changed partitions"; \
+	  (cd $(eco_top_root) && BLOCK=vrc VIEW=$(1) SOURCE_DB=$(CURDIR)/$(eco_top_dir)/6_final.odb \
+	    $(OPENROAD) -exit -no_init -threads 1 -log build/vrc/views/logs/$(1).log flow/lib/abstract.tcl); \
+	  $(record); \
+	fi
+endef
+
+$(eco_top_views)/vrc.lef: $(eco_top_dir)/6_final.odb FORCE
+	$(call eco_top_view,lef)
+
+$(eco_top_views)/vrc_%.lib: $(eco_top_dir)/6_final.odb FORCE
+	$(call eco_top_view,$*)
+
+eco-views: eco-vrc_pipe $(eco_top_views)/vrc.lef $(foreach corner,$(vrc_pipe_corners),$(eco_top_views)/vrc_$(corner).lib)
+
+# ------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------
+
+# The reassembled top keeps the frozen top's netlist and parasitics,
+# which eco/vrc_reassemble.sh compares byte for byte.
+build/eco/flat/reports/flat_timing.txt: eco-vrc FORCE
+	@mkdir -p $(@D)
+	@if $(call changed,$(flat_inputs) signoff/vrc_pipe_eco.toml build/vrc/6_final.v $(eco_top_dir)/6_final.spef \
+	    $(eco_pipe_dir)/6_final.v $(eco_pipe_dir)/6_final.spef \
+	    $(foreach corner,$(vrc_pipe_corners),$(eco_pipe_views)/vrc_pipe_$(corner).lib)); then \
+	  TOP_NETLIST=build/vrc/6_final.v TOP_SPEF=$(eco_top_dir)/6_final.spef \
+	  PARTITION_NETLIST=$(eco_pipe_dir)/6_final.v PARTITION_SPEF=$(eco_pipe_dir)/6_final.spef \
+	  PARTITION_VIEWS=$(eco_pipe_views) BUDGET_TOML=signoff/vrc_pipe_eco.toml \
+	  REPORT_DIR=$(@D) LOG_DIR=build/eco/flat/logs THREADS=2 scripts/flat_timing.sh && $(record); \
+	fi
+
+flat-timing-eco: build/eco/flat/reports/flat_timing.txt
+	@cat $<
+
+.PHONY: eco-vrc eco-views flat-timing-eco

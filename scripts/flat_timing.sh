@@ -82,6 +82,12 @@ fi
 {
   echo "Flat timing of vrc and its eight partitions (ps)"
   echo
+  echo "top netlist        ${TOP_NETLIST:-build/vrc/6_final.v}"
+  echo "top parasitics     ${TOP_SPEF:-build/vrc/6_final.spef}"
+  echo "partition netlist  ${PARTITION_NETLIST:-build/vrc_pipe/6_final.v}"
+  echo "partition SPEF     ${PARTITION_SPEF:-build/vrc_pipe/6_final.spef}"
+  echo "partition budgets  ${BUDGET_TOML:-signoff/vrc_pipe.toml}"
+  echo
   printf "%-6s %-8s %9s %9s %9s %9s %9s %9s %5s  %s\n" mode corner setup hold \
     bnd_setup bnd_hold budget skew s result
   printf '%.0s-' {1..100}

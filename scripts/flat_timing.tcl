@@ -25,7 +25,7 @@ set unextracted_top   [setting ALLOW_UNEXTRACTED_TOP 0]
 
 set session     ${mode}_$corner
 set sdc_file    constraints/vrc.$mode.sdc
-set budget_toml signoff/vrc_pipe.toml
+set budget_toml [setting BUDGET_TOML signoff/vrc_pipe.toml]
 set view_file   $partition_views/vrc_pipe_$corner.lib
 
 # ------------------------------------------------------------------
