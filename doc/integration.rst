@@ -250,6 +250,8 @@ exist only in a checkout where the flow has run. The README's table of
 results and runs/ say which build a set of views came from and whether it
 signed off.
 
+The table lists the files of each level.
+
 ==============  =======================================  ============================
 View            Files (NAME is ``vrc`` or ``vrc_pipe``)  Content
 ==============  =======================================  ============================
@@ -258,20 +260,45 @@ Abstract        ``NAME.lef``                             outline, pins, blockage
 Timing model    ``NAME_slow.lib``, ``NAME_fast.lib``,    one Liberty view
                 ``NAME_typical.lib``                     per corner
 Netlist         ``NAME.v``                               final netlist, scan included
-Parasitics      ``NAME_slow.spef``, ``NAME_fast.spef``,  extracted from the
-                ``NAME_typical.spef``                    final layout
-Constraints     ``NAME_func.sdc``, ``NAME_shift.sdc``    one per mode
+Parasitics      ``NAME.spef``                            extracted from the final
+                                                         layout with the kit's rules
+Constraints     ``NAME.sdc``, ``NAME.func.sdc``,         flow constraints, then
+                ``NAME.shift.sdc``                       one file per mode
 ==============  =======================================  ============================
 
 The slow corner is SS at 0.63 V and 100 C, and the fast corner is FF. Each
 Liberty view is written in a session that holds its corner alone, so no
-view takes another corner's clock-to-output.
+view takes another corner's clock-to-output. Each mode file sets its
+periods and test level and then reads ``NAME.sdc``, which holds
+``scan_en`` and ``test_mode`` at that level by case analysis.
+
+``make handoff`` collects the package for chip integration under
+``build/handoff/``, listed with checksums in ``MANIFEST.sha256``.
+
+.. list-table:: Hand-off package
+   :header-rows: 1
+
+   * - Folder
+     - Content
+   * - ``vrc/``, ``vrc_pipe/``
+     - views of the closed design
+   * - ``eco/vrc/``, ``eco/vrc_pipe/``
+     - views and databases (``6_final.odb``, ``6_final.def``) of the design with early ray termination
+   * - ``reports/``
+     - flat timing of both assemblies (``flat_timing.txt``, ``flat_timing_eco.txt``) and the change list of the early termination ECO (``eco_changes.txt``)
+   * - ``doc/``
+     - interface, budgets, integration notes and the ECO's description
+
+The reassembled top keeps the closed top's netlist and parasitics, so
+``eco/vrc/vrc.v`` and ``eco/vrc/vrc.spef`` equal those of ``vrc/``. Its
+Liberty views differ, because they time the paths through the changed
+partitions' views.
 
 10 Early ray termination
 ========================
 
 Early ray termination comes as an ECO on the closed design. It keeps the
 outline, the pins and the macro positions, so its views replace those of
-the closed design with no change at chip level. The threshold is the
-``TERM`` register, whose reset value of zero leaves termination off, so
+the closed design (``build/handoff/eco/``) with no change at chip level.
+The threshold is the ``TERM`` register, whose reset value of zero leaves termination off, so
 software that never writes ``TERM`` gets the closed design's pixels.

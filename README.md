@@ -65,6 +65,7 @@ gives each target against its latest measured figure.
 | Slew and clock slew, top | no pin over the limit | no pin over: worst slew 0.290 ns at SS (`repeat_buffer_10936/A`), clock slew 54.0 ps at TT (`beam_fy[36]`); R16 had 9 slew pins up to 0.456 ns and 7 clock pins up to 86.4 ps | R18 sign-off | met |
 | Slew at partition input pins (own check; sign-off does not judge them) | 320 ps, the library's limit at a BUFx4 input | 0 of 1,944 pins over, worst 288.5 ps at `u_pipe5/beam_fx[1]` | `scripts/target_pin_slew.tcl`, R18 (956 over on R13, 25 on R15, 9 on R16, none on R17 with 316.1 ps) | met |
 | Flat timing, eight contexts | no negative slack | setup +21.1 ps at SS, hold +3.3 ps at FF; every boundary path keeps 153.2 ps of setup and 27.1 ps of hold; ring wrap and turn keep 369.2 ps of setup and 219.2 ps of hold at SS, 122.3 ps of hold at FF; the one set of partition budgets holds in every copy (+9.9 ps at worst, `u_pipe2` behind `pix_ready` at SS) | `make flat-timing` on R18, func at SS, FF and TT, shift at SS and FF (FLAT PASS; R15 broke the budget by 0.8 ps) | met |
+| Flat timing, early termination assembly | no negative slack | setup +21.1 ps at SS, hold +3.2 ps at FF (`u_pipe0` class table write data); boundary paths keep 153.0 ps of setup and 27.1 ps of hold; the one set of budgets holds in every copy (+7.0 ps at worst, behind `cfg_term_threshold` at FF, which the change now reads) | `make flat-timing-eco` on R20's ECO databases, R21, commit bd6c513, func at SS, FF and TT, shift at SS and FF (FLAT PASS) | met |
 | Clock skew, top against partition registers (DR6) | within 45 ps | -27.4 to +4.6 ps at SS, -1.5 to +9.0 ps at FF (flat) | `make flat-timing`, R18 | met |
 | Starting utilisation, with scan flops | 52% | 52.03% | `make targets-vrc_pipe`, R6 | met |
 | Channels and side margins | at most 12 um | 11.934 um within rows, 10.530 um between rows | `scripts/target_channels.tcl`, R18 | met |
@@ -80,7 +81,7 @@ gives each target against its latest measured figure.
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off | met |
 | Slot register hold (own check) | held in every freeze | 11,562 freeze and 2,144 slot cycles (bubbles), 41,282 and 21,968 (backpressure), no change in a freeze; a copy with the slot enable stuck at 1 fails both runs | `make slot-hold`, R20, commit e408135 | met |
 | Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `make scan-shift` on R15 to R19 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R18 by `make views`, again in R19 and in R20 (commit c81d10b, GDS and SPEF without dates), each timing view in a session of its own | `build/handoff/` | written; both levels pass sign-off and the project's own targets |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R18 by `make views`, again in R19 and in R20 (commit c81d10b, GDS and SPEF without dates), each timing view in a session of its own; since R21 (commit bd6c513) `make handoff` adds the early termination databases and views of both levels, the top's Liberty timed through the changed partition's views, both flat timing reports and the change list, 51 files with checksums | `build/handoff/` | written; both levels pass sign-off and the project's own targets |
 | Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 29 checks: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 30 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir), recorded in `runs/signoff.csv`; up to R19 the frozen check stopped on a byte-copied database (`frozen.start is the final layout itself`) | partition: `signoff run signoff/vrc_pipe_eco.toml --record` at commit 188ce65, again on R15's rebuild and in R19 (28 passed, 4.7 min); top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` in R20 at commits 142e86c and c81d10b (run record R20), 17 and 21 min | met |
 
 Figures before routing are estimates: the wires are not routed, and the
@@ -150,7 +151,9 @@ levels.
 | `make final-vrc_pipe` | partition clock tree, routing, fill, GDS and extracted timing |
 | `make final-vrc` | top clock trunk and trees, routing, repair on extracted parasitics (`make repair-vrc`), the routed ECO of crossing nets and clock leaves (`make eco-route-vrc`), driver sizing on its extraction (`make size-vrc`), repeaters along the routed wires with far clock leaf buffers moved (`make repeat-vrc`), a second and a third repeater pass, each on the pass before's extraction (`make repeat2-vrc`, `make repeat3-vrc`), fill, GDS and extracted timing |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, in `build/handoff/` |
-| `make signoff` | both levels to GDS, `signoff run` at both levels, then the project's own checks |
+| `make flat-timing`, `make flat-timing-eco` | flat timing of the top with its eight partitions, closed design and early termination assembly, run again only when an input changes |
+| `make handoff` | the package for chip integration in `build/handoff/`: both designs' views, the ECO databases, the flat timing reports, the change list and the integration documents, with checksums |
+| `make signoff` | both levels to GDS, `signoff run` at both levels, the project's own checks, the early termination ECO at both levels with its sign-off and flat timing, then `make handoff` |
 | `make targets-vrc_pipe`, `make targets-vrc` | the targets that sign-off does not measure: utilisation, SLVT share, channels, clock arrival at port registers, IR split, slew at the partition input pins |
 | `make scan-shift` | shift through every scan chain of both routed netlists |
 | `make fourstate` | four-state reset check of the RTL and both netlists in Icarus |
