@@ -13,7 +13,7 @@ Each run below is recorded in a file of its own when it decided something.
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the
 SRAMs and 27 ps of setup uncertainty. Hold is at the fast corner with ideal
 clocks until a clock tree exists. Overflow and DRC count need global and
-detailed routing, which only R5, R6 and R8 to R20 have reached. Figures that rest on the
+detailed routing, which only R5, R6 and R8 to R21 have reached. Figures that rest on the
 typical-only SRAM views are estimates.
 
 The table lists every run in order.
@@ -44,6 +44,8 @@ R18    76967cd   vrc        final       +23.4      0.0        +6.4      0       
 R19    36c0776   vrc        final       +23.4      0.0        +6.4      0         0    R18's layout, finishing stage again
 R20    142e86c   vrc_eco    final       +23.4      0.0        +6.4      0         0    R18's layout, ECO top read from DEF
 R20    c81d10b   vrc        final       +23.4      0.0        +6.4      0         0    R18's layout, GDS and SPEF undated
+R21    bd6c513   vrc_pipe   final       +21.1      0.0        +3.7      0         0    empty build folder, equal to R20
+R21    bd6c513   vrc        final       +23.4      0.0        +6.4      0         0    empty build folder, equal to R20
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
 The RTL is frozen at commit b41a42c, the commit of R8's top. R6's
@@ -69,3 +71,4 @@ reason from a report, a review finding or a failing test.
 - R18: the trunk clock nets that the repeater stage routes again kept on M6 and M7, and a third repeater pass; the top passes sign-off and every target of the project's own (``R18-vrc-trunk-layers.rst``)
 - R19: the finishing stage holds its clock ECO's route to no violation; both levels finished again with R18's databases, and every sign-off and own check run again (``R19-finish-checks.rst``)
 - R20: the early termination top read again from the frozen DEF with the changed abstract; its frozen check runs, and the ECO top passes sign-off; the slot register hold check; GDS and SPEF without dates (``R20-eco-reassembly.rst``)
+- R21: the hand-off package and flat timing of the early termination assembly; ``make signoff`` from an empty build folder repeats both levels byte for byte (``R21-handoff-rebuild.rst``)

@@ -13,44 +13,39 @@ specification is `doc/specification.rst`, the ports and registers are in
 
 ## Status
 
-Both levels pass `signoff`, the early termination ECO passes it at both
-levels, and every target of the project's own scripts is met;
-`signoff/pending` lists nothing. The partition is routed to GDS on its final outline and signed
-off (run R6, SIGNOFF PASS, repeated on the rebuilds R14 and R15). The
-top is routed to GDS with the eight partitions merged, and its latest
-layout, R18 (flow commit 76967cd), finished again in R19 (commit
-36c0776) with the same database, ends in `SIGNOFF PASS vrc: 29 passed`
-(again in R20 at commits 90656c4 and c81d10b), recorded in `runs/signoff.csv`: drc, lvs, ir, routing, slack (setup
-+23.4 ps at SS, hold +6.4 ps at FF in both modes), electrical (worst
-slew 0.290 ns against 0.32), clocks (clock slew 54.0 ps against 60 at
-TT, port skew 22.0 ps against 45.5 at SS), bench, coverage, mutants and
-gate simulation among them. Flat timing of both levels passes in every
-mode and corner on R18 and again on R19 and R20, every scan chain shifts, and `make targets-vrc`
-passes: the top registers facing the partitions arrive within 40.4 ps
-of the top's mean at SS, against 45.5 (60.5 on R17, whose miss was
-listed as `vrc_port_clock` and is closed).
+Both levels and the early ray termination ECO pass `signoff`, flat
+timing passes for the closed design and for the ECO assembly, and every
+target of the project's own scripts is met. `signoff/pending` lists
+nothing. The latest sign-off runs, recorded in `runs/signoff.csv`,
+ended in `SIGNOFF PASS vrc_pipe: 27 passed`, `SIGNOFF PASS vrc: 29
+passed`, `SIGNOFF PASS vrc_pipe_eco: 28 passed` and `SIGNOFF PASS
+vrc_eco: 30 passed` (R20, commit c81d10b). In R21 a fresh clone at commit bd6c513, with an empty build folder, ran
+`make signoff`: both levels came out equal byte for byte to that build
+(DEF, GDS, SPEF, netlists and views), and all four sign-off runs, the
+targets, flat timing of the closed design, scan shift, four-state and
+slot hold checks passed. The output of its last two steps (flat timing
+of the ECO assembly and the hand-off package) was lost with the machine
+before it was read; R22 repeats the whole rebuild on a new machine.
 
-The top's closure came in scripted stages on the routed database, each
-restarting from the one before: repair on extracted parasitics (R11),
-a routed ECO of the crossing nets, far gates and wide clock leaves
-(R12), driver sizing (R13), repeaters along the routed wires with
-strong drivers and tie cells of their own for far constants (R15 and
-R16, `5_5_repeat`), a second repeater pass on the first pass's own
-extraction with the far clock leaf buffers moved to their sinks' middle
-(R17, `5_6_repeat`), then a third pass on the second's extraction, with
-the trunk clock nets that the passes route again kept on M6 and M7
-(R18, `5_7_repeat`). Together they took setup at SS from -95.4 to
-+23.4 ps and the slew misses at SS from 271 pins to none. R15 and R16
-were built from an empty build folder, and repeated R13's figures up to
-the driver sizing; R17 and R18 restarted from R16's driver sizing.
+The partition's layout is R6's on its final outline. The top's is
+R18's (flow commit 76967cd), closed in scripted stages on the routed
+database, each restarting from the one before: repair on extracted
+parasitics (R11), a routed ECO of the crossing nets, far gates and
+wide clock leaves (R12), driver sizing (R13), then three passes of
+repeaters along the routed wires, each on the extraction of the pass
+before, with the far clock leaf buffers moved to their sinks' middle
+and the rerouted trunk clock nets kept on M6 and M7 (R15 to R18).
+Together they took setup at SS from -95.4 to +23.4 ps and the slew
+misses at SS from 271 pins to none.
 
 The RTL is frozen at commit b41a42c (see below). The early ray
-termination ECO is built into the routed partition, which passes its
-own sign-off (SIGNOFF PASS). The top reassembled with it (`make
-eco-vrc`), whose database is now read again from the frozen top's DEF
-with the changed partition's abstract, ends in `SIGNOFF PASS vrc_eco:
-30 passed` in R20, the frozen check included (`doc/eco.rst`). The table
-gives each target against its latest measured figure.
+termination ECO is a script on the routed partition (`make
+eco-vrc_pipe`); the top is reassembled from the frozen top's DEF with
+the changed partition's abstract (`make eco-vrc`), and its frozen check
+passes (`doc/eco.rst`). `make handoff` collects both designs' views,
+the ECO databases, both flat timing reports and the change list
+(`doc/integration.rst`, section 9). The table gives each target against
+its latest measured figure.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
@@ -74,8 +69,8 @@ gives each target against its latest measured figure.
 | Top port registers and partitions against the top's mean arrival | within 45.5 ps | 40.4 ps at SS, 30.2 ps at FF, 33.7 ps at TT, each at a top register; R17 read 60.5, 47.6 and 52.2 ps | `scripts/target_clock.tcl` (`make targets-vrc`), R18 | met |
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R18 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R18, `scripts/target_ir.tcl` | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with record, on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min, on R14's rebuild from an empty build folder at commit 86fcf50 in 15 min, in R19 at commit 36c0776 (27 passed, record not applicable: figures written, not compared), 7.7 min, and in R20 at commits 90656c4 and c81d10b, 6.5 and 5.5 min | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv` | R18, whole `signoff run signoff/vrc.toml -j 11 --record` on flow commit 76967cd, 18 min, R19 on R18's database at commit 36c0776, 20 min, and R20 at commits 90656c4 and c81d10b, 20 and 21 min (R17 passed too, at d43226f) | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with record, on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min, on R14's rebuild from an empty build folder at commit 86fcf50 in 15 min, in R19 at commit 36c0776 (27 passed, record not applicable: figures written, not compared), 7.7 min, and in R20 at commits 90656c4 and c81d10b, 6.5 and 5.5 min; in R21 within `make signoff` from an empty build folder at commit bd6c513 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv` | R18, whole `signoff run signoff/vrc.toml -j 11 --record` on flow commit 76967cd, 18 min, R19 on R18's database at commit 36c0776, 20 min, and R20 at commits 90656c4 and c81d10b, 20 and 21 min (R17 passed too, at d43226f); in R21 within `make signoff` from an empty build folder at commit bd6c513, same figures | met |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
 | Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off | met |
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off | met |
