@@ -252,6 +252,12 @@ input registers, up to one row pitch for the bottom row, and falls under
 the budget of section 5.1. The trip of five cycles is the architecture's
 bound.
 
+The top's beat-to-slot assertion checks cycles 1 to 3 in every bench run.
+``make slot-hold`` checks cycles 4 and 5 in each partition on the RTL: the
+input register holds the slot one cycle after the beam ports carry it,
+and the resampler's first stage takes it one cycle later and loads
+nothing in a cycle without a slot.
+
 7 Register crossing
 ===================
 

@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
-# run.sh                  Slot register hold check in Verilator
+# run.sh                  Slot register hold and voxel trip checks
 # ------------------------------------------------------------------
 
 # Run from the project's root: tests/slot_hold/run.sh [RTL_FOLDER]
-# The check reads the beam sequencer's registers by hierarchical
-# names, which sign-off's flattened mutant builds do not keep, so it
-# runs here on the RTL as written.
+# The checks read the beam sequencer's registers and each partition's
+# input register and first resampler stage by hierarchical names, which
+# sign-off's flattened mutant builds do not keep, so they run here on
+# the RTL as written.
 set -u -o pipefail
 
 rtl=${1:-rtl}
@@ -65,7 +66,7 @@ VERILOG
 start=$SECONDS
 timeout $build_limit verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -j 4 --Mdir $work/obj --top-module vrc_slot_hold_tb -o bench \
-  $rams $clock_gate $rtl/common/*.sv $rtl/pipe/*.sv $rtl/top/*.sv tb/*.sv tests/slot_hold/vrc_slot_hold_tb.sv \
+  $rams $clock_gate $rtl/common/*.sv $rtl/pipe/*.sv $rtl/top/*.sv tb/*.sv tests/slot_hold/vrc_voxel_trip_check.sv tests/slot_hold/vrc_slot_hold_tb.sv \
   > $work/build.log 2>&1
 status=$?
 [ $status -ne 124 ] || fail "build timed out after $build_limit s"
@@ -83,6 +84,8 @@ for test in "${tests[@]}"; do
   timeout $run_limit $work/obj/bench +verilator+seed+1 +test=$test +period_ns=$period_ns > $log 2>&1
   status=$?
   counts=$(sed -n 's/^SLOT HOLD checked //p' $log)
+  trips=$(grep -c '^VOXEL TRIP partition [0-7] checked [0-9]* slot and [0-9]* hold cycles$' $log)
+  fewest=$(sed -n 's/^VOXEL TRIP partition [0-7] checked \([0-9]*\) slot.*/\1/p' $log | sort -n | head -n1)
   if [ $status -eq 124 ]; then
     echo "FAIL $test: timed out after $run_limit s"
     failed=$((failed + 1))
@@ -95,8 +98,11 @@ for test in "${tests[@]}"; do
   elif ! grep -q '^BENCH PASS$' $log || [ -z "$counts" ]; then
     echo "FAIL $test: no verdict or no counts, see $log"
     failed=$((failed + 1))
+  elif [ "$trips" -ne 8 ] || [ -z "$fewest" ]; then
+    echo "FAIL $test: voxel trip counts for $trips of 8 partitions, see $log"
+    failed=$((failed + 1))
   else
-    echo "PASS $test: $counts"
+    echo "PASS $test: $counts; voxel trip in 8 partitions, at least $fewest slot cycles each"
   fi
 done
 

@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// vrc_slot_hold_tb.sv     Slot register hold during freezes
+// vrc_slot_hold_tb.sv     Slot register hold and partition voxel trip
 // ------------------------------------------------------------------
 
 module vrc_slot_hold_tb;
@@ -123,6 +123,47 @@ module vrc_slot_hold_tb;
   end
 
   // ------------------------------------------------------------------
+  // Partition voxel trip
+  // ------------------------------------------------------------------
+
+  // One check per partition, on the partition's own ports and registers
+`define VRC_TRIP(P) \
+  vrc_voxel_trip_check #(.PARTITION(P)) u_trip``P ( \
+    .clk         (u_bench.dut.u_pipe``P.clk), \
+    .reset_n     (u_bench.dut.u_pipe``P.reset_n), \
+    .scan_en     (u_bench.dut.u_pipe``P.scan_en), \
+    .beam_valid  (u_bench.dut.u_pipe``P.beam_valid), \
+    .beam_voxel  (u_bench.dut.u_pipe``P.beam_voxel), \
+    .beam_fx     (u_bench.dut.u_pipe``P.beam_fx), \
+    .beam_fy     (u_bench.dut.u_pipe``P.beam_fy), \
+    .slot_valid  (u_bench.dut.u_pipe``P.u_beam_input.slot_valid), \
+    .voxel       (u_bench.dut.u_pipe``P.u_beam_input.voxel), \
+    .weight_x    (u_bench.dut.u_pipe``P.u_beam_input.weight_x), \
+    .weight_y    (u_bench.dut.u_pipe``P.u_beam_input.weight_y), \
+    .left_voxel1 (u_bench.dut.u_pipe``P.u_resampler.left_voxel1), \
+    .voxel_step  (u_bench.dut.u_pipe``P.u_resampler.voxel_step), \
+    .weight_x1   (u_bench.dut.u_pipe``P.u_resampler.weight_x1), \
+    .weight_y1   (u_bench.dut.u_pipe``P.u_resampler.weight_y1), \
+    .slots       (trip_slots[P]), \
+    .holds       (trip_holds[P]), \
+    .failures    (trip_failures[P]) \
+  );
+
+  int unsigned trip_slots    [8];
+  int unsigned trip_holds    [8];
+  int unsigned trip_failures [8];
+
+  `VRC_TRIP(0)
+  `VRC_TRIP(1)
+  `VRC_TRIP(2)
+  `VRC_TRIP(3)
+  `VRC_TRIP(4)
+  `VRC_TRIP(5)
+  `VRC_TRIP(6)
+  `VRC_TRIP(7)
+`undef VRC_TRIP
+
+  // ------------------------------------------------------------------
   // Coverage of the check
   // ------------------------------------------------------------------
 
@@ -131,6 +172,13 @@ module vrc_slot_hold_tb;
     if (failures == 0 && (freeze_cycles == 0 || slot_cycles == 0)) begin
       $display("BENCH FAIL: slot hold checked no freeze or no slot");
       $error("slot hold check did not run");
+    end
+    for (int p = 0; p < 8; p++) begin
+      $display("VOXEL TRIP partition %0d checked %0d slot and %0d hold cycles", p, trip_slots[p], trip_holds[p]);
+      if (trip_failures[p] == 0 && (trip_slots[p] == 0 || trip_holds[p] == 0)) begin
+        $display("BENCH FAIL: voxel trip of partition %0d checked no slot or no hold", p);
+        $error("voxel trip check did not run");
+      end
     end
   end
 
