@@ -16,16 +16,16 @@ specification is `doc/specification.rst`, the ports and registers are in
 Both levels and the early ray termination ECO pass `signoff`, flat
 timing passes for the closed design and for the ECO assembly, and every
 target of the project's own scripts is met. `signoff/pending` lists
-nothing. The latest sign-off runs, recorded in `runs/signoff.csv`,
-ended in `SIGNOFF PASS vrc_pipe: 27 passed`, `SIGNOFF PASS vrc: 29
-passed`, `SIGNOFF PASS vrc_pipe_eco: 28 passed` and `SIGNOFF PASS
-vrc_eco: 30 passed` (R20, commit c81d10b). In R21 a fresh clone at commit bd6c513, with an empty build folder, ran
-`make signoff`: both levels came out equal byte for byte to that build
-(DEF, GDS, SPEF, netlists and views), and all four sign-off runs, the
-targets, flat timing of the closed design, scan shift, four-state and
-slot hold checks passed. The output of its last two steps (flat timing
-of the ECO assembly and the hand-off package) was lost with the machine
-before it was read; R22 repeats the whole rebuild on a new machine.
+nothing. The latest sign-off runs came from `make signoff` in R22, on a
+new machine with an empty build folder (started at commit 34c4e4c): they
+ended in `SIGNOFF PASS vrc_pipe: 28 passed`, `SIGNOFF PASS vrc: 30
+passed`, `SIGNOFF PASS vrc_pipe_eco: 29 passed` and `SIGNOFF PASS vrc_eco: 31 passed`, each
+with the figures recorded in `runs/signoff.csv` (its `record` check
+passed). Every own check of the run passed: the targets, flat timing of
+the closed design and of the ECO assembly, scan shift, four-state, slot hold and
+the partitions' voxel trip. The pictures of both finished layouts equal
+R18's and R6's byte for byte, and the hand-off package's checksums are
+committed (`runs/R22-handoff.sha256`) for comparing later rebuilds.
 
 The partition's layout is R6's on its final outline. The top's is
 R18's (flow commit 76967cd), closed in scripted stages on the routed
@@ -59,7 +59,7 @@ its latest measured figure.
 | Hold at FF and SS, top | 0 | +6.4 ps at FF, +29.1 ps at SS | R18 sign-off | met |
 | Slew and clock slew, top | no pin over the limit | no pin over: worst slew 0.290 ns at SS (`repeat_buffer_10936/A`), clock slew 54.0 ps at TT (`beam_fy[36]`); R16 had 9 slew pins up to 0.456 ns and 7 clock pins up to 86.4 ps | R18 sign-off | met |
 | Slew at partition input pins (own check; sign-off does not judge them) | 320 ps, the library's limit at a BUFx4 input | 0 of 1,944 pins over, worst 288.5 ps at `u_pipe5/beam_fx[1]` | `scripts/target_pin_slew.tcl`, R18 (956 over on R13, 25 on R15, 9 on R16, none on R17 with 316.1 ps) | met |
-| Flat timing, eight contexts | no negative slack | setup +21.1 ps at SS, hold +3.3 ps at FF; every boundary path keeps 153.2 ps of setup and 27.1 ps of hold; ring wrap and turn keep 369.2 ps of setup and 219.2 ps of hold at SS, 122.3 ps of hold at FF; the one set of partition budgets holds in every copy (+9.9 ps at worst, `u_pipe2` behind `pix_ready` at SS) | `make flat-timing` on R18, func at SS, FF and TT, shift at SS and FF (FLAT PASS; R15 broke the budget by 0.8 ps) | met |
+| Flat timing, eight contexts | no negative slack | setup +21.1 ps at SS, hold +3.3 ps at FF; every boundary path keeps 153.2 ps of setup and 27.1 ps of hold; ring wrap and turn keep 369.2 ps of setup and 219.2 ps of hold at SS, 122.3 ps of hold at FF; the one set of partition budgets holds in every copy (+9.9 ps at worst, `u_pipe2` behind `pix_ready` at SS) | `make flat-timing` on R18, func at SS, FF and TT, shift at SS and FF (FLAT PASS; R15 broke the budget by 0.8 ps); same figures in R22 | met |
 | Flat timing, early termination assembly | no negative slack | setup +21.1 ps at SS, hold +3.2 ps at FF (`u_pipe0` class table write data); boundary paths keep 153.0 ps of setup and 27.1 ps of hold; the one set of budgets holds in every copy (+7.0 ps at worst, behind `cfg_term_threshold` at FF, which the change now reads) | `make flat-timing-eco` on R20's ECO databases, R21, commit bd6c513, func at SS, FF and TT, shift at SS and FF (FLAT PASS) | met |
 | Clock skew, top against partition registers (DR6) | within 45 ps | -27.4 to +4.6 ps at SS, -1.5 to +9.0 ps at FF (flat) | `make flat-timing`, R18 | met |
 | Starting utilisation, with scan flops | 52% | 52.03% | `make targets-vrc_pipe`, R6 | met |
@@ -69,16 +69,16 @@ its latest measured figure.
 | Top port registers and partitions against the top's mean arrival | within 45.5 ps | 40.4 ps at SS, 30.2 ps at FF, 33.7 ps at TT, each at a top register; R17 read 60.5, 47.6 and 52.2 ps | `scripts/target_clock.tcl` (`make targets-vrc`), R18 | met |
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R18 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R18, `scripts/target_ir.tcl` | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with record, on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min, on R14's rebuild from an empty build folder at commit 86fcf50 in 15 min, in R19 at commit 36c0776 (27 passed, record not applicable: figures written, not compared), 7.7 min, and in R20 at commits 90656c4 and c81d10b, 6.5 and 5.5 min; in R21 within `make signoff` from an empty build folder at commit bd6c513 | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv` | R18, whole `signoff run signoff/vrc.toml -j 11 --record` on flow commit 76967cd, 18 min, R19 on R18's database at commit 36c0776, 20 min, and R20 at commits 90656c4 and c81d10b, 20 and 21 min (R17 passed too, at d43226f); in R21 within `make signoff` from an empty build folder at commit bd6c513, same figures | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with record, on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min, on R14's rebuild from an empty build folder at commit 86fcf50 in 15 min, in R19 at commit 36c0776 (27 passed, record not applicable: figures written, not compared), 7.7 min, and in R20 at commits 90656c4 and c81d10b, 6.5 and 5.5 min; in R21 within `make signoff` from an empty build folder at commit bd6c513; in R22 within `make signoff` on a new machine from an empty build folder (started at commit 34c4e4c), 28 passed with `lock`, same figures | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv` | R18, whole `signoff run signoff/vrc.toml -j 11 --record` on flow commit 76967cd, 18 min, R19 on R18's database at commit 36c0776, 20 min, and R20 at commits 90656c4 and c81d10b, 20 and 21 min (R17 passed too, at d43226f); in R21 within `make signoff` from an empty build folder at commit bd6c513, same figures; in R22 within `make signoff` on a new machine, 30 passed with `lock`, same figures, drc 18 min | met |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
 | Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off | met |
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off | met |
-| Slot register hold (own check) | held in every freeze | 11,562 freeze and 2,144 slot cycles (bubbles), 41,282 and 21,968 (backpressure), no change in a freeze; a copy with the slot enable stuck at 1 fails both runs | `make slot-hold`, R20, commit e408135 | met |
+| Slot register hold (own check) | held in every freeze | 11,562 freeze and 2,144 slot cycles (bubbles), 41,282 and 21,968 (backpressure), no change in a freeze; a copy with the slot enable stuck at 1 fails both runs | `make slot-hold`, R20, commit e408135; same counts in R22 | met |
 | Voxel trip, partition stages (own check) | input register one cycle after the beam ports, resampler one cycle later, no load without a slot | all eight partitions, at least 2,144 slot cycles each (bubbles) and 21,968 (backpressure), no miss; copies with the resampler's or the input register's weights crossed fail both runs at partition 0 | `make slot-hold`, R22 | met |
-| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `make scan-shift` on R15 to R19 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R18 by `make views`, again in R19 and in R20 (commit c81d10b, GDS and SPEF without dates), each timing view in a session of its own; since R21 (commit bd6c513) `make handoff` adds the early termination databases and views of both levels, the top's Liberty timed through the changed partition's views, both flat timing reports and the change list, 51 files with checksums | `build/handoff/` | written; both levels pass sign-off and the project's own targets |
-| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 29 checks: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 30 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir), recorded in `runs/signoff.csv`; up to R19 the frozen check stopped on a byte-copied database (`frozen.start is the final layout itself`) | partition: `signoff run signoff/vrc_pipe_eco.toml --record` at commit 188ce65, again on R15's rebuild and in R19 (28 passed, 4.7 min); top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` in R20 at commits 142e86c and c81d10b (run record R20), 17 and 21 min | met |
+| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `make scan-shift` on R15 to R19 and R22 | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R18 by `make views`, again in R19 and in R20 (commit c81d10b, GDS and SPEF without dates), each timing view in a session of its own; since R21 (commit bd6c513) `make handoff` adds the early termination databases and views of both levels, the top's Liberty timed through the changed partition's views, both flat timing reports and the change list, 51 files with checksums; R22's checksums are committed as `runs/R22-handoff.sha256` | `build/handoff/` | written; both levels pass sign-off and the project's own targets |
+| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 29 checks: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 30 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir), recorded in `runs/signoff.csv`; up to R19 the frozen check stopped on a byte-copied database (`frozen.start is the final layout itself`) | partition: `signoff run signoff/vrc_pipe_eco.toml --record` at commit 188ce65, again on R15's rebuild and in R19 (28 passed, 4.7 min); top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` in R20 at commits 142e86c and c81d10b (run record R20), 17 and 21 min; both again in R22 within `make signoff` on a new machine (29 and 31 passed with `lock`), same figures | met |
 
 Figures before routing are estimates: the wires are not routed, and the
 SRAM views are typical only (derated 10%). The routed figures of R6, R10 and R15 to R18
@@ -95,6 +95,7 @@ These were found by runs, probes or reasoning and are not yet fixed.
 
 - Three top-level mutants survive the bench (the draw at commit 86fcf50 left the two beam-register mutants, 111 and 112, and did not draw the third). Two let the top's `beam_row` and `beam_voxel` registers load in cycles without a slot; the partitions read those fields only through registers clocked by the slot clock, which ticks only after a slot, so no port shows a difference outside reset. `make slot-hold` (R20) catches both in its own bench, which reads the slot register by name, but sign-off's mutant builds flatten the design and lose those names, so that bench cannot join them as an extra bench and the two stay survivors there. One moves a reset write in the classifier's composite-flag delay line, which leaves one stage unreset through a core reset; its stale bit can only cause one extra table read for a sample that is never composited. This rests on reasoning, since the formal proof does not finish at the top.
 - The backpressure run kills the pixel-queue-count mutant only in partitions 4 to 7, with 21 beats of the first tile left untaken. Stopping at 23 would catch it everywhere but relies on the gather holding three beats, which no document states.
+- The voxel trip check of `make slot-hold` compares the resampler's first stage with the partition's input register, which holds the last slot through a freeze, so it does not see that stage load in a cycle without a slot; a copy with the slot clock gate always enabled fails only in the bench's frame check (R22).
 - Clip slice 511 is composited only in the model tests, since the bench's volumes have at most 20 slices.
 - The four-state check finds only lost resets that leave a control output unknown.
 - The flow's SDC gives paths from `scan_en`, `test_mode` and the reset pin's test bypass eleven core periods, and cuts the test controls into the ring domain; this rests on the tester changing them only at the shift period. Sign-off's mode files hold them by case analysis instead.
