@@ -256,7 +256,8 @@ The top's beat-to-slot assertion checks cycles 1 to 3 in every bench run.
 ``make slot-hold`` checks cycles 4 and 5 in each partition on the RTL: the
 input register holds the slot one cycle after the beam ports carry it,
 and the resampler's first stage takes it one cycle later and loads
-nothing in a cycle without a slot.
+nothing in a cycle without a slot, while the slot clock ticks only at
+the edges that its gate's enable allows.
 
 7 Register crossing
 ===================

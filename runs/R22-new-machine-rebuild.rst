@@ -29,18 +29,22 @@ eight partitions, on its ports and registers by hierarchical name:
   ports' values of that cycle;
 - cycle 5: after a slot in the input register, the resampler's first
   stage holds the low voxel, the lane step and both weights of that
-  slot; in every other cycle it holds its values.
+  slot; in every other cycle it holds its values;
+- the slot clock ticks at an edge exactly when its gate's enable (a slot
+  in the input register, the partition's reset or scan) stood before it.
 
-Checks are made only with the partition's reset released and scan off.
-Each run ends with the number of slot and hold cycles checked in every
-partition, and fails where a partition checked none. Results, on the RTL:
+The register checks are made only with the partition's reset released
+and scan off; the tick check judges every edge. Each run ends with the
+number of slot cycles, hold cycles and edges without a tick checked in
+every partition, and fails where a partition checked none of one kind.
+Results, on the RTL:
 
-=============  =================================================  ==========
-Run            Slot cycles checked in each partition              Result
-=============  =================================================  ==========
-bubbles        2,144 (11,560 hold cycles)                         PASS
-backpressure   21,968                                             PASS
-=============  =================================================  ==========
+=============  ======================================================  ==========
+Run            Slot cycles checked in each partition                   Result
+=============  ======================================================  ==========
+bubbles        2,144 (11,560 hold cycles and edges without a tick)     PASS
+backpressure   21,968                                                  PASS
+=============  ======================================================  ==========
 
 Three copies of the RTL with one change each were run through the
 same script:
@@ -50,15 +54,16 @@ Change                                                      Result
 ==========================================================  ==================================================
 resampler stage 1 takes ``weight_y`` for ``weight_x1``      both runs fail: ``voxel trip of partition 0 ... weight_x1``
 input register takes ``beam_fx`` for ``weight_y``           both runs fail: ``voxel trip of partition 0 ... weight_y``
-slot clock gate enabled in every cycle                      both runs fail in the bench's frame check; the trip check does not fire
+slot clock gate enabled in every cycle                      both runs fail: ``slot clock of partition 0 ticked without its enable``
 ==========================================================  ==================================================
 
-The third copy shows what the check cannot see: with the gate always
-open, the resampler's first stage loads again in a cycle without a slot,
-but the input register then still holds the last slot's values, since
-the top's slot register holds them through a freeze, so the stage
-loads the same values. The later stages on the slot clock break the
-frame, and the bench fails it.
+Before the slot clock's ticks were checked (commit 59ba07e), the third
+copy failed only in the bench's frame check: with the gate always open,
+the resampler's first stage loads again in a cycle without a slot, but
+the input register then still holds the last slot's values, since the
+top's slot register holds them through a freeze, so the stage loads
+the same values. The tick check, added for that reason, fails it at the
+first edge after reset.
 
 3 Rebuild
 =========
@@ -131,6 +136,4 @@ their sources.
 ======
 
 Nothing stands in ``signoff/pending``. The README's weaknesses stand,
-less the partition's unasserted voxel trip stages; the gate mutant of
-section 2 shows that the trip check alone does not see a slot clock
-that ticks in a freeze.
+less the partition's unasserted voxel trip stages.

@@ -84,7 +84,7 @@ for test in "${tests[@]}"; do
   timeout $run_limit $work/obj/bench +verilator+seed+1 +test=$test +period_ns=$period_ns > $log 2>&1
   status=$?
   counts=$(sed -n 's/^SLOT HOLD checked //p' $log)
-  trips=$(grep -c '^VOXEL TRIP partition [0-7] checked [0-9]* slot and [0-9]* hold cycles$' $log)
+  trips=$(grep -c '^VOXEL TRIP partition [0-7] checked [0-9]* slot and [0-9]* hold cycles, [0-9]* edges without a slot clock tick$' $log)
   fewest=$(sed -n 's/^VOXEL TRIP partition [0-7] checked \([0-9]*\) slot.*/\1/p' $log | sort -n | head -n1)
   if [ $status -eq 124 ]; then
     echo "FAIL $test: timed out after $run_limit s"

@@ -132,6 +132,7 @@ module vrc_slot_hold_tb;
     .clk         (u_bench.dut.u_pipe``P.clk), \
     .reset_n     (u_bench.dut.u_pipe``P.reset_n), \
     .scan_en     (u_bench.dut.u_pipe``P.scan_en), \
+    .slot_clk    (u_bench.dut.u_pipe``P.slot_clk), \
     .beam_valid  (u_bench.dut.u_pipe``P.beam_valid), \
     .beam_voxel  (u_bench.dut.u_pipe``P.beam_voxel), \
     .beam_fx     (u_bench.dut.u_pipe``P.beam_fx), \
@@ -146,11 +147,13 @@ module vrc_slot_hold_tb;
     .weight_y1   (u_bench.dut.u_pipe``P.u_resampler.weight_y1), \
     .slots       (trip_slots[P]), \
     .holds       (trip_holds[P]), \
+    .quiet_edges (trip_quiet[P]), \
     .failures    (trip_failures[P]) \
   );
 
   int unsigned trip_slots    [8];
   int unsigned trip_holds    [8];
+  int unsigned trip_quiet    [8];
   int unsigned trip_failures [8];
 
   `VRC_TRIP(0)
@@ -174,9 +177,10 @@ module vrc_slot_hold_tb;
       $error("slot hold check did not run");
     end
     for (int p = 0; p < 8; p++) begin
-      $display("VOXEL TRIP partition %0d checked %0d slot and %0d hold cycles", p, trip_slots[p], trip_holds[p]);
-      if (trip_failures[p] == 0 && (trip_slots[p] == 0 || trip_holds[p] == 0)) begin
-        $display("BENCH FAIL: voxel trip of partition %0d checked no slot or no hold", p);
+      $display("VOXEL TRIP partition %0d checked %0d slot and %0d hold cycles, %0d edges without a slot clock tick",
+               p, trip_slots[p], trip_holds[p], trip_quiet[p]);
+      if (trip_failures[p] == 0 && (trip_slots[p] == 0 || trip_holds[p] == 0 || trip_quiet[p] == 0)) begin
+        $display("BENCH FAIL: voxel trip of partition %0d checked no slot, no hold or no quiet edge", p);
         $error("voxel trip check did not run");
       end
     end

@@ -8,13 +8,18 @@
 // covers the partition's two: the input register loads the slot one
 // cycle after the partition's beam port carries it, and the
 // resampler's first stage loads it one cycle later, on the slot clock,
-// and holds in every cycle without a slot.
+// and holds in every cycle without a slot. Since the input register
+// holds the last slot through a freeze, a stage that loads again there
+// loads equal values; the slot clock itself is therefore checked too:
+// it ticks at an edge exactly when the gate's enable, a slot in the
+// input register, the partition's reset or scan, stood before it.
 module vrc_voxel_trip_check #(
   parameter int PARTITION = 0
 ) (
   input  logic              clk,
   input  logic              reset_n,
   input  logic              scan_en,
+  input  logic              slot_clk,
   // Partition ports, driven by the top's slot register
   input  logic              beam_valid,
   input  logic [31:0]       beam_voxel,
@@ -32,6 +37,7 @@ module vrc_voxel_trip_check #(
   input  logic [5:0]        weight_y1,
   output int unsigned       slots,
   output int unsigned       holds,
+  output int unsigned       quiet_edges,
   output int unsigned       failures
 );
 
@@ -54,9 +60,48 @@ module vrc_voxel_trip_check #(
   string              wrong;
 
   initial begin
-    slots    = 0;
-    holds    = 0;
-    failures = 0;
+    slots       = 0;
+    holds       = 0;
+    quiet_edges = 0;
+    failures    = 0;
+  end
+
+  // ------------------------------------------------------------------
+  // Slot clock ticks
+  // ------------------------------------------------------------------
+
+  // The gate passes the edge when its enable stood before it. A tick is
+  // noted at the slot clock's edge and judged at the next falling edge
+  // of the core clock, against the values sampled at the rising one.
+  logic slot_ticked  = 1'b0;
+  logic tick_armed   = 1'b0;
+  logic tick_enable;
+
+  always @(posedge slot_clk) begin
+    slot_ticked = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    tick_enable = slot_valid || !reset_n || scan_en;
+  end
+
+  always @(negedge clk) begin
+    if (tick_armed) begin
+      if (!tick_enable)
+        quiet_edges++;
+      if (slot_ticked !== tick_enable) begin
+        failures++;
+        if (slot_ticked)
+          $display("BENCH FAIL: slot clock of partition %0d ticked without its enable at the edge before %0t",
+                   PARTITION, $time);
+        else
+          $display("BENCH FAIL: slot clock of partition %0d did not tick on its enable at the edge before %0t",
+                   PARTITION, $time);
+        $error("slot clock broken");
+      end
+    end
+    tick_armed  = 1'b1;
+    slot_ticked = 1'b0;
   end
 
   assign step_expected = signed'({1'b0, voxel_before[31:16]}) - signed'({1'b0, voxel_before[15:0]});

@@ -75,7 +75,7 @@ its latest measured figure.
 | Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off | met |
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off | met |
 | Slot register hold (own check) | held in every freeze | 11,562 freeze and 2,144 slot cycles (bubbles), 41,282 and 21,968 (backpressure), no change in a freeze; a copy with the slot enable stuck at 1 fails both runs | `make slot-hold`, R20, commit e408135; same counts in R22 | met |
-| Voxel trip, partition stages (own check) | input register one cycle after the beam ports, resampler one cycle later, no load without a slot | all eight partitions, at least 2,144 slot cycles each (bubbles) and 21,968 (backpressure), no miss; copies with the resampler's or the input register's weights crossed fail both runs at partition 0 | `make slot-hold`, R22 | met |
+| Voxel trip, partition stages (own check) | input register one cycle after the beam ports, resampler one cycle later, no load without a slot | all eight partitions, at least 2,144 slot cycles each (bubbles) and 21,968 (backpressure), no miss; the slot clock ticks exactly at the edges its gate's enable allows; copies with the resampler's or the input register's weights crossed, or with the slot clock gate always enabled, fail both runs at partition 0 | `make slot-hold`, R22 | met |
 | Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `make scan-shift` on R15 to R19 and R22 | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R18 by `make views`, again in R19 and in R20 (commit c81d10b, GDS and SPEF without dates), each timing view in a session of its own; since R21 (commit bd6c513) `make handoff` adds the early termination databases and views of both levels, the top's Liberty timed through the changed partition's views, both flat timing reports and the change list, 51 files with checksums; R22's checksums are committed as `runs/R22-handoff.sha256` | `build/handoff/` | written; both levels pass sign-off and the project's own targets |
 | Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 29 checks: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 30 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir), recorded in `runs/signoff.csv`; up to R19 the frozen check stopped on a byte-copied database (`frozen.start is the final layout itself`) | partition: `signoff run signoff/vrc_pipe_eco.toml --record` at commit 188ce65, again on R15's rebuild and in R19 (28 passed, 4.7 min); top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` in R20 at commits 142e86c and c81d10b (run record R20), 17 and 21 min; both again in R22 within `make signoff` on a new machine (29 and 31 passed with `lock`), same figures | met |
@@ -95,7 +95,6 @@ These were found by runs, probes or reasoning and are not yet fixed.
 
 - Three top-level mutants survive the bench (the draw at commit 86fcf50 left the two beam-register mutants, 111 and 112, and did not draw the third). Two let the top's `beam_row` and `beam_voxel` registers load in cycles without a slot; the partitions read those fields only through registers clocked by the slot clock, which ticks only after a slot, so no port shows a difference outside reset. `make slot-hold` (R20) catches both in its own bench, which reads the slot register by name, but sign-off's mutant builds flatten the design and lose those names, so that bench cannot join them as an extra bench and the two stay survivors there. One moves a reset write in the classifier's composite-flag delay line, which leaves one stage unreset through a core reset; its stale bit can only cause one extra table read for a sample that is never composited. This rests on reasoning, since the formal proof does not finish at the top.
 - The backpressure run kills the pixel-queue-count mutant only in partitions 4 to 7, with 21 beats of the first tile left untaken. Stopping at 23 would catch it everywhere but relies on the gather holding three beats, which no document states.
-- The voxel trip check of `make slot-hold` compares the resampler's first stage with the partition's input register, which holds the last slot through a freeze, so it does not see that stage load in a cycle without a slot; a copy with the slot clock gate always enabled fails only in the bench's frame check (R22).
 - Clip slice 511 is composited only in the model tests, since the bench's volumes have at most 20 slices.
 - The four-state check finds only lost resets that leave a control output unknown.
 - The flow's SDC gives paths from `scan_en`, `test_mode` and the reset pin's test bypass eleven core periods, and cuts the test controls into the ring domain; this rests on the tester changing them only at the shift period. Sign-off's mode files hold them by case analysis instead.
@@ -153,7 +152,7 @@ levels.
 | `make targets-vrc_pipe`, `make targets-vrc` | the targets that sign-off does not measure: utilisation, SLVT share, channels, clock arrival at port registers, IR split, slew at the partition input pins |
 | `make scan-shift` | shift through every scan chain of both routed netlists |
 | `make fourstate` | four-state reset check of the RTL and both netlists in Icarus |
-| `make slot-hold` | the top's slot register held through every freeze, and each partition's two stages of the voxel trip (input register, then the resampler's first stage on a slot and no load without one), on the RTL in Verilator |
+| `make slot-hold` | the top's slot register held through every freeze, and each partition's two stages of the voxel trip (input register, then the resampler's first stage on a slot and no load without one, and the slot clock ticking only on its gate's enable), on the RTL in Verilator |
 | `make eco-bench` | the testbench on the RTL with the early termination patch applied to a copy, with the change's own cases |
 | `make eco-vrc_pipe` | the early termination change merged into a copy of the routed partition, with its fill, GDS, SPEF and views, in `build/eco/vrc_pipe` |
 | `make eco-vrc` | the top reassembled with the ECO partition, in `build/eco/vrc` |
