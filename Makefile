@@ -200,6 +200,12 @@ scan-shift: build/vrc_pipe/6_final.odb build/vrc/6_final.odb
 	tests/scan/run.sh vrc_pipe build/vrc_pipe/6_final.v build/vrc_pipe/scan_chains.txt
 	tests/scan/run.sh vrc build/vrc/6_final.v build/vrc/scan_chains.txt build/vrc_pipe/6_final.v build/vrc_pipe/scan_chains.txt
 
+# The same on the early termination partition, whose threshold flops
+# join one of its chains, alone and in the reassembled top.
+scan-shift-eco: build/eco/vrc_pipe/6_final.odb build/eco/vrc/6_final.odb
+	SCAN_WORK=build/eco/scan_shift tests/scan/run.sh vrc_pipe build/eco/vrc_pipe/6_final.v build/eco/vrc_pipe/scan_chains.txt
+	SCAN_WORK=build/eco/scan_shift tests/scan/run.sh vrc build/vrc/6_final.v build/vrc/scan_chains.txt build/eco/vrc_pipe/6_final.v build/eco/vrc_pipe/scan_chains.txt
+
 # ------------------------------------------------------------------
 # Four-state reset check
 # ------------------------------------------------------------------
@@ -273,6 +279,7 @@ signoff: final-vrc_pipe final-vrc views
 	$(SIGNOFF) run signoff/vrc_pipe_eco.toml -j $(signoff_cores) || status=1; \
 	$(SIGNOFF) run signoff/vrc_eco.toml -j $(signoff_cores) || status=1; \
 	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
+	$(MAKE) --no-print-directory scan-shift-eco || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
@@ -296,6 +303,6 @@ ci: ci-flow synth-vrc abstract-vrc_pipe
 	$(SIGNOFF) run signoff/vrc_pipe.toml --early build/vrc_pipe/3_place.odb -j $(signoff_cores)
 	$(SIGNOFF) run signoff/vrc.toml --early build/vrc/1_synth.v -j $(signoff_cores)
 
-.PHONY: FORCE ci-flow ci picture-% fourstate slot-hold targets-vrc_pipe targets-vrc scan-shift views handoff signoff flat-timing
+.PHONY: FORCE ci-flow ci picture-% fourstate slot-hold targets-vrc_pipe targets-vrc scan-shift scan-shift-eco views handoff signoff flat-timing
 include eco/eco.mk
 include eco/layout.mk

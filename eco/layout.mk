@@ -10,6 +10,7 @@
 eco_pipe_dir    := build/eco/vrc_pipe
 eco_pipe_work   := build/eco/vrc_pipe-work
 eco_pipe_frozen ?= build/vrc_pipe/6_final.odb
+eco_pipe_chains  = $(dir $(eco_pipe_frozen))scan_chains.txt
 eco_pipe_patch  := eco/early_termination.patch
 eco_threads     := 4
 
@@ -75,16 +76,17 @@ $(eco_pipe_dir)/termination.v: $(eco_pipe_dir)/1_synth.v FORCE
 # because the partition's own stage rule would then rebuild it whenever
 # a flow script changes.
 $(eco_pipe_dir)/5_route.odb: $(eco_pipe_dir)/termination.v FORCE
-	@for file in $(eco_pipe_frozen) $(basename $(eco_pipe_frozen)).spef; do \
+	@for file in $(eco_pipe_frozen) $(basename $(eco_pipe_frozen)).spef $(eco_pipe_chains); do \
 	  [ -e $$file ] || { echo "$$file not found: the frozen partition is built by make final-vrc_pipe"; exit 1; }; \
 	done
-	@if $(call changed,$(eco_pipe_frozen) $(basename $(eco_pipe_frozen)).spef $(eco_pipe_dir)/termination.v eco/vrc_pipe_eco.tcl \
+	@if $(call changed,$(eco_pipe_frozen) $(basename $(eco_pipe_frozen)).spef $(eco_pipe_chains) $(eco_pipe_dir)/termination.v eco/vrc_pipe_eco.tcl \
 	    $(flow_lib) flow/lib/repair.tcl flow/vrc_pipe/setup.tcl constraints/vrc_pipe.sdc); then \
 	  echo "termination ECO on $(eco_pipe_frozen)"; \
 	  mkdir -p $(eco_pipe_work)/start $(@D)/logs; \
 	  cp $(eco_pipe_frozen) $(eco_pipe_work)/start/frozen.odb; \
 	  cp $(basename $(eco_pipe_frozen)).spef $(eco_pipe_work)/start/frozen.spef; \
-	  BLOCK=vrc_pipe FROZEN_DB=$(eco_pipe_work)/start/frozen.odb FRAGMENT=$(eco_pipe_dir)/termination.v ECO_DIR=$(@D) \
+	  cp $(eco_pipe_chains) $(eco_pipe_work)/start/scan_chains.txt; \
+	  BLOCK=vrc_pipe FROZEN_DB=$(eco_pipe_work)/start/frozen.odb FROZEN_CHAINS=$(eco_pipe_work)/start/scan_chains.txt FRAGMENT=$(eco_pipe_dir)/termination.v ECO_DIR=$(@D) \
 	    $(OPENROAD) -exit -no_init -threads $(eco_threads) -log $(@D)/logs/5_eco.log eco/vrc_pipe_eco.tcl; \
 	  $(record); \
 	fi
@@ -132,7 +134,8 @@ $(eco_pipe_views)/vrc_pipe_%.lib: $(eco_pipe_dir)/6_final.odb FORCE
 
 eco-vrc_pipe: $(eco_pipe_dir)/6_final.odb $(eco_pipe_views)/vrc_pipe.lef \
               $(foreach corner,$(vrc_pipe_corners),$(eco_pipe_views)/vrc_pipe_$(corner).lib)
-	@cat $(eco_pipe_dir)/reports/eco_changes.txt | sed -n '3,18p'
+	@cat $(eco_pipe_dir)/reports/eco_changes.txt | sed -n '3,19p'
+	@awk -f eco/slack_gate.awk $(eco_pipe_dir)/reports/6_final_summary.txt
 
 .PHONY: eco-vrc_pipe
 

@@ -3,8 +3,9 @@
 # ------------------------------------------------------------------
 
 # Run from the project's root with BLOCK=vrc_pipe, FROZEN_DB (the
-# partition's 6_final.odb, its SPEF beside it), FRAGMENT (the gate
-# netlist of the new term) and ECO_DIR (the folder written).
+# partition's 6_final.odb, its SPEF beside it), FROZEN_CHAINS (its scan
+# chain file), FRAGMENT (the gate netlist of the new term) and ECO_DIR
+# (the folder written).
 set threads [ord::thread_count]
 source flow/lib/session.tcl
 source flow/lib/checks.tcl
@@ -13,12 +14,13 @@ source flow/lib/repair.tcl
 # The stage keeps the thread count of its command line.
 set_thread_count $threads
 
-foreach name {FROZEN_DB FRAGMENT ECO_DIR} {
+foreach name {FROZEN_DB FROZEN_CHAINS FRAGMENT ECO_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "vrc_pipe_eco.tcl needs $name in the environment"
   }
 }
 set frozen_db  $::env(FROZEN_DB)
+set frozen_chains_file $::env(FROZEN_CHAINS)
 set fragment   $::env(FRAGMENT)
 set build_dir  $::env(ECO_DIR)
 set report_dir $build_dir/reports
@@ -65,6 +67,10 @@ proc cell_places {} {
   return $places
 }
 set frozen_places [cell_places]
+set frozen_nets {}
+foreach net [$block getNets] {
+  dict set frozen_nets [$net getName] 1
+}
 
 # ------------------------------------------------------------------
 # Fragment
@@ -253,6 +259,7 @@ global_route -start_incremental
 set database [ord::get_db]
 set added {}
 set edited_nets {}
+set hold_nets {}
 
 # Input buffers: every port meets a buffer of its own, as the flow's
 # buffer_ports gives the other inputs.
@@ -276,6 +283,7 @@ foreach port [$block getBTerms] {
   dict set net_of "$threshold_port\[$bit\]" $net
   lappend added $buffer
   lappend edited_nets $port_net
+  lappend hold_nets $port_net
 }
 if {[dict size $net_of] != 26} {
   error "the fragment and the database give [dict size $net_of] of the 26 input nets"
@@ -301,14 +309,19 @@ foreach cell $gates {
   lappend added $inst
 }
 
-# The new registers are plain DFFHQNx1, as synthesis mapped them,
-# because a scan twin outside the chains would only add ties on SE and
-# SI. They join no scan chain, so the threshold is not shifted.
-foreach cell $new_registers {
+# The new registers are the scan twins of the flops that synthesis
+# mapped, so that the threshold shifts like every other register.
+set scan_enable_port scan_en
+set new_flops {}
+foreach cell [lsort -dictionary -index 1 $new_registers] {
   lassign $cell master name pins
-  set inst [odb::dbInst_create $block [$database findMaster $master] [database_name $name]]
+  if {![regexp {^(\w+?)(_ASAP7_75t_\w+)$} $master -> base suffix] || ![dict exists $scan_twins $base]} {
+    error "$name is $master, which has no scan twin"
+  }
+  set scan_master [$database findMaster [dict get $scan_twins $base]$suffix]
+  set inst [odb::dbInst_create $block $scan_master [database_name $name]]
   if {$inst eq "NULL"} {
-    error "cannot create $master for $name"
+    error "cannot create [dict get $scan_twins $base]$suffix for $name"
   }
   foreach {pin net_name} $pins {
     if {$pin eq "CLK"} {
@@ -325,8 +338,108 @@ foreach cell $new_registers {
   }
   place_new $inst $gate_x $gate_y
   lappend added $inst
+  lappend new_flops $inst
 }
 lappend edited_nets $leaf_net
+
+# ------------------------------------------------------------------
+# Scan chain
+# ------------------------------------------------------------------
+
+# The frozen chains as their file lists them, one list of instance
+# names a chain. Every flop passes QN down its chain, as the new ones do.
+proc read_chains {file} {
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  if {![regexp {^# vrc_pipe scan chains, written by } [lindex $lines 0]]} {
+    error "$file is not the partition's scan chain file"
+  }
+  set chains {}
+  foreach line [lrange $lines 2 end] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 5 || [lindex $line 3] ne "1" || [lindex $line 4] ne "-"} {
+      error "unparsed line in $file: $line"
+    }
+    lassign $line number order name
+    set next [expr {[dict exists $chains $number] ? [llength [dict get $chains $number]] : 0}]
+    if {$order != $next} {
+      error "chain $number of $file has order $order at $name, where $next was next"
+    }
+    dict lappend chains $number $name
+  }
+  if {![dict size $chains]} {
+    error "$file lists no chain"
+  }
+  return $chains
+}
+
+proc distance {inst x y} {
+  set box [$inst getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
+
+# The new flops go between the two neighbouring chain flops whose
+# distances to their place add up least. The first takes the SI of the
+# second, whose SI moves to the last new flop.
+set frozen_chains [read_chains $frozen_chains_file]
+set insert_cost -1
+dict for {number names} $frozen_chains {
+  set previous NULL
+  set position -1
+  foreach name $names {
+    set inst [$block findInst [database_name $name]]
+    if {$inst eq "NULL"} {
+      error "chain flop $name is not in $frozen_db"
+    }
+    if {$previous ne "NULL"} {
+      set cost [expr {[distance $previous $gate_x $gate_y] + [distance $inst $gate_x $gate_y]}]
+      if {$insert_cost < 0 || $cost < $insert_cost} {
+        lassign [list $cost $number $position $previous $inst] insert_cost insert_chain insert_position chain_before chain_after
+      }
+    }
+    set previous $inst
+    incr position
+  }
+}
+
+set chain_net [[$chain_before findITerm QN] getNet]
+set after_input [$chain_after findITerm SI]
+if {$chain_net eq "NULL" || [$after_input getNet] ne $chain_net} {
+  error "[$chain_after getName]/SI is not on the QN net of [$chain_before getName]"
+}
+set enable_net [[$chain_before findITerm SE] getNet]
+if {$enable_net eq "NULL"} {
+  error "[$chain_before getName] has no scan enable net"
+}
+$after_input disconnect
+set previous $chain_net
+foreach inst $new_flops {
+  [$inst findITerm SI] connect $previous
+  [$inst findITerm SE] connect $enable_net
+  set previous [[$inst findITerm QN] getNet]
+}
+$after_input connect $previous
+lappend edited_nets $chain_net $enable_net $previous
+lappend hold_nets $chain_net
+puts "threshold flops in chain $insert_chain after flop $insert_position, enable net [$enable_net getName]"
+
+# The chain file of the changed partition, for the scan shift check
+set eco_chains [dict replace $frozen_chains $insert_chain [linsert [dict get $frozen_chains $insert_chain] [expr {$insert_position + 1}] \
+  {*}[lmap inst $new_flops {string map {\\ {}} [$inst getName]}]]]
+set channel [open $build_dir/scan_chains.txt w]
+puts $channel "# vrc_pipe scan chains, written by the early termination ECO"
+puts $channel [format "# %-5s %-6s %-58s %-9s %s" chain order instance inverted partition_chain]
+foreach number [lsort -integer [dict keys $eco_chains]] {
+  set order 0
+  foreach name [dict get $eco_chains $number] {
+    puts $channel [format "  %-5d %-6d %-58s %-9d %s" $number $order $name 1 -]
+    incr order
+  }
+}
+close $channel
 
 # The new term meets the frozen next state of accept28 in one AND gate
 # in front of its D pin.
@@ -479,9 +592,17 @@ proc extract_corners {spef} {
 # and repair sizes and buffers the new logic alone. Setup is mended to
 # zero where the change left a miss. Hold is judged on extracted wires
 # only: on the global route's estimates the SRAM inputs read up to
-# 36 ps of hold miss that extraction does not show.
+# 36 ps of hold miss that extraction does not show. Hold buffers go on
+# new nets, the threshold ports' nets and the chain net that the first
+# new flop joins, since every other net is frozen, and the new paths get
+# a margin of 6 ps. In R23 this session
+# read the worst new path at +0.1 ps after its last extraction, where a
+# new session on the same database and SPEF, like the finishing stage
+# and sign-off, read -1.7 ps.
+set hold_margin 6
+
 proc repair_change {setup hold} {
-  global block frozen_places
+  global block frozen_places frozen_nets hold_nets hold_margin
   set held {}
   foreach inst [$block getInsts] {
     if {[dict exists $frozen_places [$inst getName]]} {
@@ -489,15 +610,27 @@ proc repair_change {setup hold} {
       lappend held $inst
     }
   }
+  set held_nets {}
+  if {$hold} {
+    foreach net [$block getNets] {
+      if {[dict exists $frozen_nets [$net getName]] && $net ni $hold_nets} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+      }
+    }
+  }
   global_route -start_incremental
   if {$setup} {
     repair_setup 0
   }
   if {$hold} {
-    repair_timing -hold -hold_margin 0 -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
   }
   foreach inst $held {
     $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
   }
 }
 
@@ -575,6 +708,7 @@ puts $channel [format "%-18s %s" fragment $fragment]
 puts $channel [format "%-18s %d" registers_read [llength $registers]]
 puts $channel [format "%-18s %d" registers_added [llength $new_registers]]
 puts $channel [format "%-18s %s (%d flops before)" clock_leaf [$leaf_net getName] $leaf_flops]
+puts $channel [format "%-18s chain %d, after flop %d (%s)" scan_chain $insert_chain $insert_position [string map {\\ {}} [$chain_before getName]]]
 puts $channel [format "%-18s %d" cells_added [llength $added_lines]]
 puts $channel [format "%-18s %d" cells_moved $moved]
 puts $channel [format "%-18s %d" cells_resized $resized]

@@ -19,7 +19,7 @@ gds   = "build/eco/vrc_pipe/6_final.gds"
 start  = "build/vrc_pipe/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_compositor.term_threshold*"]
-reason = "a metal-and-cell change: new cells go into free sites, and no pin, macro, placed cell or clock tree cell of the frozen partition moves. The thirteen threshold registers are new flops on an existing leaf of the ungated core clock, outside the scan chains"
+reason = "a metal-and-cell change: new cells go into free sites, and no pin, macro, placed cell or clock tree cell of the frozen partition moves. The thirteen threshold registers are new scan flops on an existing leaf of the ungated core clock, placed in one of the frozen scan chains"
 
 [[macro]]
 name = "fakeram_256x64"

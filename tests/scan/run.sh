@@ -6,6 +6,7 @@
 # Run from the project's root:
 #   tests/scan/run.sh vrc_pipe PARTITION_NETLIST PARTITION_CHAINS
 #   tests/scan/run.sh vrc TOP_NETLIST TOP_CHAINS PARTITION_NETLIST PARTITION_CHAINS
+# SCAN_WORK names the work folder, build/scan_shift unless given.
 set -u -o pipefail
 
 build_limit=1200
@@ -45,7 +46,7 @@ for tool in verilator yosys awk timeout; do
 done
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 
-work=build/scan_shift/$level
+work=${SCAN_WORK:-build/scan_shift}/$level
 rm -rf $work
 mkdir -p $work
 
