@@ -214,36 +214,60 @@ finishing stage then fills the rows and writes the GDS, netlist and SPEF,
 and the abstract script writes the views, each corner in a session of its
 own.
 
-The threshold registers (``u_compositor.term_threshold[12:0]``) are plain
-DFFHQNx1 flops on the leaf ``clknet_leaf_48_clk_regs`` of the ungated core
-clock. They join no scan chain, so the threshold is not shifted, and the
-comparison behind it is tested only in functional mode.
+The threshold registers (``u_compositor.term_threshold[12:0]``) are
+SDFHx1 scan flops, the scan twins of the DFFHQNx1 flops that synthesis
+maps, on the leaf ``clknet_leaf_48_clk_regs`` of the ungated core clock.
+The script puts them into the frozen chain whose two neighbouring flops
+lie nearest them, between those two, and connects their scan enable to
+the net of the first. In R23 this is partition chain 2, after
+``u_compositor.ray_line[25][5]``, which grows from 873 to 886 flops. The
+script writes the changed partition's chain file, and ``make
+scan-shift-eco`` shifts every chain of the changed partition alone and
+of the top with the changed partition in place.
 
-The table gives the result of ``make eco-vrc_pipe`` at the commit that
-adds this section.
+Hold repair of the change works on the new nets, the threshold ports'
+nets and the chain net that the first new flop joins, with every other
+net and every frozen cell held, and gives the new paths a margin of
+6 ps. The margin covers a difference seen in R23, where the script's
+own session read the worst new path at +0.1 ps after its last
+extraction and a new session on the same database and SPEF read
+-1.7 ps. ``make eco-vrc_pipe`` therefore also holds the finishing
+stage's slacks, timed in a session of its own, to zero
+(``eco/slack_gate.awk``).
+
+The table gives the result of ``make eco-vrc_pipe`` in R23 (commit
+d7830e1), with the sign-off figures of that build.
 
 =============================  =============  ============================
 Figure                         Frozen (R6)    After the change
 =============================  =============  ============================
-Setup at SS                    +21.1 ps       +19.9 ps
-Hold at FF                     +3.7 ps        +2.8 ps (sign-off)
-Cells added                    --             90 (36 gates, one AND, 13
-                                              input buffers, 13 flops,
-                                              27 hold buffers)
+Setup at SS                    +21.1 ps       +21.1 ps, a frozen path
+Hold at FF                     +3.7 ps        +4.1 ps, a frozen path; the
+                                              new paths +8.0 ps at worst
+Cells added                    --             88 (36 gates, one AND, 13
+                                              input buffers, 13 scan flops,
+                                              25 hold buffers)
 Cells moved, resized, removed  --             0, 0, 0
-Nets routed again              --             182 (sign-off's count)
+Nets routed again              --             168 (sign-off's count)
 Router violations              0              0
 Worst clock slew at TT         --             43.9 ps
+Partition chain 2              873 flops      886 flops
 =============================  =============  ============================
 
-``signoff run signoff/vrc_pipe_eco.toml --record -j 4`` at commit 188ce65
+``signoff run signoff/vrc_pipe_eco.toml --record -j 10`` at commit d7830e1
 gave SIGNOFF PASS with 28 checks, among them drc, lvs, ir (0.43%), equiv
-against the resynthesized patched partition, rtl, gatesim, bench,
-coverage (lines 100%, branches 97.6%) and mutants (29 of 30 and 20 of
-20), and it wrote the change's figures to ``runs/signoff.csv``. The frozen
-check allowed the thirteen new flops on the clock tree, which its
-``except`` entry names. The new input paths first missed hold at FF by
-30.6 ps on extracted wires, which took two more routing rounds.
+against the resynthesized patched partition with scan held off, rtl,
+gatesim, bench, coverage (lines 100%, branches 97.6%) and mutants (29 of
+30 and 20 of 20), and it wrote the change's figures to
+``runs/signoff.csv``. The frozen check allowed the thirteen new flops on
+the clock tree, which its ``except`` entry names. The new input paths
+first missed hold at FF by 13.2 ps on extracted wires, which took one
+more routing round.
+
+Up to R22 the threshold registers were plain DFFHQNx1 flops outside the
+scan chains, repaired to a hold margin of zero (+2.8 ps at sign-off, on
+a new input path), and the change added 90 cells (commit 188ce65, again
+in R19 to R22).
 
 3.2 Top
 -------

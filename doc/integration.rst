@@ -220,6 +220,9 @@ top's own. In ``shift``, ``scan_en`` and ``test_mode`` are high and both
 clocks run at 100 MHz. The clock gates are enabled by ``scan_en``, so every
 scan flop shifts. In ``func`` both inputs are held low. The length of each
 chain follows from scan insertion and can be read from the netlist.
+In the early termination build, partition chain 2 also holds the
+thirteen threshold flops, so top chains 2, 6 and so on to 30 are 13 flops
+longer than in the frozen build.
 
 8 Power
 =======

@@ -13,7 +13,7 @@ Each run below is recorded in a file of its own when it decided something.
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the
 SRAMs and 27 ps of setup uncertainty. Hold is at the fast corner with ideal
 clocks until a clock tree exists. Overflow and DRC count need global and
-detailed routing, which only R5, R6 and R8 to R22 have reached. Figures that rest on the
+detailed routing, which only R5, R6 and R8 to R23 have reached. Figures that rest on the
 typical-only SRAM views are estimates.
 
 The table lists every run in order.
@@ -48,6 +48,8 @@ R21    bd6c513   vrc_pipe   final       +21.1      0.0        +3.7      0       
 R21    bd6c513   vrc        final       +23.4      0.0        +6.4      0         0    empty build folder, equal to R20
 R22    34c4e4c   vrc_pipe   final       +21.1      0.0        +3.7      0         0    new machine, empty build folder
 R22    34c4e4c   vrc        final       +23.4      0.0        +6.4      0         0    new machine, empty build folder
+R23    d7830e1   vrc_pipe   final       +21.1      0.0        +4.1      0         0    ECO, threshold flops in scan
+R23    d7830e1   vrc_eco    final       +23.4      0.0        +6.4      0         0    R18's layout, R23's partition
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
 The RTL is frozen at commit b41a42c, the commit of R8's top. R6's
@@ -75,3 +77,4 @@ reason from a report, a review finding or a failing test.
 - R20: the early termination top read again from the frozen DEF with the changed abstract; its frozen check runs, and the ECO top passes sign-off; the slot register hold check; GDS and SPEF without dates (``R20-eco-reassembly.rst``)
 - R21: the hand-off package and flat timing of the early termination assembly; ``make signoff`` from an empty build folder repeats both levels byte for byte (``R21-handoff-rebuild.rst``)
 - R22: ``make signoff`` on a new machine from an empty build folder repeats every result; the partitions' two voxel trip stages checked in ``make slot-hold`` (``R22-new-machine-rebuild.rst``)
+- R23: the early termination change's threshold flops in a scan chain, a hold margin for the new paths, and the scan shift check of the changed partition (``R23-eco-scan.rst``)

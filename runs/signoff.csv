@@ -28,7 +28,7 @@ vrc_eco,hold_slack_ns,0.006419
 vrc_eco,max_delays_ns,14.909
 vrc_eco,multicycles,7
 vrc_eco,period_ns,0.909
-vrc_eco,power_mw,320.807
+vrc_eco,power_mw,320.81
 vrc_eco,setup_slack_ns,0.023444
 vrc_eco,synth_cells,16379
 vrc_eco,timed_endpoints,17844
@@ -51,15 +51,15 @@ vrc_pipe,wire_length_um,94747
 vrc_pipe_eco,bench_frame_end_ns,41904.5
 vrc_pipe_eco,bench_frame_start_ns,16007.6
 vrc_pipe_eco,bench_slice_cycles,529
-vrc_pipe_eco,cell_area_um2,3593.47
+vrc_pipe_eco,cell_area_um2,3594.28
 vrc_pipe_eco,core_area_um2,9866.5
 vrc_pipe_eco,die_area_um2,10743.6
 vrc_pipe_eco,excepted_endpoints,0
 vrc_pipe_eco,exceptions,1
-vrc_pipe_eco,hold_slack_ns,0.002798
+vrc_pipe_eco,hold_slack_ns,0.004118
 vrc_pipe_eco,period_ns,0.909
-vrc_pipe_eco,power_mw,38.3061
-vrc_pipe_eco,setup_slack_ns,0.019925
+vrc_pipe_eco,power_mw,38.3064
+vrc_pipe_eco,setup_slack_ns,0.021072
 vrc_pipe_eco,synth_cells,22288
-vrc_pipe_eco,timed_endpoints,14634
-vrc_pipe_eco,wire_length_um,95964.5
+vrc_pipe_eco,timed_endpoints,14660
+vrc_pipe_eco,wire_length_um,96012.8

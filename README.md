@@ -26,6 +26,12 @@ the closed design and of the ECO assembly, scan shift, four-state, slot hold and
 the partitions' voxel trip. The pictures of both finished layouts equal
 R18's and R6's byte for byte, and the hand-off package's checksums are
 committed (`runs/R22-handoff.sha256`) for comparing later rebuilds.
+R23 (commit d7830e1) put the early termination change's thirteen
+threshold flops into partition scan chain 2 and gave the change's new
+paths a hold margin; both ECO levels passed sign-off again with
+`--record` (`SIGNOFF PASS vrc_pipe_eco: 28 passed`, `SIGNOFF PASS
+vrc_eco: 30 passed`), and so did their flat timing and the scan shift
+of the changed partition alone and in the top.
 
 The partition's layout is R6's on its final outline. The top's is
 R18's (flow commit 76967cd), closed in scripted stages on the routed
@@ -60,7 +66,7 @@ its latest measured figure.
 | Slew and clock slew, top | no pin over the limit | no pin over: worst slew 0.290 ns at SS (`repeat_buffer_10936/A`), clock slew 54.0 ps at TT (`beam_fy[36]`); R16 had 9 slew pins up to 0.456 ns and 7 clock pins up to 86.4 ps | R18 sign-off | met |
 | Slew at partition input pins (own check; sign-off does not judge them) | 320 ps, the library's limit at a BUFx4 input | 0 of 1,944 pins over, worst 288.5 ps at `u_pipe5/beam_fx[1]` | `scripts/target_pin_slew.tcl`, R18 (956 over on R13, 25 on R15, 9 on R16, none on R17 with 316.1 ps) | met |
 | Flat timing, eight contexts | no negative slack | setup +21.1 ps at SS, hold +3.3 ps at FF; every boundary path keeps 153.2 ps of setup and 27.1 ps of hold; ring wrap and turn keep 369.2 ps of setup and 219.2 ps of hold at SS, 122.3 ps of hold at FF; the one set of partition budgets holds in every copy (+9.9 ps at worst, `u_pipe2` behind `pix_ready` at SS) | `make flat-timing` on R18, func at SS, FF and TT, shift at SS and FF (FLAT PASS; R15 broke the budget by 0.8 ps); same figures in R22 | met |
-| Flat timing, early termination assembly | no negative slack | setup +21.1 ps at SS, hold +3.2 ps at FF (`u_pipe0` class table write data); boundary paths keep 153.0 ps of setup and 27.1 ps of hold; the one set of budgets holds in every copy (+7.0 ps at worst, behind `cfg_term_threshold` at FF, which the change now reads) | `make flat-timing-eco` on R20's ECO databases, R21, commit bd6c513, func at SS, FF and TT, shift at SS and FF (FLAT PASS) | met |
+| Flat timing, early termination assembly | no negative slack | setup +21.1 ps at SS, hold +3.7 ps at FF (`u_pipe0` class table write data); boundary paths keep 153.9 ps of setup and 27.1 ps of hold; the one set of budgets holds in every copy (+8.9 ps at worst, behind `pix_ready` in `u_pipe2` at SS; +11.8 ps behind `cfg_term_threshold` at FF, which the change reads) | `make flat-timing-eco` on R23's ECO databases, commit d7830e1, func at SS, FF and TT, shift at SS and FF (FLAT PASS); R21 gave +3.2 ps of hold and a +7.0 ps budget behind `cfg_term_threshold` | met |
 | Clock skew, top against partition registers (DR6) | within 45 ps | -27.4 to +4.6 ps at SS, -1.5 to +9.0 ps at FF (flat) | `make flat-timing`, R18 | met |
 | Starting utilisation, with scan flops | 52% | 52.03% | `make targets-vrc_pipe`, R6 | met |
 | Channels and side margins | at most 12 um | 11.934 um within rows, 10.530 um between rows | `scripts/target_channels.tcl`, R18 | met |
@@ -76,9 +82,9 @@ its latest measured figure.
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off | met |
 | Slot register hold (own check) | held in every freeze | 11,562 freeze and 2,144 slot cycles (bubbles), 41,282 and 21,968 (backpressure), no change in a freeze; a copy with the slot enable stuck at 1 fails both runs | `make slot-hold`, R20, commit e408135; same counts in R22 | met |
 | Voxel trip, partition stages (own check) | input register one cycle after the beam ports, resampler one cycle later, no load without a slot | all eight partitions, at least 2,144 slot cycles each (bubbles) and 21,968 (backpressure), no miss; the slot clock ticks exactly at the edges its gate's enable allows; copies with the resampler's or the input register's weights crossed, or with the slot clock gate always enabled, fail both runs at partition 0 | `make slot-hold`, R22 | met |
-| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists | `make scan-shift` on R15 to R19 and R22 | met |
+| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists; the same on the early termination partition, alone and in the top, with chain 2 at 886 flops; with the frozen chain file in its place the changed partition fails at chain 2 | `make scan-shift` on R15 to R19 and R22; `make scan-shift-eco`, R23 | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R18 by `make views`, again in R19 and in R20 (commit c81d10b, GDS and SPEF without dates), each timing view in a session of its own; since R21 (commit bd6c513) `make handoff` adds the early termination databases and views of both levels, the top's Liberty timed through the changed partition's views, both flat timing reports and the change list, 51 files with checksums; R22's checksums are committed as `runs/R22-handoff.sha256` | `build/handoff/` | written; both levels pass sign-off and the project's own targets |
-| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 29 checks: setup +19.9 ps, hold +2.8 ps, 90 cells added, none moved, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 30 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir), recorded in `runs/signoff.csv`; up to R19 the frozen check stopped on a byte-copied database (`frozen.start is the final layout itself`) | partition: `signoff run signoff/vrc_pipe_eco.toml --record` at commit 188ce65, again on R15's rebuild and in R19 (28 passed, 4.7 min); top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` in R20 at commits 142e86c and c81d10b (run record R20), 17 and 21 min; both again in R22 within `make signoff` on a new machine (29 and 31 passed with `lock`), same figures | met |
+| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 28 checks with record: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 30 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir), recorded in `runs/signoff.csv` | partition: `make eco-vrc_pipe` and `signoff run signoff/vrc_pipe_eco.toml --record -j 10` in R23 at commit d7830e1, 6.6 min; top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` in R23 at commit d7830e1, 22 min; up to R22 the threshold flops were outside the chains and the partition held +2.8 ps of hold at FF (run records R20 to R23) | met |
 
 Figures before routing are estimates: the wires are not routed, and the
 SRAM views are typical only (derated 10%). The routed figures of R6, R10 and R15 to R18
@@ -108,7 +114,7 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - A second leaf buffer on a wide leaf's parent net delayed a sibling leaf by 25 ps at FF (R15's second attempt), and one among the far sinks on the leaf net itself made the finishing stage's trunk rule buffer the near flops after the last repair (hold -5.6 ps at FF) and clocked far port registers 34 ps late (R17's trials); R17 moves the leaf buffers instead. The repeater stage's first pass repairs hold on placement estimates of the moved leaves' wires, which read 17 ps too optimistic at FF; the second pass repairs it on the routed clock.
 - The early termination top's database is read again from the frozen top's DEF (R20), so it holds no routing guides or pin access data; a later routed ECO at the top would have to start from the frozen database instead.
 - Global routing estimates the long wires into the bottom row 100 to 150 ps short at SS, so repair on those estimates leaves setup and slew misses after routing (R9, R10). R9 and R10 differ only in the grid and their routed slack by 67 ps on the same placement.
-- The ECO's thirteen threshold registers join no scan chain, so the threshold and the comparison behind it are tested only in functional mode. The ECO's hold margin at FF is +2.8 ps.
+- The early termination script's own session read the new paths' hold 1.8 ps more optimistic after its last extraction than a new session on the same database and SPEF (R23), for a cause not found. Its repair therefore takes a 6 ps margin on the new paths, and `make eco-vrc_pipe` holds the finishing stage's slacks to zero.
 - The flat timing's budget split counts the port net outside the copy. Flat hold at FF is +3.3 ps (R16 to R18, inside the partition), a thin margin; the worst budget, +9.9 ps inside `u_pipe2` behind `pix_ready` at SS (R18), was +7.3 ps in R17 and -0.8 ps in R15.
 - The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
 - The finishing stage's stop on violations after its clock ECO is tested only on its count (`tests/drc_count`); neither level has taken the clock ECO since it was added (R19).
@@ -151,6 +157,7 @@ levels.
 | `make signoff` | both levels to GDS, `signoff run` at both levels, the project's own checks, the early termination ECO at both levels with its sign-off and flat timing, then `make handoff` |
 | `make targets-vrc_pipe`, `make targets-vrc` | the targets that sign-off does not measure: utilisation, SLVT share, channels, clock arrival at port registers, IR split, slew at the partition input pins |
 | `make scan-shift` | shift through every scan chain of both routed netlists |
+| `make scan-shift-eco` | the same with the early termination partition, alone and in the top |
 | `make fourstate` | four-state reset check of the RTL and both netlists in Icarus |
 | `make slot-hold` | the top's slot register held through every freeze, and each partition's two stages of the voxel trip (input register, then the resampler's first stage on a slot and no load without one, and the slot clock ticking only on its gate's enable), on the RTL in Verilator |
 | `make eco-bench` | the testbench on the RTL with the early termination patch applied to a copy, with the change's own cases |
