@@ -291,5 +291,7 @@ Up to R19 the script copied the frozen database itself, and the
 frozen check stopped with ``frozen.start is the final layout itself``.
 With the database read from DEF, ``make eco-vrc`` and ``signoff run
 signoff/vrc_eco.toml -j 11 --record`` gave SIGNOFF PASS with 30 checks
-in R20 (commit 142e86c), on R18's layout, the frozen check passing 8 of 8 items (see the
-run record of R20).
+in R20 (commit 142e86c), on R18's layout, the frozen check passing 8 of
+8 items (see the run record of R20). R23 (commit d7830e1) repeated both
+with the partition whose threshold flops are in scan, and the top's
+figures stayed as they were (setup +23.4 ps, hold +6.4 ps, 30 checks).
