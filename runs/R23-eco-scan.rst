@@ -115,9 +115,25 @@ scan shift check failed on the changed partition's chain 2::
 
     FAIL chain  2   873 flops, parity 1, 954 of 1002 bits wrong from cycle 876, seen parity 0 and length 886
 
-5 Not run
-=========
+5 Whole sign-off
+================
 
-The frozen design was not rebuilt or signed off again, since nothing
-that it reads changed. ``make signoff`` as a whole was not run at this
+``make signoff`` then ran at commit 134ed73 on R22's build folder with
+this ECO build in it. No stage was built again, since no input of the
+frozen design had changed, and every step passed::
+
+    SIGNOFF PASS vrc_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS vrc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS vrc_pipe_eco: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS vrc_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ``record`` check of each passed against ``runs/signoff.csv``, and the
+targets, both flat timing runs, both scan shift runs, the four-state
+check and the slot hold check gave R22's figures for the frozen design.
+The hand-off package holds 51 files, whose checksums are committed as
+``runs/R23-handoff.sha256``. Against R22's, the frozen design's views
+are byte for byte the same, and only the early termination files, the
+change list, the ECO flat timing report and three documents differ.
+
+The frozen design was not rebuilt from an empty build folder at this
 commit.

@@ -31,7 +31,10 @@ threshold flops into partition scan chain 2 and gave the change's new
 paths a hold margin; both ECO levels passed sign-off again with
 `--record` (`SIGNOFF PASS vrc_pipe_eco: 28 passed`, `SIGNOFF PASS
 vrc_eco: 30 passed`), and so did their flat timing and the scan shift
-of the changed partition alone and in the top.
+of the changed partition alone and in the top. `make signoff` at commit
+134ed73 then passed every step on that build folder, all four sign-offs
+with `record` included, and left the frozen design's hand-off files as
+R22 wrote them (`runs/R23-handoff.sha256`).
 
 The partition's layout is R6's on its final outline. The top's is
 R18's (flow commit 76967cd), closed in scripted stages on the routed
