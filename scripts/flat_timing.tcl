@@ -270,6 +270,69 @@ if {$failed} {
   error "$sdc_file: $result"
 }
 
+# In shift the mode file holds scan_en at 1 on its port. OpenSTA then
+# passes no rising edge through an integrated clock gate, whose SE pin
+# the constant reaches, and leaves every register behind the gate
+# untimed: in each partition copy the slot, ray and table gates clock
+# about 3,100 of its 3,497 registers. The constant therefore moves from
+# the port to the leaf loads of its buffer tree, each with its value
+# through the tree's inverters, and the gates' SE pins stay free. The
+# shift paths then have the clocks that the tester gives them, and
+# the gates' own SE pins are timed from the port as data.
+proc tree_loads {port_name} {
+  set found {}
+  set todo [list [list [sta::find_pin $port_name] 1]]
+  while {[llength $todo]} {
+    set todo [lassign $todo item]
+    lassign $item driver same
+    set pins [$driver connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {![$pin is_leaf] || ![$pin is_load]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF|HB|INV)} $master]} {
+        set out [get_pins -of_objects $cell -filter direction==output]
+        if {[llength $out] != 1} {
+          error "[get_full_name $cell] ($master) in the $port_name tree has [llength $out] outputs"
+        }
+        lappend todo [list [sta::find_pin [get_full_name $out]] \
+          [expr {[string match INV* $master] ? !$same : $same}]]
+      } else {
+        lappend found [list $pin $master $same]
+      }
+    }
+    $pins finish
+  }
+  return $found
+}
+
+set scan_en_loads {}
+if {$mode eq "shift"} {
+  set loads [tree_loads scan_en]
+  unset_case_analysis [get_ports scan_en]
+  foreach load $loads {
+    lassign $load pin master same
+    set kind "$master/[regsub {^.*/} [get_full_name $pin] {}]"
+    dict incr scan_en_loads $kind
+    if {[string match ICG* $master]} {
+      continue
+    }
+    set_case_analysis [expr {$same ? 1 : 0}] $pin
+  }
+  set gate_count 0
+  dict for {kind count} $scan_en_loads {
+    if {[string match ICG* $kind]} {
+      incr gate_count $count
+    }
+  }
+  if {$gate_count != 3 * [llength $copies]} {
+    error "scan_en reaches $gate_count clock gate pins, not three in each of [llength $copies] copies: $scan_en_loads"
+  }
+}
+
 # The top's SDC has no SRAM of its own, so the partition SDC's 10%
 # derate on the typical-only fakeram views is set here for every copy.
 set sram_cells [get_lib_cells [lmap master $macro_masters {string cat */ $master}]]
@@ -379,6 +442,46 @@ foreach {check side} {setup max hold min} {
   lappend design_rows [format "%-8s %9s %11s  %s" $check [ps $wns] [ps $tns] [dict get $path endpoint]]
   if {$wns < 0} {
     fail "$check slack of the whole design" $wns [dict get $path endpoint]
+  }
+}
+
+# Every endpoint is timed: a register behind a clock that passes no
+# edge, or an endpoint without a constraint, would be left out of the
+# figures above without a word.
+set setup_log [captured {check_setup -verbose -no_clock -unconstrained_endpoints}]
+set untimed(unconstrained) {}
+set untimed(unclocked) {}
+set section ""
+foreach line [split $setup_log \n] {
+  if {[regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $line -> count]} {
+    set section unconstrained
+    set untimed_count($section) $count
+  } elseif {[regexp {^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$} $line -> count]} {
+    set section unclocked
+    set untimed_count($section) $count
+  } elseif {$section ne "" && [regexp {^  (\S+)$} $line -> name]} {
+    lappend untimed($section) $name
+  } elseif {[string trim $line] ne ""} {
+    error "check_setup: unparsed line '$line'"
+  }
+}
+foreach section {unconstrained unclocked} {
+  if {[info exists untimed_count($section)] && $untimed_count($section) != [llength $untimed($section)]} {
+    error "check_setup: $untimed_count($section) $section endpoints counted, [llength $untimed($section)] named"
+  }
+  set figure(${section}_endpoints) [llength $untimed($section)]
+  foreach name $untimed($section) {
+    fail "$section endpoints" NaN $name
+  }
+}
+lappend design_rows [format "%-8s %9d %11s  %s" "no clock" $figure(unclocked_endpoints) "" \
+  [expr {$figure(unclocked_endpoints) ? [lindex $untimed(unclocked) 0] : "-"}]]
+lappend design_rows [format "%-8s %9d %11s  %s" untimed $figure(unconstrained_endpoints) "" \
+  [expr {$figure(unconstrained_endpoints) ? [lindex $untimed(unconstrained) 0] : "-"}]]
+if {$mode eq "shift"} {
+  lappend design_rows "" "  scan_en held at 1 on its leaf loads, not its port; clock gate SE pins left free:"
+  dict for {kind count} $scan_en_loads {
+    lappend design_rows [format "    %-28s %6d %s" $kind $count [expr {[string match ICG* $kind] ? "free" : "held"}]]
   }
 }
 
@@ -837,7 +940,11 @@ close $channel
 # Figures for scripts/flat_timing.sh
 set channel [open $report_dir/${session}_summary.txt w]
 foreach name [lsort [array names figure]] {
-  puts $channel [format "%-18s %s" $name [ps $figure($name)]]
+  if {[string match *_ps $name]} {
+    puts $channel [format "%-18s %s" $name [ps $figure($name)]]
+  } else {
+    puts $channel [format "%-18s %d" $name $figure($name)]
+  }
 }
 puts $channel [format "%-18s %d" top_extracted $top_extracted]
 puts $channel [format "%-18s %d" failures [tcl::mathop::+ 0 {*}[lmap {kind record} $failures {lindex $record 0}]]]
