@@ -35,6 +35,13 @@ of the changed partition alone and in the top. `make signoff` at commit
 134ed73 then passed every step on that build folder, all four sign-offs
 with `record` included, and left the frozen design's hand-off files as
 R22 wrote them (`runs/R23-handoff.sha256`).
+R24 (commit 471c794) found that the flat timing script's shift
+sessions had left the registers behind the partitions' three clock
+gates untimed, since the mode file's constant on `scan_en` reaches the
+gates' SE pins and OpenSTA then passes no clock edge through them; the
+script now keeps the gates' SE pins free, fails on any untimed
+endpoint, and passes in every mode and corner for both assemblies
+(`runs/R24-flat-shift-gates.rst`). `signoff` had timed those paths.
 
 The partition's layout is R6's on its final outline. The top's is
 R18's (flow commit 76967cd), closed in scripted stages on the routed
@@ -68,8 +75,8 @@ its latest measured figure.
 | Hold at FF and SS, top | 0 | +6.4 ps at FF, +29.1 ps at SS | R18 sign-off | met |
 | Slew and clock slew, top | no pin over the limit | no pin over: worst slew 0.290 ns at SS (`repeat_buffer_10936/A`), clock slew 54.0 ps at TT (`beam_fy[36]`); R16 had 9 slew pins up to 0.456 ns and 7 clock pins up to 86.4 ps | R18 sign-off | met |
 | Slew at partition input pins (own check; sign-off does not judge them) | 320 ps, the library's limit at a BUFx4 input | 0 of 1,944 pins over, worst 288.5 ps at `u_pipe5/beam_fx[1]` | `scripts/target_pin_slew.tcl`, R18 (956 over on R13, 25 on R15, 9 on R16, none on R17 with 316.1 ps) | met |
-| Flat timing, eight contexts | no negative slack | setup +21.1 ps at SS, hold +3.3 ps at FF; every boundary path keeps 153.2 ps of setup and 27.1 ps of hold; ring wrap and turn keep 369.2 ps of setup and 219.2 ps of hold at SS, 122.3 ps of hold at FF; the one set of partition budgets holds in every copy (+9.9 ps at worst, `u_pipe2` behind `pix_ready` at SS) | `make flat-timing` on R18, func at SS, FF and TT, shift at SS and FF (FLAT PASS; R15 broke the budget by 0.8 ps); same figures in R22 | met |
-| Flat timing, early termination assembly | no negative slack | setup +21.1 ps at SS, hold +3.7 ps at FF (`u_pipe0` class table write data); boundary paths keep 153.9 ps of setup and 27.1 ps of hold; the one set of budgets holds in every copy (+8.9 ps at worst, behind `pix_ready` in `u_pipe2` at SS; +11.8 ps behind `cfg_term_threshold` at FF, which the change reads) | `make flat-timing-eco` on R23's ECO databases, commit d7830e1, func at SS, FF and TT, shift at SS and FF (FLAT PASS); R21 gave +3.2 ps of hold and a +7.0 ps budget behind `cfg_term_threshold` | met |
+| Flat timing, eight contexts | no negative slack | setup +21.1 ps at SS, hold +3.3 ps at FF; every boundary path keeps 153.2 ps of setup and 27.1 ps of hold; ring wrap and turn keep 369.2 ps of setup and 219.2 ps of hold at SS, 122.3 ps of hold at FF; the one set of partition budgets holds in every copy (+9.9 ps at worst, `u_pipe2` behind `pix_ready` at SS) | `make flat-timing` on R18, func at SS, FF and TT, shift at SS and FF (FLAT PASS; R15 broke the budget by 0.8 ps); same figures in R22; R24 (commit 471c794) on the same databases: no untimed endpoint in any session, and shift now times the registers behind the partitions' clock gates (shift hold +3.3 ps at FF, was +6.4 with those registers untimed up to R23; ring hops +122.3 ps of hold at FF in shift) | met |
+| Flat timing, early termination assembly | no negative slack | setup +21.1 ps at SS, hold +3.7 ps at FF (`u_pipe0` class table write data); boundary paths keep 153.9 ps of setup and 27.1 ps of hold; the one set of budgets holds in every copy (+8.9 ps at worst, behind `pix_ready` in `u_pipe2` at SS; +11.8 ps behind `cfg_term_threshold` at FF, which the change reads) | `make flat-timing-eco` on R23's ECO databases, commit d7830e1, func at SS, FF and TT, shift at SS and FF (FLAT PASS); R21 gave +3.2 ps of hold and a +7.0 ps budget behind `cfg_term_threshold`; R24 (commit 471c794) on the same databases with the shift paths behind the clock gates timed: FLAT PASS, shift hold +3.7 ps at FF, no untimed endpoint | met |
 | Clock skew, top against partition registers (DR6) | within 45 ps | -27.4 to +4.6 ps at SS, -1.5 to +9.0 ps at FF (flat) | `make flat-timing`, R18 | met |
 | Starting utilisation, with scan flops | 52% | 52.03% | `make targets-vrc_pipe`, R6 | met |
 | Channels and side margins | at most 12 um | 11.934 um within rows, 10.530 um between rows | `scripts/target_channels.tcl`, R18 | met |
