@@ -109,3 +109,7 @@ and of ``make flat-timing-eco``::
 
 No layout, netlist or constraint file changed, and no sign-off was run
 again for this change, since ``signoff`` had timed these paths before.
+
+``make handoff`` at commit 9278331 then wrote the package again: of
+its 51 files only the two flat timing reports differ from R23's. Its
+checksums are committed as ``runs/R24-handoff.sha256``.
