@@ -113,3 +113,40 @@ again for this change, since ``signoff`` had timed these paths before.
 ``make handoff`` at commit 9278331 then wrote the package again: of
 its 51 files only the two flat timing reports differ from R23's. Its
 checksums are committed as ``runs/R24-handoff.sha256``.
+
+4 Hold reading of the early termination script
+==============================================
+
+R23 found that the early termination script's own session read the
+threshold ports' hold 1.8 ps more optimistic than a new session on the
+same database and SPEF, and did not find why. The port budgets of
+``constraints/vrc_pipe.sdc`` count from a reference register that the
+SDC picks, when it is read, as the one whose clock arrival lies
+nearest the mean at every corner. The script and the flow's finishing
+stage read the SDC before any parasitics, so each picks its register on
+arrivals without wires, and each on a different netlist (the frozen
+partition, the changed one). Read in OpenROAD on the changed
+partition's ``6_final.odb`` and ``6_final.spef`` (scratch scripts, not
+kept), the picks and the worst hold from ``cfg_term_threshold`` at FF:
+
+============================================  =========================  ========
+Reference register                            picked by                  hold
+============================================  =========================  ========
+``u_compositor.colour30[1]``                  SDC before SPEF, frozen    +6.90 ps
+``sample_index16[2]``                         SDC before SPEF, changed   +5.10 ps
+``u_shader.light_low[0][39]``                 SPEF before SDC, frozen    +7.99 ps
+``u_shader.light_term[0][54]``                SPEF before SDC, changed   +7.93 ps
+============================================  =========================  ========
+
+The first two differ by 1.80 ps, the difference that R23 saw between
+the script and the finishing stage. The last two, picked on extracted
+arrivals, agree to 0.1 ps on the threshold ports and on the worst
+output paths, and sign-off's +8.0 ps for the new paths in R23 matches
+them. A change of the script that reads the frozen SPEF before the SDC
+was written (commit 730c386) and reverted (commit 859d8b1) unrun, since
+building and signing off the ECO again did not fit in the session's
+time; the script stays as R23 built it, with its 6 ps margin and the
+slack gate on the finishing stage. Every routed stage of the flow also
+reads the SDC before its parasitics, so the flow's own port path
+slacks may differ from sign-off's by a few ps; sign-off's figures are
+the ones that the README gives.

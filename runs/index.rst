@@ -78,4 +78,4 @@ reason from a report, a review finding or a failing test.
 - R21: the hand-off package and flat timing of the early termination assembly; ``make signoff`` from an empty build folder repeats both levels byte for byte (``R21-handoff-rebuild.rst``)
 - R22: ``make signoff`` on a new machine from an empty build folder repeats every result; the partitions' two voxel trip stages checked in ``make slot-hold`` (``R22-new-machine-rebuild.rst``)
 - R23: the early termination change's threshold flops in a scan chain, a hold margin for the new paths, and the scan shift check of the changed partition (``R23-eco-scan.rst``)
-- R24: flat timing's shift sessions time the registers behind the partitions' clock gates, and every session fails on an untimed endpoint (``R24-flat-shift-gates.rst``)
+- R24: flat timing's shift sessions time the registers behind the partitions' clock gates, and every session fails on an untimed endpoint; the cause of R23's 1.8 ps hold difference in the early termination script (``R24-flat-shift-gates.rst``)
