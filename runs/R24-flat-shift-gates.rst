@@ -59,6 +59,9 @@ each shift report::
         SDFHx1_ASAP7_75t_L/SE         31389 held
         ICGx2_ASAP7_75t_L/SE             24 free
 
+The stop on a gate count other than three a copy has not been seen to
+fail on a bad input; every session of R24 found 24 gate pins.
+
 A scratch copy of the script that keeps the port's constant (the two
 lines that move it removed) failed its shift session at FF as it should::
 
