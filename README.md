@@ -125,6 +125,7 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - The early termination top's database is read again from the frozen top's DEF (R20), so it holds no routing guides or pin access data; a later routed ECO at the top would have to start from the frozen database instead.
 - Global routing estimates the long wires into the bottom row 100 to 150 ps short at SS, so repair on those estimates leaves setup and slew misses after routing (R9, R10). R9 and R10 differ only in the grid and their routed slack by 67 ps on the same placement.
 - The early termination script's own session read the new paths' hold 1.8 ps more optimistic after its last extraction than a new session on the same database and SPEF (R23). R24 found the cause: the partition SDC picks the register that its port budgets count from when it is read, and the script and the finishing stage read it before any parasitics, each on its own netlist, so they count from different registers (hold from `cfg_term_threshold` at FF +6.90 and +5.10 ps on the same extraction; +7.99 and +7.93 ps with the register picked on extracted arrivals, as sign-off's +8.0 ps matches). The fix, reading the SPEF before the SDC in the script, was written and reverted unrun (commits 730c386 and 859d8b1); the repair keeps its 6 ps margin, and `make eco-vrc_pipe` holds the finishing stage's slacks to zero. Every routed stage of the flow reads the SDC before its parasitics in the same way, so the flow's port path slacks may differ from sign-off's by a few ps.
+- Flat timing's shift sessions up to R23 left the registers behind the partitions' clock gates untimed (R24); their earlier shift figures cover the top's registers and the copies' ungated ones only. The script's stop on a clock gate count other than three a copy has not been seen to fail on a bad input.
 - The flat timing's budget split counts the port net outside the copy. Flat hold at FF is +3.3 ps (R16 to R18, inside the partition), a thin margin; the worst budget, +9.9 ps inside `u_pipe2` behind `pix_ready` at SS (R18), was +7.3 ps in R17 and -0.8 ps in R15.
 - The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
 - The finishing stage's stop on violations after its clock ECO is tested only on its count (`tests/drc_count`); neither level has taken the clock ECO since it was added (R19).
