@@ -34,6 +34,18 @@ set started [clock seconds]
 read_db $frozen_db
 pad_output_buffers
 read_timing_views
+
+# The flow's SPEF of the frozen database is the extraction that
+# sign-off read. It goes before the constraints: the port budgets count
+# from the register whose clock arrival lies nearest the mean when the
+# constraints are read, and with extracted wires that register is one
+# that sign-off's choice on the changed partition agrees with to 0.1 ps.
+# Chosen on arrivals without wires, as in R23, the reference read the
+# threshold ports' hold 1.8 ps apart from the finishing stage's, whose
+# own choice differs again.
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $frozen_db].spef
+}
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
@@ -42,12 +54,6 @@ set block [ord::get_db_block]
 set_cell_rules
 set_platform_rc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-
-# The flow's SPEF of the frozen database is the extraction that
-# sign-off read.
-foreach corner {slow fast} {
-  read_spef -corner $corner [file rootname $frozen_db].spef
-}
 
 proc worst_slacks {} {
   set slacks {}
@@ -595,10 +601,10 @@ proc extract_corners {spef} {
 # 36 ps of hold miss that extraction does not show. Hold buffers go on
 # new nets, the threshold ports' nets and the chain net that the first
 # new flop joins, since every other net is frozen, and the new paths get
-# a margin of 6 ps. In R23 this session
-# read the worst new path at +0.1 ps after its last extraction, where a
-# new session on the same database and SPEF, like the finishing stage
-# and sign-off, read -1.7 ps.
+# a margin of 6 ps. The finishing stage reads the constraints before
+# any wire, so its port budgets may count from a register a few ps off
+# the extracted mean (R23, R24), and its summary, which make
+# eco-vrc_pipe holds to zero, may differ from sign-off's by that much.
 set hold_margin 6
 
 proc repair_change {setup hold} {
