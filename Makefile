@@ -222,6 +222,15 @@ slot-hold:
 	tests/slot_hold/run.sh
 
 # ------------------------------------------------------------------
+# Clip slice 511
+# ------------------------------------------------------------------
+
+# A 512-slice frame with rays clipped at 509 to 511, written from the
+# model at run time, on the RTL bench.
+deep-clip:
+	tests/deep_clip/run.sh
+
+# ------------------------------------------------------------------
 # Hand-off views and sign-off
 # ------------------------------------------------------------------
 
@@ -275,6 +284,7 @@ signoff: final-vrc_pipe final-vrc views
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	$(MAKE) --no-print-directory slot-hold || status=1; \
+	$(MAKE) --no-print-directory deep-clip || status=1; \
 	$(MAKE) --no-print-directory eco-rtl eco-vrc_pipe eco-vrc || status=1; \
 	$(SIGNOFF) run signoff/vrc_pipe_eco.toml -j $(signoff_cores) || status=1; \
 	$(SIGNOFF) run signoff/vrc_eco.toml -j $(signoff_cores) || status=1; \
@@ -298,11 +308,12 @@ ci: ci-flow synth-vrc abstract-vrc_pipe
 	tclsh tests/drc_count/test.tcl
 	tests/fourstate/run.sh
 	tests/slot_hold/run.sh
+	tests/deep_clip/run.sh
 	$(SIGNOFF) run signoff/vrc_pipe.toml --only lock,design,bench,coverage,mutants -j $(signoff_cores) --out build/signoff/ci_vrc_pipe
 	$(SIGNOFF) run signoff/vrc.toml --only lock,design,bench,coverage,mutants -j $(signoff_cores) --out build/signoff/ci_vrc
 	$(SIGNOFF) run signoff/vrc_pipe.toml --early build/vrc_pipe/3_place.odb -j $(signoff_cores)
 	$(SIGNOFF) run signoff/vrc.toml --early build/vrc/1_synth.v -j $(signoff_cores)
 
-.PHONY: FORCE ci-flow ci picture-% fourstate slot-hold targets-vrc_pipe targets-vrc scan-shift scan-shift-eco views handoff signoff flat-timing
+.PHONY: FORCE ci-flow ci picture-% fourstate slot-hold deep-clip targets-vrc_pipe targets-vrc scan-shift scan-shift-eco views handoff signoff flat-timing
 include eco/eco.mk
 include eco/layout.mk

@@ -348,6 +348,79 @@ ECO_CASES = (termination_case, termination_reset_case)
 
 
 # ------------------------------------------------------------------
+# Deep volume case
+# ------------------------------------------------------------------
+
+def deep_case():
+    rng = np.random.RandomState(11)
+    slices = 512
+    noise = smooth_volume(rng, (slices, 64, 64), (64, 16, 16), ((0, 0, 0), (8, 4, 4)))
+
+    # A faint fog fills slices 0 to 510 and a dense wall stands in slice
+    # 511, so the wall's sample moves every pixel whose ray reaches it.
+    voxels = 0x2000 + noise * 0x5FFF // 0xFFFF
+    voxels[-1] = 0xC000 + noise[-1] * 0x3FFF // 0xFFFF
+
+    # Every index is written, since the zero voxels past x = 63 and
+    # above y = 0 blend into the edge samples of the sheared slices.
+    def entry(index):
+        if index < 0x20:
+            alpha = 0
+        elif index < 0x80:
+            alpha = (index >> 2) & 1
+        elif index < 0xC0:
+            alpha = 64 + (index & 0x3F)
+        else:
+            alpha = 255
+        return alpha << 24 | (index * 5 & 0xFF) << 16 | (255 - index) << 8 | index
+
+    runs = [(0x00, [entry(index) for index in range(256)])]
+
+    # depth per ray: empty, clip 0, 1, 255, 257, 509, 510 and three
+    # kinds of 511, from a product of 511, from one of 512 and from a
+    # depth 512 or more past z0
+    z0 = 0x0600
+    zscale = 0x0101
+    offsets = np.array([-1, 0, 1, 255, 256, 508, 509, 510, 511, 0xFFFF - z0])
+    yy, xx = np.mgrid[0:64, 0:64]
+    depth = z0 + offsets[(xx + 3 * yy) % len(offsets)]
+
+    registers = {
+        "VOLUME": slices - 1,
+        "SHEAR": 0xFF << 8 | 0x02,
+        "DEPTH": zscale << 16 | z0,
+        "LIGHT": vector(40, -60, 100),
+        "HALF": vector(20, 10, 125),
+        "SHADE": 0x40 << 16 | 0xB0 << 8 | 0x38,
+    }
+    table = {index: word for index, word in enumerate(runs[0][1])}
+
+    def saturation_routes(frame):
+        difference = depth - z0
+        product = (difference * zscale) >> 8
+        return (np.any(product == 511) and np.any((product == 512) & (difference < 512))
+                and np.any(difference >= 512))
+
+    def last_slice_composited(frame):
+        changed = pixels_changed_by_clip_limit(frame, registers, table, voxels, depth, 510)
+        return changed.min() >= 64
+
+    claims = (
+        ("empty rays and clip 0, 1, 255, 257, 509, 510 and 511",
+         lambda frame: {-1, 0, 1, 255, 257, 509, 510, 511} <= clip_values(frame)),
+        ("clip 511 from a product of 511, from one of 512 and from a depth 512 or more past z0",
+         saturation_routes),
+        ("64 pixels in every partition changed by dropping the sample of slice 511",
+         last_slice_composited),
+    )
+    return Case("deep", registers, runs, voxels, depth, claims)
+
+
+NAMED_CASES = {make_case.__name__.removesuffix("_case"): make_case
+               for make_case in CASES + ECO_CASES + (deep_case,)}
+
+
+# ------------------------------------------------------------------
 # Checks and output
 # ------------------------------------------------------------------
 
@@ -431,6 +504,20 @@ def pixels_changed_by_root(frame, registers, table, voxels, depth_image, m, bit)
     for tile, other in zip(frame.tiles, altered.tiles):
         differs = tile.pixels != other.pixels
         changed += [np.count_nonzero(differs[:, p::8]) for p in range(8)]
+    return changed
+
+
+def pixels_changed_by_clip_limit(frame, registers, table, voxels, depth_image, limit):
+    """Pixels per partition that change when the clip slice saturates at limit."""
+    kept = model.CLIP_MAX
+    model.CLIP_MAX = limit
+    try:
+        altered = model.render(registers, table, voxels, depth_image, with_voxel_beats=False)
+    finally:
+        model.CLIP_MAX = kept
+    changed = np.zeros(8, dtype=np.int64)
+    for tile, other in zip(frame.tiles, altered.tiles):
+        changed += per_partition(tile.pixels != other.pixels)
     return changed
 
 
@@ -522,12 +609,23 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--eco", action="store_true",
                         help="write the early ray termination cases, by default to eco/cases")
+    parser.add_argument("--only", nargs="+", choices=sorted(NAMED_CASES), metavar="CASE",
+                        help="write only the named cases (%(choices)s) to the folder that "
+                             "--out gives; the deep case is written only this way")
     parser.add_argument("--out", type=Path)
     arguments = parser.parse_args()
+    if arguments.only and arguments.eco:
+        parser.error("--only and --eco exclude each other")
+    if arguments.only and arguments.out is None:
+        parser.error("--only needs --out")
     if arguments.out is None:
         arguments.out = root / "eco" / "cases" if arguments.eco else root / "tests" / "cases"
 
-    for make_case in ECO_CASES if arguments.eco else CASES:
+    if arguments.only:
+        makers = [NAMED_CASES[name] for name in arguments.only]
+    else:
+        makers = ECO_CASES if arguments.eco else CASES
+    for make_case in makers:
         case = make_case()
         frame = build(case)
         counts = write_case(case, frame, arguments.out)

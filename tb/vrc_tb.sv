@@ -2,7 +2,11 @@
 // vrc_tb.sv               Top-level testbench of the ray caster
 // ------------------------------------------------------------------
 
-module vrc_tb;
+// A frame of more than 32,767 voxel beats needs a larger voxel store,
+// which the build sets with -GVOXEL_CAPACITY.
+module vrc_tb #(
+  parameter int VOXEL_CAPACITY = 32768
+);
 
   // ------------------------------------------------------------------
   // Register map and ring protocol
@@ -177,7 +181,7 @@ module vrc_tb;
 
   vrc_tb_source #(
     .WIDTH    (128),
-    .CAPACITY (32768)
+    .CAPACITY (VOXEL_CAPACITY)
   ) u_voxel_source (
     .clk            (clk),
     .drive_delay_ns (drive_ns),
@@ -1065,6 +1069,9 @@ module vrc_tb;
         $finish;
       end
     endcase
+
+    // limit for a longer case
+    void'($value$plusargs("cycle_limit=%d", cycle_limit));
     $display("test %s on case %s", test, case_name);
 
     load_case();
