@@ -353,15 +353,15 @@ ECO_CASES = (termination_case, termination_reset_case)
 
 def deep_case():
     rng = np.random.RandomState(11)
-    slices = 512
-    noise = smooth_volume(rng, (slices, 64, 64), (64, 16, 16), ((0, 0, 0), (8, 4, 4)))
+    slices, height, width = 512, 64, 128
+    noise = smooth_volume(rng, (slices, height, width), (64, 16, 16), ((0, 0, 0), (8, 4, 4)))
 
     # A faint fog fills slices 0 to 510 and a dense wall stands in slice
     # 511, so the wall's sample moves every pixel whose ray reaches it.
     voxels = 0x2000 + noise * 0x5FFF // 0xFFFF
     voxels[-1] = 0xC000 + noise[-1] * 0x3FFF // 0xFFFF
 
-    # Every index is written, since the zero voxels past x = 63 and
+    # Every index is written, since the zero voxels past x = 127 and
     # above y = 0 blend into the edge samples of the sheared slices.
     def entry(index):
         if index < 0x20:
@@ -382,11 +382,14 @@ def deep_case():
     z0 = 0x0600
     zscale = 0x0101
     offsets = np.array([-1, 0, 1, 255, 256, 508, 509, 510, 511, 0xFFFF - z0])
-    yy, xx = np.mgrid[0:64, 0:64]
+    yy, xx = np.mgrid[0:height, 0:width]
     depth = z0 + offsets[(xx + 3 * yy) % len(offsets)]
 
+    # Two tiles side by side give the backpressure run a second tile, and
+    # the shear carries the first tile's footprint 16 voxels into the
+    # second by slice 511.
     registers = {
-        "VOLUME": slices - 1,
+        "VOLUME": 1 << 16 | (slices - 1),
         "SHEAR": 0xFF << 8 | 0x02,
         "DEPTH": zscale << 16 | z0,
         "LIGHT": vector(40, -60, 100),
@@ -394,9 +397,13 @@ def deep_case():
         "SHADE": 0x40 << 16 | 0xB0 << 8 | 0x38,
     }
     table = {index: word for index, word in enumerate(runs[0][1])}
+    wanted = {-1, 0, 1, 255, 257, 509, 510, 511}
 
-    def saturation_routes(frame):
-        difference = depth - z0
+    def every_tile(holds):
+        return lambda frame: len(frame.tiles) == 2 and all(holds(tile) for tile in frame.tiles)
+
+    def saturation_routes(tile):
+        difference = tile_window(depth, tile) - z0
         product = (difference * zscale) >> 8
         return (np.any(product == 511) and np.any((product == 512) & (difference < 512))
                 and np.any(difference >= 512))
@@ -406,11 +413,11 @@ def deep_case():
         return changed.min() >= 64
 
     claims = (
-        ("empty rays and clip 0, 1, 255, 257, 509, 510 and 511",
-         lambda frame: {-1, 0, 1, 255, 257, 509, 510, 511} <= clip_values(frame)),
-        ("clip 511 from a product of 511, from one of 512 and from a depth 512 or more past z0",
-         saturation_routes),
-        ("64 pixels in every partition changed by dropping the sample of slice 511",
+        ("empty rays and clip 0, 1, 255, 257, 509, 510 and 511 in both tiles",
+         every_tile(lambda tile: wanted <= tile_clip_values(tile))),
+        ("clip 511 from a product of 511, from one of 512 and from a depth 512 or more past z0 "
+         "in both tiles", every_tile(saturation_routes)),
+        ("64 pixels in every partition of both tiles changed by dropping the sample of slice 511",
          last_slice_composited),
     )
     return Case("deep", registers, runs, voxels, depth, claims)
@@ -507,18 +514,25 @@ def pixels_changed_by_root(frame, registers, table, voxels, depth_image, m, bit)
     return changed
 
 
+def tile_window(image, tile):
+    return image[64 * tile.ty:64 * (tile.ty + 1), 64 * tile.tx:64 * (tile.tx + 1)]
+
+
+def tile_clip_values(tile):
+    return set(np.where(tile.empty, -1, tile.clip).ravel().tolist())
+
+
 def pixels_changed_by_clip_limit(frame, registers, table, voxels, depth_image, limit):
-    """Pixels per partition that change when the clip slice saturates at limit."""
+    """Pixels [tile, partition] that change when the clip slice saturates
+    at limit."""
     kept = model.CLIP_MAX
     model.CLIP_MAX = limit
     try:
         altered = model.render(registers, table, voxels, depth_image, with_voxel_beats=False)
     finally:
         model.CLIP_MAX = kept
-    changed = np.zeros(8, dtype=np.int64)
-    for tile, other in zip(frame.tiles, altered.tiles):
-        changed += per_partition(tile.pixels != other.pixels)
-    return changed
+    return np.array([per_partition(tile.pixels != other.pixels)
+                     for tile, other in zip(frame.tiles, altered.tiles)])
 
 
 def shade_losing_bit(axis, bit):

@@ -6,21 +6,25 @@
 # Run from the project's root: tests/deep_clip/run.sh [RTL_FOLDER]
 # DEEP_CLIP_WORK names the work folder, build/deep_clip unless given.
 # The case is written from the model on every run and never committed,
-# since its voxel file holds 270,848 beats.
+# since its voxel file holds 541,696 beats.
 set -u -o pipefail
 
 rtl=${1:-rtl}
 work=${DEEP_CLIP_WORK:-build/deep_clip}
 case_name=deep
 slices=512
-voxel_beats=$((slices * 529))
-pixel_beats=2048
+tiles=2
+voxel_beats=$((tiles * slices * 529))
+pixel_beats=$((tiles * 2048))
 voxel_capacity=$((voxel_beats + 1))
-cycle_limit=400000
 generate_limit=300
 build_limit=900
-run_limit=300
 period_ns=0.909
+
+# Bench runs with their cycle and time limits
+tests=(workload backpressure bubbles)
+declare -A cycle_limit=([workload]=800000 [backpressure]=800000 [bubbles]=1600000)
+declare -A run_limit=([workload]=90 [backpressure]=90 [bubbles]=150)
 
 fail() {
   echo "DEEP CLIP FAIL: $*"
@@ -61,10 +65,13 @@ for file in info regs vox depth pix; do
 done
 echo "case written in $((SECONDS - start)) s: $(cat $work/generate.log)"
 
-# The bench reads its case from CASES/NAME with NAME set by +test. The
-# case runs as the workload test, a plain frame with the slice cadence.
+# The bench reads its case from CASES/NAME, with NAME the case that its
+# test names: workload for the workload and backpressure runs, small for
+# the bubble run. Both names lead to the deep case here.
 mkdir -p $work/frame
-ln -s ../cases/$case_name $work/frame/workload || fail "cannot link the case folder"
+for name in workload small; do
+  ln -s ../cases/$case_name $work/frame/$name || fail "cannot link the case folder as $name"
+done
 
 # ------------------------------------------------------------------
 # Kit models
@@ -107,30 +114,81 @@ status=$?
 echo "built in $((SECONDS - start)) s"
 
 # ------------------------------------------------------------------
-# Run
+# Runs
 # ------------------------------------------------------------------
 
-log=$work/run.log
-start=$SECONDS
-timeout $run_limit $work/obj/bench +verilator+seed+1 +test=workload +cases=$work/frame \
-  +cycle_limit=$cycle_limit +period_ns=$period_ns > $log 2>&1
-status=$?
-seconds=$((SECONDS - start))
-[ $status -ne 124 ] || fail "run timed out after $run_limit s, see $log"
+# Result line that each run must print besides its BENCH PASS
+declare -A result=(
+  [workload]='^FIGURE slice_cycles '
+  [backpressure]='^note: second tile under way with [0-9]* pixel beats of the first waiting$'
+  [bubbles]='^note: voxel bubbles of 1, 2 and 3 or more cycles at all 9 column phases'
+)
 
-problem=$(grep -m1 -E '^BENCH FAIL|%Error|%Warning|[Aa]ssertion' $log)
-first=$(grep -m1 '^error:' $log | sed 's/^error: //')
-[ -z "$problem" ] || fail "$problem${first:+, first error $first}"
-[ $status -eq 0 ] || fail "exit status $status, see $log"
-last=$(grep -v '^- ' $log | tail -n1)
-[ "$last" = "BENCH PASS" ] || fail "no BENCH PASS at the end of $log"
+# Verdict of one run's log, empty when it passed
+verdict() {
+  local test=$1 status=$2 log=$work/$1.log problem first last cycles
+  if [ $status -eq 124 ]; then
+    echo "timed out after ${run_limit[$test]} s, see $log"
+    return
+  fi
+  problem=$(grep -m1 -E '^BENCH FAIL|%Error|%Warning|[Aa]ssertion' $log)
+  first=$(grep -m1 '^error:' $log | sed 's/^error: //')
+  if [ -n "$problem" ]; then
+    echo "$problem${first:+, first error $first}"
+    return
+  fi
+  if [ $status -ne 0 ]; then
+    echo "exit status $status, see $log"
+    return
+  fi
+  last=$(grep -v '^- ' $log | tail -n1)
+  if [ "$last" != "BENCH PASS" ]; then
+    echo "no BENCH PASS at the end of $log"
+    return
+  fi
+  if ! grep -q "${result[$test]}" $log; then
+    echo "no result line '${result[$test]}' in $log"
+    return
+  fi
 
-# A frame of 512 slices takes at least one cycle for every voxel beat.
-cycles=$(sed -n 's/^\([0-9]*\) cycles, [0-9]* ring accesses$/\1/p' $log)
-cadence=$(sed -n 's/^FIGURE slice_cycles //p' $log)
-[ -n "$cycles" ] && [ -n "$cadence" ] || fail "no cycle count or slice cadence in $log"
-[ "$cycles" -gt $voxel_beats ] || fail "$cycles cycles are too few for $voxel_beats voxel beats"
-echo "ran in $seconds s: $cycles cycles, slice_cycles $cadence"
+  # A frame of two 512-slice tiles takes at least one cycle a voxel beat.
+  cycles=$(sed -n 's/^\([0-9]*\) cycles, [0-9]* ring accesses$/\1/p' $log)
+  if [ -z "$cycles" ]; then
+    echo "no cycle count in $log"
+  elif [ "$cycles" -le $voxel_beats ]; then
+    echo "$cycles cycles are too few for $voxel_beats voxel beats"
+  fi
+}
 
-echo "DEEP CLIP PASS: $slices slices, clip 511 composited, $pixel_beats pixel beats equal to the model's," \
-  "$cycles cycles, $((SECONDS - begin)) s"
+failed=()
+reason=""
+for test in "${tests[@]}"; do
+  log=$work/$test.log
+  start=$SECONDS
+  timeout ${run_limit[$test]} $work/obj/bench +verilator+seed+1 +test=$test +cases=$work/frame \
+    +cycle_limit=${cycle_limit[$test]} +period_ns=$period_ns > $log 2>&1
+  status=$?
+  seconds=$((SECONDS - start))
+  problem=$(verdict $test $status)
+  if [ -n "$problem" ]; then
+    echo "$test failed after $seconds s: $problem"
+    failed+=($test)
+    [ -n "$reason" ] || reason="$test: $problem"
+    continue
+  fi
+
+  cycles=$(sed -n 's/^\([0-9]*\) cycles, [0-9]* ring accesses$/\1/p' $log)
+  case $test in
+    workload)     detail="slice_cycles $(sed -n 's/^FIGURE slice_cycles //p' $log)" ;;
+    backpressure) detail=$(grep -m1 'depth beats of the second tile' $log | sed 's/^note: //') ;;
+    bubbles)      detail=$(grep -m1 '^note: voxel bubbles' $log | sed 's/^note: //') ;;
+  esac
+  echo "$test ran in $seconds s: $cycles cycles, $detail"
+done
+
+if [ ${#failed[@]} -ne 0 ]; then
+  names=$(printf '%s, ' "${failed[@]}")
+  fail "${#failed[@]} of ${#tests[@]} runs failed (${names%, }), first $reason"
+fi
+echo "DEEP CLIP PASS: $slices slices in $tiles tiles, clip 511 composited, $pixel_beats pixel beats equal to" \
+  "the model's in the workload, backpressure and bubbles runs, $((SECONDS - begin)) s"
