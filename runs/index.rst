@@ -13,7 +13,7 @@ Each run below is recorded in a file of its own when it decided something.
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the
 SRAMs and 27 ps of setup uncertainty. Hold is at the fast corner with ideal
 clocks until a clock tree exists. Overflow and DRC count need global and
-detailed routing, which only R5, R6 and R8 to R23 have reached. Figures that rest on the
+detailed routing, which only R5, R6, R8 to R23 and R25 have reached. Figures that rest on the
 typical-only SRAM views are estimates.
 
 The table lists every run in order.
@@ -50,6 +50,7 @@ R22    34c4e4c   vrc_pipe   final       +21.1      0.0        +3.7      0       
 R22    34c4e4c   vrc        final       +23.4      0.0        +6.4      0         0    new machine, empty build folder
 R23    d7830e1   vrc_pipe   final       +21.1      0.0        +4.1      0         0    ECO, threshold flops in scan
 R23    d7830e1   vrc_eco    final       +23.4      0.0        +6.4      0         0    R18's layout, R23's partition
+R25    26e9ac8   vrc_pipe   final       +21.1      0.0        +4.1      0         0    ECO again, SPEF before SDC
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
 The RTL is frozen at commit b41a42c, the commit of R8's top. R6's
@@ -79,3 +80,4 @@ reason from a report, a review finding or a failing test.
 - R22: ``make signoff`` on a new machine from an empty build folder repeats every result; the partitions' two voxel trip stages checked in ``make slot-hold`` (``R22-new-machine-rebuild.rst``)
 - R23: the early termination change's threshold flops in a scan chain, a hold margin for the new paths, and the scan shift check of the changed partition (``R23-eco-scan.rst``)
 - R24: flat timing's shift sessions time the registers behind the partitions' clock gates, and every session fails on an untimed endpoint; the cause of R23's 1.8 ps hold difference in the early termination script (``R24-flat-shift-gates.rst``)
+- R25: the early termination script reads the SPEF before the SDC, with the same result as R23; the deep clip check at 512 slices on the RTL; the flat timing stop on the clock gate count seen to fail; all four sign-offs again with the new bench parameter (``R25-eco-order-deep-clip.rst``)

@@ -42,6 +42,15 @@ gates' SE pins and OpenSTA then passes no clock edge through them; the
 script now keeps the gates' SE pins free, fails on any untimed
 endpoint, and passes in every mode and corner for both assemblies
 (`runs/R24-flat-shift-gates.rst`). `signoff` had timed those paths.
+R25 (commits 26e9ac8 and 952c91a) rebuilt the early termination ECO
+with its script reading the frozen SPEF before the SDC, which gave
+R23's netlist and DEF byte for byte, and added `make deep-clip`, which
+runs a 512-slice frame of two tiles with rays clipped up to slice 511
+through the bench's workload, backpressure and bubble runs on the RTL
+and matches every pixel to the model. The bench change that
+it needed is read by every level's bench, so all four sign-offs ran
+again with `--record` and passed with unchanged figures
+(`runs/R25-eco-order-deep-clip.rst`).
 
 The partition's layout is R6's on its final outline. The top's is
 R18's (flow commit 76967cd), closed in scripted stages on the routed
@@ -85,16 +94,17 @@ its latest measured figure.
 | Top port registers and partitions against the top's mean arrival | within 45.5 ps | 40.4 ps at SS, 30.2 ps at FF, 33.7 ps at TT, each at a top register; R17 read 60.5, 47.6 and 52.2 ps | `scripts/target_clock.tcl` (`make targets-vrc`), R18 | met |
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R18 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R18, `scripts/target_ir.tcl` | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with record, on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min, on R14's rebuild from an empty build folder at commit 86fcf50 in 15 min, in R19 at commit 36c0776 (27 passed, record not applicable: figures written, not compared), 7.7 min, and in R20 at commits 90656c4 and c81d10b, 6.5 and 5.5 min; in R21 within `make signoff` from an empty build folder at commit bd6c513; in R22 within `make signoff` on a new machine from an empty build folder (started at commit 34c4e4c), 28 passed with `lock`, same figures | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv` | R18, whole `signoff run signoff/vrc.toml -j 11 --record` on flow commit 76967cd, 18 min, R19 on R18's database at commit 36c0776, 20 min, and R20 at commits 90656c4 and c81d10b, 20 and 21 min (R17 passed too, at d43226f); in R21 within `make signoff` from an empty build folder at commit bd6c513, same figures; in R22 within `make signoff` on a new machine, 30 passed with `lock`, same figures, drc 18 min | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with record, on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min, on R14's rebuild from an empty build folder at commit 86fcf50 in 15 min, in R19 at commit 36c0776 (27 passed, record not applicable: figures written, not compared), 7.7 min, and in R20 at commits 90656c4 and c81d10b, 6.5 and 5.5 min; in R21 within `make signoff` from an empty build folder at commit bd6c513; in R22 within `make signoff` on a new machine from an empty build folder (started at commit 34c4e4c), 28 passed with `lock`, same figures; in R25 at commit 952c91a with the bench's new voxel store parameter, `--record`, 27 passed, same figures, 6.9 min | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv` | R18, whole `signoff run signoff/vrc.toml -j 11 --record` on flow commit 76967cd, 18 min, R19 on R18's database at commit 36c0776, 20 min, and R20 at commits 90656c4 and c81d10b, 20 and 21 min (R17 passed too, at d43226f); in R21 within `make signoff` from an empty build folder at commit bd6c513, same figures; in R22 within `make signoff` on a new machine, 30 passed with `lock`, same figures, drc 18 min; in R25 at commit 952c91a, `--record`, 29 passed, same figures, 21 min | met |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
 | Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off | met |
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off | met |
 | Slot register hold (own check) | held in every freeze | 11,562 freeze and 2,144 slot cycles (bubbles), 41,282 and 21,968 (backpressure), no change in a freeze; a copy with the slot enable stuck at 1 fails both runs | `make slot-hold`, R20, commit e408135; same counts in R22 | met |
+| Clip slice 511 and 512 slices on the RTL (own check) | every pixel equal to the model's | 4,096 pixel beats equal in the workload, backpressure and bubble runs of a 512-slice, two-tile frame with clips up to 511; `slice_cycles` 529.00 at 512 slices; copies saturating the clip at 510, dropping slice 511 or clearing clip bit 8 of a refused init word fail it | `make deep-clip`, R25, commit d86128c, 79 s | met |
 | Voxel trip, partition stages (own check) | input register one cycle after the beam ports, resampler one cycle later, no load without a slot | all eight partitions, at least 2,144 slot cycles each (bubbles) and 21,968 (backpressure), no miss; the slot clock ticks exactly at the edges its gate's enable allows; copies with the resampler's or the input register's weights crossed, or with the slot clock gate always enabled, fail both runs at partition 0 | `make slot-hold`, R22 | met |
 | Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists; the same on the early termination partition, alone and in the top, with chain 2 at 886 flops; with the frozen chain file in its place the changed partition fails at chain 2 | `make scan-shift` on R15 to R19 and R22; `make scan-shift-eco`, R23 | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R18 by `make views`, again in R19 and in R20 (commit c81d10b, GDS and SPEF without dates), each timing view in a session of its own; since R21 (commit bd6c513) `make handoff` adds the early termination databases and views of both levels, the top's Liberty timed through the changed partition's views, both flat timing reports and the change list, 51 files with checksums; R22's checksums are committed as `runs/R22-handoff.sha256` | `build/handoff/` | written; both levels pass sign-off and the project's own targets |
-| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 28 checks with record: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 30 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir), recorded in `runs/signoff.csv` | partition: `make eco-vrc_pipe` and `signoff run signoff/vrc_pipe_eco.toml --record -j 10` in R23 at commit d7830e1, 6.6 min; top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` in R23 at commit d7830e1, 22 min; up to R22 the threshold flops were outside the chains and the partition held +2.8 ps of hold at FF (run records R20 to R23) | met |
+| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 28 checks with record: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 30 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir), recorded in `runs/signoff.csv` | partition: `make eco-vrc_pipe` and `signoff run signoff/vrc_pipe_eco.toml --record -j 10` in R23 at commit d7830e1, 6.6 min; top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` in R23 at commit d7830e1, 22 min; up to R22 the threshold flops were outside the chains and the partition held +2.8 ps of hold at FF (run records R20 to R23); R25 rebuilt the partition ECO with the script reading the SPEF before the SDC (commit 26e9ac8), byte for byte R23's netlist and DEF, and both ECO sign-offs passed again with `--record` and the same figures (7.4 and 21 min) | met |
 
 Figures before routing are estimates: the wires are not routed, and the
 SRAM views are typical only (derated 10%). The routed figures of R6, R10 and R15 to R18
@@ -111,7 +121,7 @@ These were found by runs, probes or reasoning and are not yet fixed.
 
 - Three top-level mutants survive the bench (the draw at commit 86fcf50 left the two beam-register mutants, 111 and 112, and did not draw the third). Two let the top's `beam_row` and `beam_voxel` registers load in cycles without a slot; the partitions read those fields only through registers clocked by the slot clock, which ticks only after a slot, so no port shows a difference outside reset. `make slot-hold` (R20) catches both in its own bench, which reads the slot register by name, but sign-off's mutant builds flatten the design and lose those names, so that bench cannot join them as an extra bench and the two stay survivors there. One moves a reset write in the classifier's composite-flag delay line, which leaves one stage unreset through a core reset; its stale bit can only cause one extra table read for a sample that is never composited. This rests on reasoning, since the formal proof does not finish at the top.
 - The backpressure run kills the pixel-queue-count mutant only in partitions 4 to 7, with 21 beats of the first tile left untaken. Stopping at 23 would catch it everywhere but relies on the gather holding three beats, which no document states.
-- Clip slice 511 is composited only in the model tests, since the bench's volumes have at most 20 slices.
+- Slice 511 and clips above 255 reach the RTL only in `make deep-clip` (R25), which runs outside sign-off's bench, so sign-off's mutants are not drawn against it. R25 found that the bench's eight runs, whose clips stay below 256, pass an RTL copy that clears clip bit 8 of a refused init word shown again; the deep backpressure and bubble runs fail it. The deep case shows beat misalignment only weakly (0 to 4 pixels changed in the model by a beat shifted one column), so the bench's own bubble run stays the test of beat alignment.
 - The four-state check finds only lost resets that leave a control output unknown.
 - The flow's SDC gives paths from `scan_en`, `test_mode` and the reset pin's test bypass eleven core periods, and cuts the test controls into the ring domain; this rests on the tester changing them only at the shift period. Sign-off's mode files hold them by case analysis instead.
 - `scan_en` is buffered as a chain of about 23 buffers in series, not a tree.
@@ -124,8 +134,8 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - A second leaf buffer on a wide leaf's parent net delayed a sibling leaf by 25 ps at FF (R15's second attempt), and one among the far sinks on the leaf net itself made the finishing stage's trunk rule buffer the near flops after the last repair (hold -5.6 ps at FF) and clocked far port registers 34 ps late (R17's trials); R17 moves the leaf buffers instead. The repeater stage's first pass repairs hold on placement estimates of the moved leaves' wires, which read 17 ps too optimistic at FF; the second pass repairs it on the routed clock.
 - The early termination top's database is read again from the frozen top's DEF (R20), so it holds no routing guides or pin access data; a later routed ECO at the top would have to start from the frozen database instead.
 - Global routing estimates the long wires into the bottom row 100 to 150 ps short at SS, so repair on those estimates leaves setup and slew misses after routing (R9, R10). R9 and R10 differ only in the grid and their routed slack by 67 ps on the same placement.
-- The early termination script's own session read the new paths' hold 1.8 ps more optimistic after its last extraction than a new session on the same database and SPEF (R23). R24 found the cause: the partition SDC picks the register that its port budgets count from when it is read, and the script and the finishing stage read it before any parasitics, each on its own netlist, so they count from different registers (hold from `cfg_term_threshold` at FF +6.90 and +5.10 ps on the same extraction; +7.99 and +7.93 ps with the register picked on extracted arrivals, as sign-off's +8.0 ps matches). The fix, reading the SPEF before the SDC in the script, was written and reverted unrun (commits 730c386 and 859d8b1); the repair keeps its 6 ps margin, and `make eco-vrc_pipe` holds the finishing stage's slacks to zero. Every routed stage of the flow reads the SDC before its parasitics in the same way, so the flow's port path slacks may differ from sign-off's by a few ps.
-- Flat timing's shift sessions up to R23 left the registers behind the partitions' clock gates untimed (R24); their earlier shift figures cover the top's registers and the copies' ungated ones only. The script's stop on a clock gate count other than three a copy has not been seen to fail on a bad input.
+- The early termination script picked the register that the partition's port budgets count from on clock arrivals without wires up to R24, since it read the SDC before the frozen SPEF, and read the threshold ports' hold 1.8 ps off sign-off's reading (R23, R24: `cfg_term_threshold` at FF +6.90 ps against +7.99 ps with the register picked on extracted arrivals, which sign-off's +8.0 ps matches). Since commit 26e9ac8 it reads the SPEF first; its result in R25 is byte for byte R23's. The flow's routed stages, the finishing stage included, still read the SDC before their parasitics, so the flow's own port path slacks may differ from sign-off's by a few ps; changing them would rebuild the frozen design.
+- Flat timing's shift sessions up to R23 left the registers behind the partitions' clock gates untimed (R24); their earlier shift figures cover the top's registers and the copies' ungated ones only. The script's stop on a clock gate count other than three a copy was seen to fail in R25, on scratch copies of the partition netlist and SPEF with a fourth gate on the `scan_en` tree.
 - The flat timing's budget split counts the port net outside the copy. Flat hold at FF is +3.3 ps (R16 to R18, inside the partition), a thin margin; the worst budget, +9.9 ps inside `u_pipe2` behind `pix_ready` at SS (R18), was +7.3 ps in R17 and -0.8 ps in R15.
 - The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
 - The finishing stage's stop on violations after its clock ECO is tested only on its count (`tests/drc_count`); neither level has taken the clock ECO since it was added (R19).
@@ -148,7 +158,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model tests, the finishing stage's route violation count
 (`tests/drc_count`), the four-state check, the slot register hold check
-(`tests/slot_hold`), the bench with coverage and mutants at both levels
+(`tests/slot_hold`), the deep clip check (`tests/deep_clip`), the bench with coverage and mutants at both levels
 through `signoff run --only lock,design,bench,coverage,mutants`, the
 partition flow through global placement with its floorplan check, the
 partition views, the top's synthesis, and `signoff run --early` on both
@@ -171,13 +181,15 @@ levels.
 | `make scan-shift-eco` | the same with the early termination partition, alone and in the top |
 | `make fourstate` | four-state reset check of the RTL and both netlists in Icarus |
 | `make slot-hold` | the top's slot register held through every freeze, and each partition's two stages of the voxel trip (input register, then the resampler's first stage on a slot and no load without one, and the slot clock ticking only on its gate's enable), on the RTL in Verilator |
+| `make deep-clip` | a 512-slice, two-tile frame with clips up to slice 511, written from the model, through the bench's workload, backpressure and bubble runs on the RTL in Verilator |
 | `make eco-bench` | the testbench on the RTL with the early termination patch applied to a copy, with the change's own cases |
 | `make eco-vrc_pipe` | the early termination change merged into a copy of the routed partition, with its fill, GDS, SPEF and views, in `build/eco/vrc_pipe` |
 | `make eco-vrc` | the top reassembled with the ECO partition, in `build/eco/vrc` |
 | `make picture-LEVEL` | a small PNG of the placed level (`PICTURE_STAGE=6_final` for the finished one) |
 
 `python3 model/gen_cases.py` regenerates the bench's cases in
-`tests/cases/` from the reference model.
+`tests/cases/` from the reference model; `--only deep --out FOLDER`
+writes the deep clip case, which is not committed.
 
 ## Layout of the repository
 
@@ -194,4 +206,4 @@ levels.
 | `doc/` | specification, interface, budgets, integration notes and the review table |
 | `runs/` | run table and records |
 | `scripts/` | the floorplan check, the target scripts, flat timing and the layout picture |
-| `tests/` | the four-state reset check, the scan shift check, the slot register hold check and the route violation count's test |
+| `tests/` | the four-state reset check, the scan shift check, the slot register hold check, the deep clip check and the route violation count's test |
