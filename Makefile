@@ -267,6 +267,12 @@ handoff: views eco-views flat-timing flat-timing-eco
 	cp build/eco/flat/reports/flat_timing.txt build/handoff/reports/flat_timing_eco.txt
 	cp build/eco/vrc_pipe/reports/eco_changes.txt build/handoff/reports/
 	cp $(handoff_docs) build/handoff/doc/
+	@if commit=$$(git rev-parse HEAD 2> /dev/null); then \
+	  printf "commit                 %s\nmodified tracked files %s\n" $$commit \
+	    $$(git status --porcelain --untracked-files=no | wc -l) > build/handoff/SOURCE; \
+	else \
+	  echo "not made in a git work tree, so no commit is known" > build/handoff/SOURCE; \
+	fi
 	cd build/handoff && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
 	@echo "build/handoff: $$(wc -l < build/handoff/MANIFEST.sha256) files, listed in build/handoff/MANIFEST.sha256"
 

@@ -276,7 +276,10 @@ periods and test level and then reads ``NAME.sdc``, which holds
 ``scan_en`` and ``test_mode`` at that level by case analysis.
 
 ``make handoff`` collects the package for chip integration under
-``build/handoff/``, listed with checksums in ``MANIFEST.sha256``.
+``build/handoff/``, listed with checksums in ``MANIFEST.sha256``. Its
+``SOURCE`` file names the commit that the package was made from and the
+number of tracked files that differed from that commit. No view carries
+a date, so an unchanged design gives the same files again.
 
 .. list-table:: Hand-off package
    :header-rows: 1
