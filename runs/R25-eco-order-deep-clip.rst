@@ -47,7 +47,12 @@ input changed and kept R24's reports, ``make scan-shift-eco`` passed
 (4 partition chains alone, 36 chains in the top), and ``make handoff``
 wrote the package again. Against R24's checksums only
 ``reports/eco_changes.txt`` differs, in its run time and routed hold
-estimate.
+estimate. At commit 1c30432 the package gained a ``SOURCE`` file, which
+names the commit that it was made from and the number of tracked files
+that differed from it (none); the views carry no date, so this is what
+ties them to the project's history. Its 52 checksums are committed as
+``runs/R25-handoff.sha256``; against R24's, ``doc/integration.rst``
+differs too, since it now describes ``SOURCE``.
 
 2 Clip slice 511 on the RTL
 ===========================

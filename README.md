@@ -103,7 +103,7 @@ its latest measured figure.
 | Clip slice 511 and 512 slices on the RTL (own check) | every pixel equal to the model's | 4,096 pixel beats equal in the workload, backpressure and bubble runs of a 512-slice, two-tile frame with clips up to 511; `slice_cycles` 529.00 at 512 slices; copies saturating the clip at 510, dropping slice 511 or clearing clip bit 8 of a refused init word fail it | `make deep-clip`, R25, commit d86128c, 79 s | met |
 | Voxel trip, partition stages (own check) | input register one cycle after the beam ports, resampler one cycle later, no load without a slot | all eight partitions, at least 2,144 slot cycles each (bubbles) and 21,968 (backpressure), no miss; the slot clock ticks exactly at the edges its gate's enable allows; copies with the resampler's or the input register's weights crossed, or with the slot clock gate always enabled, fail both runs at partition 0 | `make slot-hold`, R22 | met |
 | Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists; the same on the early termination partition, alone and in the top, with chain 2 at 886 flops; with the frozen chain file in its place the changed partition fails at chain 2 | `make scan-shift` on R15 to R19 and R22; `make scan-shift-eco`, R23 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R18 by `make views`, again in R19 and in R20 (commit c81d10b, GDS and SPEF without dates), each timing view in a session of its own; since R21 (commit bd6c513) `make handoff` adds the early termination databases and views of both levels, the top's Liberty timed through the changed partition's views, both flat timing reports and the change list, 51 files with checksums; R22's checksums are committed as `runs/R22-handoff.sha256` | `build/handoff/` | written; both levels pass sign-off and the project's own targets |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R18 by `make views`, again in R19 and in R20 (commit c81d10b, GDS and SPEF without dates), each timing view in a session of its own; since R21 (commit bd6c513) `make handoff` adds the early termination databases and views of both levels, the top's Liberty timed through the changed partition's views, both flat timing reports and the change list, 51 files with checksums; R22's checksums are committed as `runs/R22-handoff.sha256`; since R25 (commit 1c30432) a `SOURCE` file names the commit, 52 files, checksums in `runs/R25-handoff.sha256` | `build/handoff/` | written; both levels pass sign-off and the project's own targets |
 | Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 28 checks with record: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 30 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir), recorded in `runs/signoff.csv` | partition: `make eco-vrc_pipe` and `signoff run signoff/vrc_pipe_eco.toml --record -j 10` in R23 at commit d7830e1, 6.6 min; top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` in R23 at commit d7830e1, 22 min; up to R22 the threshold flops were outside the chains and the partition held +2.8 ps of hold at FF (run records R20 to R23); R25 rebuilt the partition ECO with the script reading the SPEF before the SDC (commit 26e9ac8), byte for byte R23's netlist and DEF, and both ECO sign-offs passed again with `--record` and the same figures (7.4 and 21 min) | met |
 
 Figures before routing are estimates: the wires are not routed, and the
@@ -139,7 +139,7 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - The flat timing's budget split counts the port net outside the copy. Flat hold at FF is +3.3 ps (R16 to R18, inside the partition), a thin margin; the worst budget, +9.9 ps inside `u_pipe2` behind `pix_ready` at SS (R18), was +7.3 ps in R17 and -0.8 ps in R15.
 - The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
 - The finishing stage's stop on violations after its clock ECO is tested only on its count (`tests/drc_count`); neither level has taken the clock ECO since it was added (R19).
-- The GDS's dates are zero and the SPEF's date is empty since R20, so finishing an unchanged database again gives the same files; the hand-off views carry no date of writing.
+- The GDS's dates are zero and the SPEF's date is empty since R20, so finishing an unchanged database again gives the same files; the hand-off views carry no date of writing. Since R25 the package's `SOURCE` file names the commit that it was made from.
 - The repeater stage runs its detailed route again, at most twice, after a stop with DRT-1231 or on violations, with the wires of the named nets destroyed. In R17's trials the first kind of rerun routed past the stop, but the second left the same three shorts to VDD on M3 at an M7 strap's via stacks after each route, until swaps of threshold voltage kept their wires; R17 itself needed no rerun.
 
 ## Tools
