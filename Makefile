@@ -230,6 +230,10 @@ slot-hold:
 deep-clip:
 	tests/deep_clip/run.sh
 
+# The same on the early termination RTL, with TERM left at zero
+deep-clip-eco: build/eco/rtl.files
+	DEEP_CLIP_WORK=build/eco/deep_clip tests/deep_clip/run.sh build/eco/rtl
+
 # ------------------------------------------------------------------
 # Hand-off views and sign-off
 # ------------------------------------------------------------------
@@ -292,6 +296,7 @@ signoff: final-vrc_pipe final-vrc views
 	$(MAKE) --no-print-directory slot-hold || status=1; \
 	$(MAKE) --no-print-directory deep-clip || status=1; \
 	$(MAKE) --no-print-directory eco-rtl eco-vrc_pipe eco-vrc || status=1; \
+	$(MAKE) --no-print-directory deep-clip-eco || status=1; \
 	$(SIGNOFF) run signoff/vrc_pipe_eco.toml -j $(signoff_cores) || status=1; \
 	$(SIGNOFF) run signoff/vrc_eco.toml -j $(signoff_cores) || status=1; \
 	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
@@ -320,6 +325,6 @@ ci: ci-flow synth-vrc abstract-vrc_pipe
 	$(SIGNOFF) run signoff/vrc_pipe.toml --early build/vrc_pipe/3_place.odb -j $(signoff_cores)
 	$(SIGNOFF) run signoff/vrc.toml --early build/vrc/1_synth.v -j $(signoff_cores)
 
-.PHONY: FORCE ci-flow ci picture-% fourstate slot-hold deep-clip targets-vrc_pipe targets-vrc scan-shift scan-shift-eco views handoff signoff flat-timing
+.PHONY: FORCE ci-flow ci picture-% fourstate slot-hold deep-clip deep-clip-eco targets-vrc_pipe targets-vrc scan-shift scan-shift-eco views handoff signoff flat-timing
 include eco/eco.mk
 include eco/layout.mk

@@ -174,7 +174,10 @@ condition and were caught: the test of ``TERM`` against zero inverted, the
 whole accept condition stuck at 0, and its frozen part stuck at 1, which
 leaves the new term alone to decide. The one survivor holds bit 5 of the
 sample index at 0 in the compositor's delay line, which no case reaches
-because the cases have at most 20 slices. The top's mutants are drawn over
+because the cases have at most 20 slices. ``make deep-clip-eco`` runs a
+512-slice frame through the bench on the changed RTL with ``TERM`` at
+zero, outside sign-off, and a copy of that RTL with the bit held at 0 in
+the delay line's last stage fails it. The top's mutants are drawn over
 the whole design, and two of them fell in the new condition (the
 comparison stuck at 1 and ``terminated`` stuck at 0). The ``termination`` run
 caught both. The top's one survivor moves a write address in the classifier's

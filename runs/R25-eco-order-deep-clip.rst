@@ -111,6 +111,21 @@ eight voxels by one column changes 0 to 4 pixels of the deep case,
 against 15 to 22 of the small case, since the fog barely shows, so the
 bench's own bubble run stays the test of beat alignment.
 
+The early termination partition's sign-off has one survivor among its
+mutants (R20 to R25): bit 5 of ``index_line`` held at 0 in the
+compositor's delay line. ``make deep-clip-eco`` (commit COMMIT_ECO) runs the
+same check on the changed RTL (``build/eco/rtl``, ``TERM`` at zero) and
+passes in 71 s. A scratch copy of that RTL with bit 5 held at 0 in the
+line's last stage fails all three runs, and so does the same fault on
+the frozen RTL::
+
+    DEEP CLIP FAIL: 3 of 3 runs failed (workload, backpressure, bubbles), first workload: BENCH FAIL:
+    stopped after 30 errors in frame; ... first error pix_out beat 6 (tile 0, y 0, x 12 and 13):
+    expected 1301030101000000, got 1301030102000000
+
+Sign-off's mutants check still draws it as a survivor, since the deep
+frame is not one of the bench's runs.
+
 3 Clock gate count in flat timing
 =================================
 
