@@ -113,7 +113,7 @@ bench's own bubble run stays the test of beat alignment.
 
 The early termination partition's sign-off has one survivor among its
 mutants (R20 to R25): bit 5 of ``index_line`` held at 0 in the
-compositor's delay line. ``make deep-clip-eco`` (commit COMMIT_ECO) runs the
+compositor's delay line. ``make deep-clip-eco`` (commit c319067) runs the
 same check on the changed RTL (``build/eco/rtl``, ``TERM`` at zero) and
 passes in 71 s. A scratch copy of that RTL with bit 5 held at 0 in the
 line's last stage fails all three runs, and so does the same fault on
