@@ -180,3 +180,34 @@ slow      313.4                      414.9
 ========  =========================  =========================
 
 No view was written again in R25.
+
+6 Make signoff
+==============
+
+``make signoff`` ran at commit 582df38 on R22's build folder with this
+run's ECO build. Every step passed in 65.7 min, with ``record``
+comparing each sign-off's figures to ``runs/signoff.csv``::
+
+    SIGNOFF PASS vrc_pipe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS vrc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SLOT HOLD PASS: 2 of 2 runs
+    DEEP CLIP PASS: 512 slices in 2 tiles, clip 511 composited, 4096 pixel beats equal to the model's
+    in the workload, backpressure and bubbles runs, 71 s
+    SIGNOFF PASS vrc_pipe_eco: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS vrc_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    build/handoff: 52 files, listed in build/handoff/MANIFEST.sha256
+
+The targets, flat timing of both assemblies (the figures of R24), scan
+shift of both levels and of the changed partition, and the four-state
+check passed in the same run. The mutants checks drew the survivors
+named in the README and in the change's document: 111 and 112 at the
+top, bit 5 of the compositor's sample index in the changed partition,
+and 29 and 112 in the changed top.
+
+``make signoff`` ran again at commit b7c1448, which adds
+``make deep-clip-eco`` after the ECO, and every step passed in 65.5
+min with the same lines, the second ``DEEP CLIP PASS`` (68 s) being
+the early termination RTL's. Its package's ``SOURCE`` counted two
+tracked files modified, the README and this record, which the package
+does not hold; ``make handoff`` was run again on the committed tree and
+its checksums are ``runs/R25-handoff.sha256``.

@@ -50,7 +50,10 @@ through the bench's workload, backpressure and bubble runs on the RTL
 and matches every pixel to the model. The bench change that
 it needed is read by every level's bench, so all four sign-offs ran
 again with `--record` and passed with unchanged figures
-(`runs/R25-eco-order-deep-clip.rst`).
+(`runs/R25-eco-order-deep-clip.rst`). `make deep-clip-eco` runs the
+same frame on the early termination RTL. `make signoff` then passed
+every step at commits 582df38 and b7c1448 on R22's build folder, each
+in about 66 min, all four sign-offs with `record` included.
 
 The partition's layout is R6's on its final outline. The top's is
 R18's (flow commit 76967cd), closed in scripted stages on the routed
