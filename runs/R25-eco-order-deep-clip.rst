@@ -50,9 +50,11 @@ wrote the package again. Against R24's checksums only
 estimate. At commit 1c30432 the package gained a ``SOURCE`` file, which
 names the commit that it was made from and the number of tracked files
 that differed from it (none); the views carry no date, so this is what
-ties them to the project's history. Its 52 checksums are committed as
-``runs/R25-handoff.sha256``; against R24's, ``doc/integration.rst``
-differs too, since it now describes ``SOURCE``.
+ties them to the project's history. The package's 52 checksums, written
+on the committed tree at the end of the run (section 6), are committed
+as ``runs/R25-handoff.sha256``. Against R24's, ``doc/integration.rst``
+and ``doc/eco.rst`` differ too, since they now describe ``SOURCE`` and
+the deep clip check.
 
 2 Clip slice 511 on the RTL
 ===========================
@@ -209,5 +211,6 @@ and 29 and 112 in the changed top.
 min with the same lines, the second ``DEEP CLIP PASS`` (68 s) being
 the early termination RTL's. Its package's ``SOURCE`` counted two
 tracked files modified, the README and this record, which the package
-does not hold; ``make handoff`` was run again on the committed tree and
-its checksums are ``runs/R25-handoff.sha256``.
+does not hold. ``make handoff`` was run again at commit 3fa4ac7 on the
+committed tree (``SOURCE``: no tracked file modified), and its
+checksums are ``runs/R25-handoff.sha256``.
