@@ -214,3 +214,6 @@ tracked files modified, the README and this record, which the package
 does not hold. ``make handoff`` was run again at commit 3fa4ac7 on the
 committed tree (``SOURCE``: no tracked file modified), and its
 checksums are ``runs/R25-handoff.sha256``.
+
+A fresh clone at commit 341c9a3 passed ``.ci/run`` with an empty HOME
+in 11.9 min, the deep clip check included.
