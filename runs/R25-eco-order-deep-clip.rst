@@ -13,12 +13,12 @@ R24 found that the early termination script picked the reference
 register of the partition's port budgets on clock arrivals without
 wires, since it read the SDC before the frozen SPEF, and that this
 read the threshold ports' hold 1.8 ps off sign-off's reading. Commit
-26e9ac8 applies the fix written in R24 (commit 730c386): the script
+bcacff1 applies the fix written in R24 (commit 730c386): the script
 reads the frozen SPEF of both corners first and the SDC after it, so
 the reference is picked on extracted arrivals, as in a new session on
 the finished database.
 
-``make eco-rtl eco-vrc_pipe`` ran at commit 26e9ac8 on R22's build
+``make eco-rtl eco-vrc_pipe`` ran at commit bcacff1 on R22's build
 folder in 1,600 s. The routed estimate of the worst hold at FF moved
 by 1.1 ps, and the single repair round added the same cells at the
 same places::
@@ -34,7 +34,7 @@ found no change to reassemble. Both ECO levels were signed off again.
 
 ``signoff run signoff/vrc_pipe_eco.toml -j 14 --record`` took 441 s and
 ``signoff run signoff/vrc_eco.toml -j 14 --record`` 1,259 s. The first
-started at commit 26e9ac8 with the bench of section 2 in the working
+started at commit bcacff1 with the bench of section 2 in the working
 tree, as commit 952c91a then committed it, and the second at 952c91a::
 
     SIGNOFF PASS vrc_pipe_eco: 28 passed; not applicable: antenna, rebuilt, levels, goals, faults, record

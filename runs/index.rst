@@ -50,7 +50,7 @@ R22    34c4e4c   vrc_pipe   final       +21.1      0.0        +3.7      0       
 R22    34c4e4c   vrc        final       +23.4      0.0        +6.4      0         0    new machine, empty build folder
 R23    d7830e1   vrc_pipe   final       +21.1      0.0        +4.1      0         0    ECO, threshold flops in scan
 R23    d7830e1   vrc_eco    final       +23.4      0.0        +6.4      0         0    R18's layout, R23's partition
-R25    26e9ac8   vrc_pipe   final       +21.1      0.0        +4.1      0         0    ECO again, SPEF before SDC
+R25    bcacff1   vrc_pipe   final       +21.1      0.0        +4.1      0         0    ECO again, SPEF before SDC
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
 The RTL is frozen at commit b41a42c, the commit of R8's top. R6's

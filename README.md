@@ -42,7 +42,7 @@ gates' SE pins and OpenSTA then passes no clock edge through them; the
 script now keeps the gates' SE pins free, fails on any untimed
 endpoint, and passes in every mode and corner for both assemblies
 (`runs/R24-flat-shift-gates.rst`). `signoff` had timed those paths.
-R25 (commits 26e9ac8 and 952c91a) rebuilt the early termination ECO
+R25 (commits bcacff1 and 952c91a) rebuilt the early termination ECO
 with its script reading the frozen SPEF before the SDC, which gave
 R23's netlist and DEF byte for byte, and added `make deep-clip`, which
 runs a 512-slice frame of two tiles with rays clipped up to slice 511
@@ -107,7 +107,7 @@ its latest measured figure.
 | Voxel trip, partition stages (own check) | input register one cycle after the beam ports, resampler one cycle later, no load without a slot | all eight partitions, at least 2,144 slot cycles each (bubbles) and 21,968 (backpressure), no miss; the slot clock ticks exactly at the edges its gate's enable allows; copies with the resampler's or the input register's weights crossed, or with the slot clock gate always enabled, fail both runs at partition 0 | `make slot-hold`, R22 | met |
 | Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists; the same on the early termination partition, alone and in the top, with chain 2 at 886 flops; with the frozen chain file in its place the changed partition fails at chain 2 | `make scan-shift` on R15 to R19 and R22; `make scan-shift-eco`, R23 | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R18 by `make views`, again in R19 and in R20 (commit c81d10b, GDS and SPEF without dates), each timing view in a session of its own; since R21 (commit bd6c513) `make handoff` adds the early termination databases and views of both levels, the top's Liberty timed through the changed partition's views, both flat timing reports and the change list, 51 files with checksums; R22's checksums are committed as `runs/R22-handoff.sha256`; since R25 (commit 1c30432) a `SOURCE` file names the commit, 52 files, checksums in `runs/R25-handoff.sha256` | `build/handoff/` | written; both levels pass sign-off and the project's own targets |
-| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 28 checks with record: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 30 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir), recorded in `runs/signoff.csv` | partition: `make eco-vrc_pipe` and `signoff run signoff/vrc_pipe_eco.toml --record -j 10` in R23 at commit d7830e1, 6.6 min; top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` in R23 at commit d7830e1, 22 min; up to R22 the threshold flops were outside the chains and the partition held +2.8 ps of hold at FF (run records R20 to R23); R25 rebuilt the partition ECO with the script reading the SPEF before the SDC (commit 26e9ac8), byte for byte R23's netlist and DEF, and both ECO sign-offs passed again with `--record` and the same figures (7.4 and 21 min) | met |
+| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 28 checks with record: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 30 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir), recorded in `runs/signoff.csv` | partition: `make eco-vrc_pipe` and `signoff run signoff/vrc_pipe_eco.toml --record -j 10` in R23 at commit d7830e1, 6.6 min; top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` in R23 at commit d7830e1, 22 min; up to R22 the threshold flops were outside the chains and the partition held +2.8 ps of hold at FF (run records R20 to R23); R25 rebuilt the partition ECO with the script reading the SPEF before the SDC (commit bcacff1), byte for byte R23's netlist and DEF, and both ECO sign-offs passed again with `--record` and the same figures (7.4 and 21 min) | met |
 
 Figures before routing are estimates: the wires are not routed, and the
 SRAM views are typical only (derated 10%). The routed figures of R6, R10 and R15 to R18
@@ -137,7 +137,7 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - A second leaf buffer on a wide leaf's parent net delayed a sibling leaf by 25 ps at FF (R15's second attempt), and one among the far sinks on the leaf net itself made the finishing stage's trunk rule buffer the near flops after the last repair (hold -5.6 ps at FF) and clocked far port registers 34 ps late (R17's trials); R17 moves the leaf buffers instead. The repeater stage's first pass repairs hold on placement estimates of the moved leaves' wires, which read 17 ps too optimistic at FF; the second pass repairs it on the routed clock.
 - The early termination top's database is read again from the frozen top's DEF (R20), so it holds no routing guides or pin access data; a later routed ECO at the top would have to start from the frozen database instead.
 - Global routing estimates the long wires into the bottom row 100 to 150 ps short at SS, so repair on those estimates leaves setup and slew misses after routing (R9, R10). R9 and R10 differ only in the grid and their routed slack by 67 ps on the same placement.
-- The early termination script picked the register that the partition's port budgets count from on clock arrivals without wires up to R24, since it read the SDC before the frozen SPEF, and read the threshold ports' hold 1.8 ps off sign-off's reading (R23, R24: `cfg_term_threshold` at FF +6.90 ps against +7.99 ps with the register picked on extracted arrivals, which sign-off's +8.0 ps matches). Since commit 26e9ac8 it reads the SPEF first; its result in R25 is byte for byte R23's. The flow's routed stages, the finishing stage included, still read the SDC before their parasitics, so the flow's own port path slacks may differ from sign-off's by a few ps; changing them would rebuild the frozen design.
+- The early termination script picked the register that the partition's port budgets count from on clock arrivals without wires up to R24, since it read the SDC before the frozen SPEF, and read the threshold ports' hold 1.8 ps off sign-off's reading (R23, R24: `cfg_term_threshold` at FF +6.90 ps against +7.99 ps with the register picked on extracted arrivals, which sign-off's +8.0 ps matches). Since commit bcacff1 it reads the SPEF first; its result in R25 is byte for byte R23's. The flow's routed stages, the finishing stage included, still read the SDC before their parasitics, so the flow's own port path slacks may differ from sign-off's by a few ps; changing them would rebuild the frozen design.
 - Flat timing's shift sessions up to R23 left the registers behind the partitions' clock gates untimed (R24); their earlier shift figures cover the top's registers and the copies' ungated ones only. The script's stop on a clock gate count other than three a copy was seen to fail in R25, on scratch copies of the partition netlist and SPEF with a fourth gate on the `scan_en` tree.
 - The flat timing's budget split counts the port net outside the copy. Flat hold at FF is +3.3 ps (R16 to R18, inside the partition), a thin margin; the worst budget, +9.9 ps inside `u_pipe2` behind `pix_ready` at SS (R18), was +7.3 ps in R17 and -0.8 ps in R15.
 - The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
