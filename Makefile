@@ -284,10 +284,11 @@ handoff: views eco-views flat-timing flat-timing-eco
 # then the project's own checks, then the early termination ECO at both
 # levels, its sign-off and its flat timing, and last the hand-off
 # package. Every step runs, and the target fails if any of them failed.
+# Sign-off runs at the release bars, which fail on any open item.
 signoff: final-vrc_pipe final-vrc views
 	@status=0; \
-	$(SIGNOFF) run signoff/vrc_pipe.toml -j $(signoff_cores) || status=1; \
-	$(SIGNOFF) run signoff/vrc.toml -j $(signoff_cores) || status=1; \
+	$(SIGNOFF) run signoff/vrc_pipe.toml --release -j $(signoff_cores) || status=1; \
+	$(SIGNOFF) run signoff/vrc.toml --release -j $(signoff_cores) || status=1; \
 	$(MAKE) --no-print-directory targets-vrc_pipe || status=1; \
 	$(MAKE) --no-print-directory targets-vrc || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
@@ -297,8 +298,8 @@ signoff: final-vrc_pipe final-vrc views
 	$(MAKE) --no-print-directory deep-clip || status=1; \
 	$(MAKE) --no-print-directory eco-rtl eco-vrc_pipe eco-vrc || status=1; \
 	$(MAKE) --no-print-directory deep-clip-eco || status=1; \
-	$(SIGNOFF) run signoff/vrc_pipe_eco.toml -j $(signoff_cores) || status=1; \
-	$(SIGNOFF) run signoff/vrc_eco.toml -j $(signoff_cores) || status=1; \
+	$(SIGNOFF) run signoff/vrc_pipe_eco.toml --release -j $(signoff_cores) || status=1; \
+	$(SIGNOFF) run signoff/vrc_eco.toml --release -j $(signoff_cores) || status=1; \
 	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
 	$(MAKE) --no-print-directory scan-shift-eco || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
@@ -320,8 +321,8 @@ ci: ci-flow synth-vrc abstract-vrc_pipe
 	tests/fourstate/run.sh
 	tests/slot_hold/run.sh
 	tests/deep_clip/run.sh
-	$(SIGNOFF) run signoff/vrc_pipe.toml --only lock,design,bench,coverage,mutants -j $(signoff_cores) --out build/signoff/ci_vrc_pipe
-	$(SIGNOFF) run signoff/vrc.toml --only lock,design,bench,coverage,mutants -j $(signoff_cores) --out build/signoff/ci_vrc
+	$(SIGNOFF) run signoff/vrc_pipe.toml --only lock,design,bench,coverage,mutants,faults -j $(signoff_cores) --out build/signoff/ci_vrc_pipe
+	$(SIGNOFF) run signoff/vrc.toml --only lock,design,bench,coverage,mutants,faults -j $(signoff_cores) --out build/signoff/ci_vrc
 	$(SIGNOFF) run signoff/vrc_pipe.toml --early build/vrc_pipe/3_place.odb -j $(signoff_cores)
 	$(SIGNOFF) run signoff/vrc.toml --early build/vrc/1_synth.v -j $(signoff_cores)
 

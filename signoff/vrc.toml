@@ -115,3 +115,21 @@ reason = "the ring node holds address, data and direction while the request stan
 workload = "test=workload"
 from_ns  = "frame_start_ns"
 to_ns    = "frame_end_ns"
+
+# Faults that the bench's eight runs pass, each caught by a check of the
+# project's own. Sign-off's mutant builds flatten the design, which the
+# slot hold bench cannot read, and the bench's clips stay below 256.
+[[fault]]
+patch   = "tests/faults/slot_load_always.patch"
+command = "tests/slot_hold/run.sh"
+says    = "SLOT HOLD FAIL"
+
+[[fault]]
+patch   = "tests/faults/clip_saturate_510.patch"
+command = "tests/deep_clip/run.sh"
+says    = "DEEP CLIP FAIL"
+
+[[fault]]
+patch   = "tests/faults/clip8_refused.patch"
+command = "tests/deep_clip/run.sh"
+says    = "DEEP CLIP FAIL"

@@ -127,3 +127,11 @@ reason = "the ring node holds address, data and direction while the request stan
 workload = "test=workload"
 from_ns  = "frame_start_ns"
 to_ns    = "frame_end_ns"
+
+# A fault that the bench's runs pass, planted in the frozen RTL that the
+# termination patch is applied to, and caught by the deep clip frame on
+# the patched copy
+[[fault]]
+patch   = "tests/faults/clip8_refused.patch"
+command = "make deep-clip-eco"
+says    = "DEEP CLIP FAIL"

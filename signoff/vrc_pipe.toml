@@ -51,3 +51,21 @@ to_ns    = "frame_end_ns"
 what   = "unread_input"
 names  = ["cfg_term_threshold", "test_mode"]
 reason = "cfg_term_threshold is the reserved early-termination field, wired now so that the change needs no new pin; the partition's resets come from the top, whose synchronizers take the test_mode bypass"
+
+# Faults that the bench's eight runs pass, each caught by a check of the
+# project's own. Sign-off's mutant builds flatten the design, which the
+# slot hold bench cannot read, and the bench's clips stay below 256.
+[[fault]]
+patch   = "tests/faults/slot_gate_open.patch"
+command = "tests/slot_hold/run.sh"
+says    = "SLOT HOLD FAIL"
+
+[[fault]]
+patch   = "tests/faults/slice511_dropped.patch"
+command = "tests/deep_clip/run.sh"
+says    = "DEEP CLIP FAIL"
+
+[[fault]]
+patch   = "tests/faults/index_bit5_low.patch"
+command = "tests/deep_clip/run.sh"
+says    = "DEEP CLIP FAIL"

@@ -91,3 +91,11 @@ reason = "unchanged by the termination patch, and its mutants were drawn in the 
 [[mutants.keep]]
 module = "vrc_pipe_turnaround"
 reason = "unchanged by the termination patch, and its mutants were drawn in the frozen partition's sign-off"
+
+# A fault that the bench's runs pass, planted in the frozen RTL that the
+# termination patch is applied to, and caught by the deep clip frame on
+# the patched copy
+[[fault]]
+patch   = "tests/faults/index_bit5_low.patch"
+command = "make deep-clip-eco"
+says    = "DEEP CLIP FAIL"
