@@ -118,7 +118,8 @@ to_ns    = "frame_end_ns"
 
 # Faults that the bench's eight runs pass, each caught by a check of the
 # project's own. Sign-off's mutant builds flatten the design, which the
-# slot hold bench cannot read, and the bench's clips stay below 256.
+# slot hold bench cannot read, the bench's clips stay below 256, and an
+# unreset read flag shows only at a RAM enable.
 [[fault]]
 patch   = "tests/faults/slot_load_always.patch"
 command = "tests/slot_hold/run.sh"
@@ -133,3 +134,8 @@ says    = "DEEP CLIP FAIL"
 patch   = "tests/faults/clip8_refused.patch"
 command = "tests/deep_clip/run.sh"
 says    = "DEEP CLIP FAIL"
+
+[[fault]]
+patch   = "tests/faults/class_read_unreset.patch"
+command = "tests/fourstate/run.sh rtl"
+says    = "u_class_table.u_ram ce_in = x"

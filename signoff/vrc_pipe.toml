@@ -52,9 +52,10 @@ what   = "unread_input"
 names  = ["cfg_term_threshold", "test_mode"]
 reason = "cfg_term_threshold is the reserved early-termination field, wired now so that the change needs no new pin; the partition's resets come from the top, whose synchronizers take the test_mode bypass"
 
-# Faults that the bench's eight runs pass, each caught by a check of the
-# project's own. Sign-off's mutant builds flatten the design, which the
-# slot hold bench cannot read, and the bench's clips stay below 256.
+# Faults caught by checks of the project's own. The bench's eight runs
+# pass the compositor faults, since their clips stay below 256, and the
+# unreset read flag, which only a RAM enable shows. The open slot clock
+# gate is the slot hold check's own bad input, which the bench fails too.
 [[fault]]
 patch   = "tests/faults/slot_gate_open.patch"
 command = "tests/slot_hold/run.sh"
@@ -69,3 +70,8 @@ says    = "DEEP CLIP FAIL"
 patch   = "tests/faults/index_bit5_low.patch"
 command = "tests/deep_clip/run.sh"
 says    = "DEEP CLIP FAIL"
+
+[[fault]]
+patch   = "tests/faults/class_read_unreset.patch"
+command = "tests/fourstate/run.sh rtl"
+says    = "u_class_table.u_ram ce_in = x"

@@ -64,11 +64,16 @@ if [ -z "$models_error" ]; then
 fi
 
 # Icarus rejects the RAMs' *> path as well. The kit's write ORs the data
-# into the old word, so it becomes a plain write.
+# into the old word, so it becomes a plain write. Each RAM reports its
+# chip and write enables to the bench in the middle of every core cycle.
 if [ -z "$models_error" ]; then
   sed -e '/posedge clk \*> rd_out/d' \
       -e 's/(wd_in) | (mem\[addr_in\])/wd_in/' \
+      -e 's/^endmodule/`include "vrc_fourstate_ram.vh"\nendmodule/' \
       $ram_files > $rams || models_error="cannot write $rams"
+fi
+if [ -z "$models_error" ] && [ "$(grep -c 'vrc_fourstate_ram.vh' $rams)" != 2 ]; then
+  models_error="the RAM models' end was not found"
 fi
 
 # ------------------------------------------------------------------
@@ -84,7 +89,7 @@ run_level() {
   local log=$work/$level.log
 
   local start=$SECONDS
-  timeout $time_limit iverilog -g2012 -o $image -s vrc_fourstate_tb $bench "$@" \
+  timeout $time_limit iverilog -g2012 -I tests/fourstate -o $image -s vrc_fourstate_tb $bench "$@" \
     $cells $rams > $compile_log 2>&1
   local status=$?
   local compile_seconds=$((SECONDS - start))

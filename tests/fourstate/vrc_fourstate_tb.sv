@@ -104,6 +104,7 @@ module vrc_fourstate_tb;
   // ------------------------------------------------------------------
 
   localparam int WATCHED = 7;
+  localparam int RAMS    = 40;
 
   int core_cycle  = 0;
   int ring_cycle  = 0;
@@ -111,6 +112,12 @@ module vrc_fourstate_tb;
   int ring_checks = 0;
   int errors      = 0;
   int unknown_samples [WATCHED];
+
+  // Filled by the RAM models
+  logic ram_watch     = 1'b0;
+  int   ram_instances = 0;
+  int   ram_checks    = 0;
+  int   ram_unknown   = 0;
 
   // The first bad sample of each output is shown, the rest counted.
   task automatic report(input int index, input string name, input string value);
@@ -121,10 +128,24 @@ module vrc_fourstate_tb;
     unknown_samples[index]++;
   endtask
 
+  // A RAM's chip or write enable must be known after reset too. Only
+  // the first unknown sample is shown.
+  task automatic ram_sample(input string name, input logic enable, input logic write);
+    ram_checks++;
+    if ($isunknown({enable, write})) begin
+      errors++;
+      if (ram_unknown == 0) begin
+        $display("FOURSTATE ERROR %0s ce_in = %b, we_in = %b at %0.3f ns", name, enable, write, $realtime);
+      end
+      ram_unknown++;
+    end
+  endtask
+
   // Both domains are sampled mid-cycle, away from their edges.
   always @(negedge clk) begin
     core_cycle++;
     if (core_cycle > CORE_SETTLE_CYCLES) begin
+      ram_watch = 1'b1;
       core_checks++;
       if ($isunknown(vox_in_ready)) report(0, "vox_in_ready", $sformatf("%b", vox_in_ready));
       if ($isunknown(depth_in_ready)) report(1, "depth_in_ready", $sformatf("%b", depth_in_ready));
@@ -161,7 +182,11 @@ module vrc_fourstate_tb;
     join
     repeat (CORE_RUN_CYCLES) @(negedge clk);
 
-    $display("FOURSTATE checks %0d core cycles, %0d ring cycles", core_checks, ring_checks);
+    $display("FOURSTATE checks %0d core cycles, %0d ring cycles, %0d RAM samples", core_checks, ring_checks, ram_checks);
+    if (ram_instances != RAMS) begin
+      $display("FOURSTATE ERROR %0d RAMs reported their enables, expected %0d", ram_instances, RAMS);
+      errors++;
+    end
     if (errors == 0) begin
       $display("FOURSTATE PASS");
     end else begin
