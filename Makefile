@@ -312,16 +312,18 @@ signoff: final-vrc_pipe final-vrc views
 SIGNOFF       ?= signoff
 signoff_cores ?= 14
 
-# Model, bench and mutants at both levels, the partition through global
-# placement with its floorplan check, and the early sign-off of the
-# placed partition and of the synthesized top.
+# Model, bench and mutants at both levels, the project's faults at the
+# top, the partition through global placement with its floorplan check,
+# and the early sign-off of the placed partition and of the synthesized
+# top. The partition's faults run in make signoff, to keep CI near 20
+# minutes.
 ci: ci-flow synth-vrc abstract-vrc_pipe
 	python3 model/test_model.py
 	tclsh tests/drc_count/test.tcl
 	tests/fourstate/run.sh
 	tests/slot_hold/run.sh
 	tests/deep_clip/run.sh
-	$(SIGNOFF) run signoff/vrc_pipe.toml --only lock,design,bench,coverage,mutants,faults -j $(signoff_cores) --out build/signoff/ci_vrc_pipe
+	$(SIGNOFF) run signoff/vrc_pipe.toml --only lock,design,bench,coverage,mutants -j $(signoff_cores) --out build/signoff/ci_vrc_pipe
 	$(SIGNOFF) run signoff/vrc.toml --only lock,design,bench,coverage,mutants,faults -j $(signoff_cores) --out build/signoff/ci_vrc
 	$(SIGNOFF) run signoff/vrc_pipe.toml --early build/vrc_pipe/3_place.odb -j $(signoff_cores)
 	$(SIGNOFF) run signoff/vrc.toml --early build/vrc/1_synth.v -j $(signoff_cores)
