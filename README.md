@@ -16,8 +16,8 @@ specification is `doc/specification.rst`, the ports and registers are in
 Both levels and the early ray termination ECO pass `signoff`, flat
 timing passes for the closed design and for the ECO assembly, and every
 target of the project's own scripts is met. `signoff/pending` lists
-nothing. The latest sign-off runs came from `make signoff` in R22, on a
-new machine with an empty build folder (started at commit 34c4e4c): they
+nothing. The latest sign-off runs from an empty build folder came from
+`make signoff` in R22, on a new machine (started at commit 34c4e4c): they
 ended in `SIGNOFF PASS vrc_pipe: 28 passed`, `SIGNOFF PASS vrc: 30
 passed`, `SIGNOFF PASS vrc_pipe_eco: 29 passed` and `SIGNOFF PASS vrc_eco: 31 passed`, each
 with the figures recorded in `runs/signoff.csv` (its `record` check
@@ -54,6 +54,25 @@ again with `--record` and passed with unchanged figures
 same frame on the early termination RTL. `make signoff` then passed
 every step at commits 582df38 and b7c1448 on R22's build folder, each
 in about 66 min, all four sign-offs with `record` included.
+R26 (commits 5bd05a3 and d3b98e5) lists seven faults that the
+project's own checks catch as `[[fault]]` entries of the sign-off
+configurations, each a committed patch in `tests/faults/`: the top's
+slot register loading in freezes (mutants 111 and 112), the clip
+faults that only the deep frame shows, the early termination
+partition's surviving sample index bit, a classifier read flag left
+unreset, and the slot hold check's open slot clock gate. Sign-off
+plants each in a copy and passes the item only when the project's
+check fails it. The four-state check now also requires every RAM's
+chip and write enables to be known after reset, which catches the
+unreset read flag. `make signoff` runs every level at the release
+bars (`--release`); at commit 5bd05a3 it passed every step in 100
+min, with `SIGNOFF PASS vrc_pipe: 29 passed`, `SIGNOFF PASS vrc: 31
+passed`, `SIGNOFF PASS vrc_pipe_eco: 30 passed` and `SIGNOFF PASS
+vrc_eco: 32 passed` and the figures of `runs/signoff.csv`
+(`runs/R26-faults-release.rst`). It passed every step again at commit
+4d176e8, with the four-state check's RAM enables and the read flag
+fault, in 87 min, and the package's checksums are
+`runs/R26-handoff.sha256`.
 
 The partition's layout is R6's on its final outline. The top's is
 R18's (flow commit 76967cd), closed in scripted stages on the routed
@@ -97,8 +116,9 @@ its latest measured figure.
 | Top port registers and partitions against the top's mean arrival | within 45.5 ps | 40.4 ps at SS, 30.2 ps at FF, 33.7 ps at TT, each at a top register; R17 read 60.5, 47.6 and 52.2 ps | `scripts/target_clock.tcl` (`make targets-vrc`), R18 | met |
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R18 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R18, `scripts/target_ir.tcl` | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks with record, on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min, on R14's rebuild from an empty build folder at commit 86fcf50 in 15 min, in R19 at commit 36c0776 (27 passed, record not applicable: figures written, not compared), 7.7 min, and in R20 at commits 90656c4 and c81d10b, 6.5 and 5.5 min; in R21 within `make signoff` from an empty build folder at commit bd6c513; in R22 within `make signoff` on a new machine from an empty build folder (started at commit 34c4e4c), 28 passed with `lock`, same figures; in R25 at commit 952c91a with the bench's new voxel store parameter, `--record`, 27 passed, same figures, 6.9 min | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded in `runs/signoff.csv` | R18, whole `signoff run signoff/vrc.toml -j 11 --record` on flow commit 76967cd, 18 min, R19 on R18's database at commit 36c0776, 20 min, and R20 at commits 90656c4 and c81d10b, 20 and 21 min (R17 passed too, at d43226f); in R21 within `make signoff` from an empty build folder at commit bd6c513, same figures; in R22 within `make signoff` on a new machine, 30 passed with `lock`, same figures, drc 18 min; in R25 at commit 952c91a, `--record`, 29 passed, same figures, 21 min | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record since R26 (28 before), on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min, on R14's rebuild from an empty build folder at commit 86fcf50 in 15 min, in R19 at commit 36c0776 (27 passed, record not applicable: figures written, not compared), 7.7 min, and in R20 at commits 90656c4 and c81d10b, 6.5 and 5.5 min; in R21 within `make signoff` from an empty build folder at commit bd6c513; in R22 within `make signoff` on a new machine from an empty build folder (started at commit 34c4e4c), 28 passed with `lock`, same figures; in R25 at commit 952c91a with the bench's new voxel store parameter, `--record`, 27 passed, same figures, 6.9 min; in R26 within `make signoff` at the release bars at commits 5bd05a3 and 4d176e8, 29 passed with `faults` and `record`, same figures | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with lock, faults and record since R26 (29 without lock and faults), recorded in `runs/signoff.csv` | R18, whole `signoff run signoff/vrc.toml -j 11 --record` on flow commit 76967cd, 18 min, R19 on R18's database at commit 36c0776, 20 min, and R20 at commits 90656c4 and c81d10b, 20 and 21 min (R17 passed too, at d43226f); in R21 within `make signoff` from an empty build folder at commit bd6c513, same figures; in R22 within `make signoff` on a new machine, 30 passed with `lock`, same figures, drc 18 min; in R25 at commit 952c91a, `--record`, 29 passed, same figures, 21 min; in R26 within `make signoff` at the release bars at commits 5bd05a3 and 4d176e8, 31 passed with `faults` and `record`, same figures | met |
+| Faults of the project, planted by sign-off | each fails a check of the project's own | 4 of 4 partition, 4 of 4 top, 1 of 1 at each early termination level: six fail the slot hold, deep clip or four-state check while the bench's eight runs pass them, and one (the open slot clock gate) fails slot hold and the bench | sign-off's `faults` check, R26, commits 5bd05a3 and d3b98e5 | met |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
 | Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off | met |
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off | met |
@@ -107,7 +127,7 @@ its latest measured figure.
 | Voxel trip, partition stages (own check) | input register one cycle after the beam ports, resampler one cycle later, no load without a slot | all eight partitions, at least 2,144 slot cycles each (bubbles) and 21,968 (backpressure), no miss; the slot clock ticks exactly at the edges its gate's enable allows; copies with the resampler's or the input register's weights crossed, or with the slot clock gate always enabled, fail both runs at partition 0 | `make slot-hold`, R22 | met |
 | Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists; the same on the early termination partition, alone and in the top, with chain 2 at 886 flops; with the frozen chain file in its place the changed partition fails at chain 2 | `make scan-shift` on R15 to R19 and R22; `make scan-shift-eco`, R23 | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R18 by `make views`, again in R19 and in R20 (commit c81d10b, GDS and SPEF without dates), each timing view in a session of its own; since R21 (commit bd6c513) `make handoff` adds the early termination databases and views of both levels, the top's Liberty timed through the changed partition's views, both flat timing reports and the change list, 51 files with checksums; R22's checksums are committed as `runs/R22-handoff.sha256`; since R25 (commit 1c30432) a `SOURCE` file names the commit, 52 files, checksums in `runs/R25-handoff.sha256` | `build/handoff/` | written; both levels pass sign-off and the project's own targets |
-| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 28 checks with record: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 30 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir), recorded in `runs/signoff.csv` | partition: `make eco-vrc_pipe` and `signoff run signoff/vrc_pipe_eco.toml --record -j 10` in R23 at commit d7830e1, 6.6 min; top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` in R23 at commit d7830e1, 22 min; up to R22 the threshold flops were outside the chains and the partition held +2.8 ps of hold at FF (run records R20 to R23); R25 rebuilt the partition ECO with the script reading the SPEF before the SDC (commit bcacff1), byte for byte R23's netlist and DEF, and both ECO sign-offs passed again with `--record` and the same figures (7.4 and 21 min) | met |
+| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 28 checks with record: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 30 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir), recorded in `runs/signoff.csv` | partition: `make eco-vrc_pipe` and `signoff run signoff/vrc_pipe_eco.toml --record -j 10` in R23 at commit d7830e1, 6.6 min; top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` in R23 at commit d7830e1, 22 min; up to R22 the threshold flops were outside the chains and the partition held +2.8 ps of hold at FF (run records R20 to R23); R25 rebuilt the partition ECO with the script reading the SPEF before the SDC (commit bcacff1), byte for byte R23's netlist and DEF, and both ECO sign-offs passed again with `--record` and the same figures (7.4 and 21 min); in R26 within `make signoff` at the release bars at commits 5bd05a3 and 4d176e8, 30 and 32 passed with `faults` and `record` | met |
 
 Figures before routing are estimates: the wires are not routed, and the
 SRAM views are typical only (derated 10%). The routed figures of R6, R10 and R15 to R18
@@ -122,10 +142,10 @@ need a reason from a report, a review finding or a failing test.
 
 These were found by runs, probes or reasoning and are not yet fixed.
 
-- Three top-level mutants survive the bench (the draw at commit 86fcf50 left the two beam-register mutants, 111 and 112, and did not draw the third). Two let the top's `beam_row` and `beam_voxel` registers load in cycles without a slot; the partitions read those fields only through registers clocked by the slot clock, which ticks only after a slot, so no port shows a difference outside reset. `make slot-hold` (R20) catches both in its own bench, which reads the slot register by name, but sign-off's mutant builds flatten the design and lose those names, so that bench cannot join them as an extra bench and the two stay survivors there. One moves a reset write in the classifier's composite-flag delay line, which leaves one stage unreset through a core reset; its stale bit can only cause one extra table read for a sample that is never composited. This rests on reasoning, since the formal proof does not finish at the top.
+- Three top-level mutants survive the bench (the draw at commit 86fcf50 left the two beam-register mutants, 111 and 112, and did not draw the third). Two let the top's `beam_row` and `beam_voxel` registers load in cycles without a slot; the partitions read those fields only through registers clocked by the slot clock, which ticks only after a slot, so no port shows a difference outside reset. `make slot-hold` (R20) catches both in its own bench, which reads the slot register by name, but sign-off's mutant builds flatten the design and lose those names, so that bench cannot join them as an extra bench and the two stay survivors there. Since R26 sign-off's `faults` check plants the same fault and sees `make slot-hold` fail it. One moves a reset write in the classifier's composite-flag delay line, which leaves one stage unreset through a core reset; its stale bit can only cause one extra table read for a sample that is never composited. Which stage it leaves unreset is not recorded. Since R26 the four-state check catches the last stage left unreset, whose flag drives the class table's chip enable, and sign-off plants that fault; an earlier stage's flag reaches the enable only after slots, which the four-state bench does not send, so that case still rests on reasoning, the formal proof not finishing at the top.
 - The backpressure run kills the pixel-queue-count mutant only in partitions 4 to 7, with 21 beats of the first tile left untaken. Stopping at 23 would catch it everywhere but relies on the gather holding three beats, which no document states.
-- Slice 511 and clips above 255 reach the RTL only in `make deep-clip` (R25), which runs outside sign-off's bench, so sign-off's mutants are not drawn against it. R25 found that the bench's eight runs, whose clips stay below 256, pass an RTL copy that clears clip bit 8 of a refused init word shown again; the deep backpressure and bubble runs fail it. The deep case shows beat misalignment only weakly (0 to 4 pixels changed in the model by a beat shifted one column), so the bench's own bubble run stays the test of beat alignment. The early termination partition's sign-off survivor, bit 5 of the compositor's sample index held at 0, is of the same kind: `make deep-clip-eco` runs the deep frame on the changed RTL, and a copy with that fault fails it, but sign-off still lists the mutant as a survivor.
-- The four-state check finds only lost resets that leave a control output unknown.
+- Slice 511 and clips above 255 reach the RTL only in `make deep-clip` (R25), which runs outside sign-off's bench, so sign-off's mutants are not drawn against it. R25 found that the bench's eight runs, whose clips stay below 256, pass an RTL copy that clears clip bit 8 of a refused init word shown again; the deep backpressure and bubble runs fail it. The deep case shows beat misalignment only weakly (0 to 4 pixels changed in the model by a beat shifted one column), so the bench's own bubble run stays the test of beat alignment. The early termination partition's sign-off survivor, bit 5 of the compositor's sample index held at 0, is of the same kind: `make deep-clip-eco` runs the deep frame on the changed RTL, and a copy with that fault fails it, but sign-off still lists the mutant as a survivor. Since R26 sign-off plants the clip faults and that index fault as `[[fault]]` entries and sees the deep clip checks fail them, so the deep frame is judged in every sign-off, though still not by the mutants check.
+- The four-state check finds only lost resets that leave a control output or a RAM's chip or write enable unknown, with no voxel sent after the reset.
 - The flow's SDC gives paths from `scan_en`, `test_mode` and the reset pin's test bypass eleven core periods, and cuts the test controls into the ring domain; this rests on the tester changing them only at the shift period. Sign-off's mode files hold them by case analysis instead.
 - `scan_en` is buffered as a chain of about 23 buffers in series, not a tree.
 - The partition's clock insertion delay is 206 ps at SS (R6), against the first estimate of 85 ps.
@@ -162,7 +182,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the model tests, the finishing stage's route violation count
 (`tests/drc_count`), the four-state check, the slot register hold check
 (`tests/slot_hold`), the deep clip check (`tests/deep_clip`), the bench with coverage and mutants at both levels
-through `signoff run --only lock,design,bench,coverage,mutants`, the
+through `signoff run --only lock,design,bench,coverage,mutants`, with `faults` added at the top, the
 partition flow through global placement with its floorplan check, the
 partition views, the top's synthesis, and `signoff run --early` on both
 levels.
@@ -178,11 +198,11 @@ levels.
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, in `build/handoff/` |
 | `make flat-timing`, `make flat-timing-eco` | flat timing of the top with its eight partitions, closed design and early termination assembly, run again only when an input changes |
 | `make handoff` | the package for chip integration in `build/handoff/`: both designs' views, the ECO databases, the flat timing reports, the change list and the integration documents, with checksums |
-| `make signoff` | both levels to GDS, `signoff run` at both levels, the project's own checks, the early termination ECO at both levels with its sign-off and flat timing, then `make handoff` |
+| `make signoff` | both levels to GDS, `signoff run --release` at both levels, the project's own checks, the early termination ECO at both levels with its sign-off and flat timing, then `make handoff` |
 | `make targets-vrc_pipe`, `make targets-vrc` | the targets that sign-off does not measure: utilisation, SLVT share, channels, clock arrival at port registers, IR split, slew at the partition input pins |
 | `make scan-shift` | shift through every scan chain of both routed netlists |
 | `make scan-shift-eco` | the same with the early termination partition, alone and in the top |
-| `make fourstate` | four-state reset check of the RTL and both netlists in Icarus |
+| `make fourstate` | four-state reset check of the RTL and both netlists in Icarus: control outputs and every RAM's chip and write enables |
 | `make slot-hold` | the top's slot register held through every freeze, and each partition's two stages of the voxel trip (input register, then the resampler's first stage on a slot and no load without one, and the slot clock ticking only on its gate's enable), on the RTL in Verilator |
 | `make deep-clip` | a 512-slice, two-tile frame with clips up to slice 511, written from the model, through the bench's workload, backpressure and bubble runs on the RTL in Verilator |
 | `make deep-clip-eco` | the same on the early termination RTL, with `TERM` at zero |
@@ -210,4 +230,4 @@ writes the deep clip case, which is not committed.
 | `doc/` | specification, interface, budgets, integration notes and the review table |
 | `runs/` | run table and records |
 | `scripts/` | the floorplan check, the target scripts, flat timing and the layout picture |
-| `tests/` | the four-state reset check, the scan shift check, the slot register hold check, the deep clip check and the route violation count's test |
+| `tests/` | the faults that sign-off plants (`tests/faults/`), the four-state reset check, the scan shift check, the slot register hold check, the deep clip check and the route violation count's test |
