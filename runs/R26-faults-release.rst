@@ -156,13 +156,17 @@ Commit      Faults in CI              Time       Before
 ==========  ========================  =========  =================
 5bd05a3     3 partition, 3 top        17.6 min   11.9 min, 341c9a3
 d3b98e5     4 partition, 4 top        19.5 min
-4d176e8     4 top                     CI2
+4d176e8     4 top                     15.3 min
 ==========  ========================  =========  =================
 
 At d3b98e5 the two ``faults`` checks took 155 s and 151 s. Since CI
 aims at 20 minutes, commit 4d176e8 keeps them at the top only, whose
 copies plant the slot register, clip and read flag faults; the
 partition's four run in ``make signoff``.
+
+The fresh clone at 4d176e8 ran the four-state check with its RAM
+enables at both levels and the top's ``faults`` check (4 of 4 items,
+152 s), and ``.ci/run`` exited with 0.
 
 5 Hand-off package
 ==================
