@@ -235,6 +235,18 @@ deep-clip-eco: build/eco/rtl.files
 	DEEP_CLIP_WORK=build/eco/deep_clip tests/deep_clip/run.sh build/eco/rtl
 
 # ------------------------------------------------------------------
+# Start state
+# ------------------------------------------------------------------
+
+# RAM accesses and control outputs after reset, equal from an all-zero
+# and an all-one start
+start-state:
+	tests/start_state/run.sh
+
+start-state-eco: build/eco/rtl.files
+	START_STATE_WORK=build/eco/start_state tests/start_state/run.sh build/eco/rtl
+
+# ------------------------------------------------------------------
 # Hand-off views and sign-off
 # ------------------------------------------------------------------
 
@@ -296,8 +308,10 @@ signoff: final-vrc_pipe final-vrc views
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	$(MAKE) --no-print-directory slot-hold || status=1; \
 	$(MAKE) --no-print-directory deep-clip || status=1; \
+	$(MAKE) --no-print-directory start-state || status=1; \
 	$(MAKE) --no-print-directory eco-rtl eco-vrc_pipe eco-vrc || status=1; \
 	$(MAKE) --no-print-directory deep-clip-eco || status=1; \
+	$(MAKE) --no-print-directory start-state-eco || status=1; \
 	$(SIGNOFF) run signoff/vrc_pipe_eco.toml --release -j $(signoff_cores) || status=1; \
 	$(SIGNOFF) run signoff/vrc_eco.toml --release -j $(signoff_cores) || status=1; \
 	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
@@ -323,11 +337,12 @@ ci: ci-flow synth-vrc abstract-vrc_pipe
 	tests/fourstate/run.sh
 	tests/slot_hold/run.sh
 	tests/deep_clip/run.sh
+	tests/start_state/run.sh
 	$(SIGNOFF) run signoff/vrc_pipe.toml --only lock,design,bench,coverage,mutants -j $(signoff_cores) --out build/signoff/ci_vrc_pipe
 	$(SIGNOFF) run signoff/vrc.toml --only lock,design,bench,coverage,mutants,faults -j $(signoff_cores) --out build/signoff/ci_vrc
 	$(SIGNOFF) run signoff/vrc_pipe.toml --early build/vrc_pipe/3_place.odb -j $(signoff_cores)
 	$(SIGNOFF) run signoff/vrc.toml --early build/vrc/1_synth.v -j $(signoff_cores)
 
-.PHONY: FORCE ci-flow ci picture-% fourstate slot-hold deep-clip deep-clip-eco targets-vrc_pipe targets-vrc scan-shift scan-shift-eco views handoff signoff flat-timing
+.PHONY: FORCE ci-flow ci picture-% fourstate slot-hold deep-clip deep-clip-eco start-state start-state-eco targets-vrc_pipe targets-vrc scan-shift scan-shift-eco views handoff signoff flat-timing
 include eco/eco.mk
 include eco/layout.mk

@@ -437,11 +437,14 @@ memory controller and the depth source follow the Z-order.
      - register ring node, asynchronous to ``clk``
 
 Both resets are asynchronous active-low inputs, each synchronised in its own
-domain by a two-stage synchronizer, and every register resets synchronously.
-Each reset must be held low for at least three cycles of its own clock, with
-that clock running. The partitions receive the core reset from the top as a
-synchronous input. ``test_mode`` high bypasses both reset synchronizers, so
-that a tester controls the resets directly.
+domain by a two-stage synchronizer, and every control register resets
+synchronously. Registers that are read only under a valid flag, such as
+sample, colour and pixel data or a table write address, have no reset. From
+the end of a reset, every SRAM access and every control output is independent
+of the state at power-up. Each reset must be held low for at least three
+cycles of its own clock, with that clock running. The partitions receive the
+core reset from the top as a synchronous input. ``test_mode`` high bypasses
+both reset synchronizers, so that a tester controls the resets directly.
 
 A core reset alone stops the frame, empties every stream and returns every
 configuration register to its reset value. The ring node keeps forwarding

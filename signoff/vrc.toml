@@ -119,7 +119,8 @@ to_ns    = "frame_end_ns"
 # Faults that the bench's eight runs pass, each caught by a check of the
 # project's own. Sign-off's mutant builds flatten the design, which the
 # slot hold bench cannot read, the bench's clips stay below 256, and an
-# unreset read flag shows only at a RAM enable.
+# unreset read flag shows only at a RAM enable, inside the delay line
+# only once slots have shifted it there.
 [[fault]]
 patch   = "tests/faults/slot_load_always.patch"
 command = "tests/slot_hold/run.sh"
@@ -139,3 +140,8 @@ says    = "DEEP CLIP FAIL"
 patch   = "tests/faults/class_read_unreset.patch"
 command = "tests/fourstate/run.sh rtl"
 says    = "u_class_table.u_ram ce_in = x"
+
+[[fault]]
+patch   = "tests/faults/class_read_stage21_unreset.patch"
+command = "tests/start_state/run.sh"
+says    = "u_classifier.u_class_table.u_ram"

@@ -135,3 +135,10 @@ to_ns    = "frame_end_ns"
 patch   = "tests/faults/clip8_refused.patch"
 command = "make deep-clip-eco"
 says    = "DEEP CLIP FAIL"
+
+# An unreset read flag inside the classifier's delay line, which the
+# ECO leaves unchanged, caught by the start state check on the patched copy
+[[fault]]
+patch   = "tests/faults/class_read_stage21_unreset.patch"
+command = "make start-state-eco"
+says    = "u_classifier.u_class_table.u_ram"

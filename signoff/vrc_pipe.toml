@@ -54,7 +54,7 @@ reason = "cfg_term_threshold is the reserved early-termination field, wired now 
 
 # Faults caught by checks of the project's own. The bench's eight runs
 # pass the compositor faults, since their clips stay below 256, and the
-# unreset read flag, which only a RAM enable shows. The open slot clock
+# unreset read flags, which only a RAM enable shows. The open slot clock
 # gate is the slot hold check's own bad input, which the bench fails too.
 [[fault]]
 patch   = "tests/faults/slot_gate_open.patch"
@@ -75,3 +75,8 @@ says    = "DEEP CLIP FAIL"
 patch   = "tests/faults/class_read_unreset.patch"
 command = "tests/fourstate/run.sh rtl"
 says    = "u_class_table.u_ram ce_in = x"
+
+[[fault]]
+patch   = "tests/faults/class_read_stage21_unreset.patch"
+command = "tests/start_state/run.sh"
+says    = "u_classifier.u_class_table.u_ram"

@@ -99,3 +99,10 @@ reason = "unchanged by the termination patch, and its mutants were drawn in the 
 patch   = "tests/faults/index_bit5_low.patch"
 command = "make deep-clip-eco"
 says    = "DEEP CLIP FAIL"
+
+# An unreset read flag inside the classifier's delay line, which the
+# ECO leaves unchanged, caught by the start state check on the patched copy
+[[fault]]
+patch   = "tests/faults/class_read_stage21_unreset.patch"
+command = "make start-state-eco"
+says    = "u_classifier.u_class_table.u_ram"
