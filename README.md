@@ -73,6 +73,16 @@ vrc_eco: 32 passed` and the figures of `runs/signoff.csv`
 4d176e8, with the four-state check's RAM enables and the read flag
 fault, in 87 min, and the package's checksums are
 `runs/R26-handoff.sha256`.
+R27 (commit 191d06e) adds `make start-state`, which runs each of the
+bench's eight runs twice, from an all-zero and from an all-one start
+of every register and RAM, and requires every RAM access and the
+control outputs after reset to be equal in both. It catches a read
+flag left unreset inside the classifier's delay line (stage 21, the
+stage that the top's mutant 29 leaves unreset), which the four-state
+check and the bench pass, and sign-off plants that fault at every
+level. `make signoff` at commit 191d06e passed every step in 96 min,
+with the same four verdict lines and figures, and the package's
+checksums are `runs/R27-handoff.sha256` (`runs/R27-start-state.rst`).
 
 The partition's layout is R6's on its final outline. The top's is
 R18's (flow commit 76967cd), closed in scripted stages on the routed
@@ -116,18 +126,19 @@ its latest measured figure.
 | Top port registers and partitions against the top's mean arrival | within 45.5 ps | 40.4 ps at SS, 30.2 ps at FF, 33.7 ps at TT, each at a top register; R17 read 60.5, 47.6 and 52.2 ps | `scripts/target_clock.tcl` (`make targets-vrc`), R18 | met |
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R18 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R18, `scripts/target_ir.tcl` | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record since R26 (28 before), on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min, on R14's rebuild from an empty build folder at commit 86fcf50 in 15 min, in R19 at commit 36c0776 (27 passed, record not applicable: figures written, not compared), 7.7 min, and in R20 at commits 90656c4 and c81d10b, 6.5 and 5.5 min; in R21 within `make signoff` from an empty build folder at commit bd6c513; in R22 within `make signoff` on a new machine from an empty build folder (started at commit 34c4e4c), 28 passed with `lock`, same figures; in R25 at commit 952c91a with the bench's new voxel store parameter, `--record`, 27 passed, same figures, 6.9 min; in R26 within `make signoff` at the release bars at commits 5bd05a3 and 4d176e8, 29 passed with `faults` and `record`, same figures | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with lock, faults and record since R26 (29 without lock and faults), recorded in `runs/signoff.csv` | R18, whole `signoff run signoff/vrc.toml -j 11 --record` on flow commit 76967cd, 18 min, R19 on R18's database at commit 36c0776, 20 min, and R20 at commits 90656c4 and c81d10b, 20 and 21 min (R17 passed too, at d43226f); in R21 within `make signoff` from an empty build folder at commit bd6c513, same figures; in R22 within `make signoff` on a new machine, 30 passed with `lock`, same figures, drc 18 min; in R25 at commit 952c91a, `--record`, 29 passed, same figures, 21 min; in R26 within `make signoff` at the release bars at commits 5bd05a3 and 4d176e8, 31 passed with `faults` and `record`, same figures | met |
-| Faults of the project, planted by sign-off | each fails a check of the project's own | 4 of 4 partition, 4 of 4 top, 1 of 1 at each early termination level: six fail the slot hold, deep clip or four-state check while the bench's eight runs pass them, and one (the open slot clock gate) fails slot hold and the bench | sign-off's `faults` check, R26, commits 5bd05a3 and d3b98e5 | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record since R26 (28 before), on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min, on R14's rebuild from an empty build folder at commit 86fcf50 in 15 min, in R19 at commit 36c0776 (27 passed, record not applicable: figures written, not compared), 7.7 min, and in R20 at commits 90656c4 and c81d10b, 6.5 and 5.5 min; in R21 within `make signoff` from an empty build folder at commit bd6c513; in R22 within `make signoff` on a new machine from an empty build folder (started at commit 34c4e4c), 28 passed with `lock`, same figures; in R25 at commit 952c91a with the bench's new voxel store parameter, `--record`, 27 passed, same figures, 6.9 min; in R26 within `make signoff` at the release bars at commits 5bd05a3 and 4d176e8, 29 passed with `faults` and `record`, same figures, and in R27 at commit 191d06e with the start state fault | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with lock, faults and record since R26 (29 without lock and faults), recorded in `runs/signoff.csv` | R18, whole `signoff run signoff/vrc.toml -j 11 --record` on flow commit 76967cd, 18 min, R19 on R18's database at commit 36c0776, 20 min, and R20 at commits 90656c4 and c81d10b, 20 and 21 min (R17 passed too, at d43226f); in R21 within `make signoff` from an empty build folder at commit bd6c513, same figures; in R22 within `make signoff` on a new machine, 30 passed with `lock`, same figures, drc 18 min; in R25 at commit 952c91a, `--record`, 29 passed, same figures, 21 min; in R26 within `make signoff` at the release bars at commits 5bd05a3 and 4d176e8, 31 passed with `faults` and `record`, same figures, and in R27 at commit 191d06e with the start state fault | met |
+| Faults of the project, planted by sign-off | each fails a check of the project's own | 5 of 5 partition, 5 of 5 top, 2 of 2 at each early termination level: seven fail the slot hold, deep clip, four-state or start state check while the bench's eight runs pass them, and one (the open slot clock gate) fails slot hold and the bench | sign-off's `faults` check, R26 (commits 5bd05a3 and d3b98e5) and R27 (commit 191d06e, the stage 21 read flag) | met |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
 | Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off | met |
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off | met |
 | Slot register hold (own check) | held in every freeze | 11,562 freeze and 2,144 slot cycles (bubbles), 41,282 and 21,968 (backpressure), no change in a freeze; a copy with the slot enable stuck at 1 fails both runs | `make slot-hold`, R20, commit e408135; same counts in R22 | met |
 | Clip slice 511 and 512 slices on the RTL (own check) | every pixel equal to the model's | 4,096 pixel beats equal in the workload, backpressure and bubble runs of a 512-slice, two-tile frame with clips up to 511; `slice_cycles` 529.00 at 512 slices; copies saturating the clip at 510, dropping slice 511 or clearing clip bit 8 of a refused init word fail it | `make deep-clip`, R25, commit d86128c, 79 s | met |
 | Voxel trip, partition stages (own check) | input register one cycle after the beam ports, resampler one cycle later, no load without a slot | all eight partitions, at least 2,144 slot cycles each (bubbles) and 21,968 (backpressure), no miss; the slot clock ticks exactly at the edges its gate's enable allows; copies with the resampler's or the input register's weights crossed, or with the slot clock gate always enabled, fail both runs at partition 0 | `make slot-hold`, R22 | met |
+| Start state of RAM accesses and control outputs (own check) | equal from any power-up state | 8 of 8 bench runs equal from an all-zero and an all-one start: 2,883,415 RAM accesses and 301,775 cycles of control outputs after reset; the same on the early termination RTL; copies with the classifier's read flag unreset at stage 21 or 24 fail at the class tables of all eight partitions, one with the partition's `tile_init_ready` unreset at the control outputs | `make start-state` and `make start-state-eco` within `make signoff`, R27, commit 191d06e | met |
 | Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists; the same on the early termination partition, alone and in the top, with chain 2 at 886 flops; with the frozen chain file in its place the changed partition fails at chain 2 | `make scan-shift` on R15 to R19 and R22; `make scan-shift-eco`, R23 | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R18 by `make views`, again in R19 and in R20 (commit c81d10b, GDS and SPEF without dates), each timing view in a session of its own; since R21 (commit bd6c513) `make handoff` adds the early termination databases and views of both levels, the top's Liberty timed through the changed partition's views, both flat timing reports and the change list, 51 files with checksums; R22's checksums are committed as `runs/R22-handoff.sha256`; since R25 (commit 1c30432) a `SOURCE` file names the commit, 52 files, checksums in `runs/R25-handoff.sha256` | `build/handoff/` | written; both levels pass sign-off and the project's own targets |
-| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 28 checks with record: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 30 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir), recorded in `runs/signoff.csv` | partition: `make eco-vrc_pipe` and `signoff run signoff/vrc_pipe_eco.toml --record -j 10` in R23 at commit d7830e1, 6.6 min; top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` in R23 at commit d7830e1, 22 min; up to R22 the threshold flops were outside the chains and the partition held +2.8 ps of hold at FF (run records R20 to R23); R25 rebuilt the partition ECO with the script reading the SPEF before the SDC (commit bcacff1), byte for byte R23's netlist and DEF, and both ECO sign-offs passed again with `--record` and the same figures (7.4 and 21 min); in R26 within `make signoff` at the release bars at commits 5bd05a3 and 4d176e8, 30 and 32 passed with `faults` and `record` | met |
+| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 28 checks with record: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 30 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir), recorded in `runs/signoff.csv` | partition: `make eco-vrc_pipe` and `signoff run signoff/vrc_pipe_eco.toml --record -j 10` in R23 at commit d7830e1, 6.6 min; top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` in R23 at commit d7830e1, 22 min; up to R22 the threshold flops were outside the chains and the partition held +2.8 ps of hold at FF (run records R20 to R23); R25 rebuilt the partition ECO with the script reading the SPEF before the SDC (commit bcacff1), byte for byte R23's netlist and DEF, and both ECO sign-offs passed again with `--record` and the same figures (7.4 and 21 min); in R26 within `make signoff` at the release bars at commits 5bd05a3 and 4d176e8, 30 and 32 passed with `faults` and `record`, and again in R27 at commit 191d06e | met |
 
 Figures before routing are estimates: the wires are not routed, and the
 SRAM views are typical only (derated 10%). The routed figures of R6, R10 and R15 to R18
@@ -142,10 +153,10 @@ need a reason from a report, a review finding or a failing test.
 
 These were found by runs, probes or reasoning and are not yet fixed.
 
-- Three top-level mutants survive the bench (the draw at commit 86fcf50 left the two beam-register mutants, 111 and 112, and did not draw the third). Two let the top's `beam_row` and `beam_voxel` registers load in cycles without a slot; the partitions read those fields only through registers clocked by the slot clock, which ticks only after a slot, so no port shows a difference outside reset. `make slot-hold` (R20) catches both in its own bench, which reads the slot register by name, but sign-off's mutant builds flatten the design and lose those names, so that bench cannot join them as an extra bench and the two stay survivors there. Since R26 sign-off's `faults` check plants the same fault and sees `make slot-hold` fail it. One moves a reset write in the classifier's composite-flag delay line, which leaves one stage unreset through a core reset; its stale bit can only cause one extra table read for a sample that is never composited. Which stage it leaves unreset is not recorded. Since R26 the four-state check catches the last stage left unreset, whose flag drives the class table's chip enable, and sign-off plants that fault; an earlier stage's flag reaches the enable only after slots, which the four-state bench does not send, so that case still rests on reasoning, the formal proof not finishing at the top.
+- Three top-level mutants survive the bench (the draw at commit 86fcf50 left the two beam-register mutants, 111 and 112, and did not draw the third). Two let the top's `beam_row` and `beam_voxel` registers load in cycles without a slot; the partitions read those fields only through registers clocked by the slot clock, which ticks only after a slot, so no port shows a difference outside reset. `make slot-hold` (R20) catches both in its own bench, which reads the slot register by name, but sign-off's mutant builds flatten the design and lose those names, so that bench cannot join them as an extra bench and the two stay survivors there. Since R26 sign-off's `faults` check plants the same fault and sees `make slot-hold` fail it. One moves a reset write in the classifier's composite-flag delay line, which leaves one stage unreset through a core reset; its stale bit can only cause one extra table read for a sample that is never composited. In the draw of every `make signoff` since R26 it is mutant 29, which leaves stage 21 of `u_pipe3` unreset: the top's sign-off sets it aside as RAM accesses that no output uses, and the early termination top's lists it as a survivor. Since R26 the four-state check catches the last stage left unreset, whose flag drives the class table's chip enable; since R27 `make start-state` catches stage 21 left unreset in every partition, which the four-state check passes, and sign-off plants both faults. The mutants check itself still runs the bench alone.
 - The backpressure run kills the pixel-queue-count mutant only in partitions 4 to 7, with 21 beats of the first tile left untaken. Stopping at 23 would catch it everywhere but relies on the gather holding three beats, which no document states.
 - Slice 511 and clips above 255 reach the RTL only in `make deep-clip` (R25), which runs outside sign-off's bench, so sign-off's mutants are not drawn against it. R25 found that the bench's eight runs, whose clips stay below 256, pass an RTL copy that clears clip bit 8 of a refused init word shown again; the deep backpressure and bubble runs fail it. The deep case shows beat misalignment only weakly (0 to 4 pixels changed in the model by a beat shifted one column), so the bench's own bubble run stays the test of beat alignment. The early termination partition's sign-off survivor, bit 5 of the compositor's sample index held at 0, is of the same kind: `make deep-clip-eco` runs the deep frame on the changed RTL, and a copy with that fault fails it, but sign-off still lists the mutant as a survivor. Since R26 sign-off plants the clip faults and that index fault as `[[fault]]` entries and sees the deep clip checks fail them, so the deep frame is judged in every sign-off, though still not by the mutants check.
-- The four-state check finds only lost resets that leave a control output or a RAM's chip or write enable unknown, with no voxel sent after the reset.
+- The four-state check finds only lost resets that leave a control output or a RAM's chip or write enable unknown, with no voxel sent after the reset. `make start-state` (R27) covers traffic after reset, but only in the bench's eight runs and only at the RAM accesses (enable, write and address) and the compared control outputs (each partition's `tile_init_ready`, `tile_busy` and `pix_valid`, the top's `vox_in_ready`, `depth_in_ready`, `pix_out_valid` and bit 7 of `reg_out`); a lost reset that changes only data, or that those runs never expose, is not seen, and it runs on the RTL only.
 - The flow's SDC gives paths from `scan_en`, `test_mode` and the reset pin's test bypass eleven core periods, and cuts the test controls into the ring domain; this rests on the tester changing them only at the shift period. Sign-off's mode files hold them by case analysis instead.
 - `scan_en` is buffered as a chain of about 23 buffers in series, not a tree.
 - The partition's clock insertion delay is 206 ps at SS (R6), against the first estimate of 85 ps.
@@ -181,7 +192,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model tests, the finishing stage's route violation count
 (`tests/drc_count`), the four-state check, the slot register hold check
-(`tests/slot_hold`), the deep clip check (`tests/deep_clip`), the bench with coverage and mutants at both levels
+(`tests/slot_hold`), the deep clip check (`tests/deep_clip`), the start
+state check (`tests/start_state`), the bench with coverage and mutants at both levels
 through `signoff run --only lock,design,bench,coverage,mutants`, with `faults` added at the top, the
 partition flow through global placement with its floorplan check, the
 partition views, the top's synthesis, and `signoff run --early` on both
@@ -206,6 +218,7 @@ levels.
 | `make slot-hold` | the top's slot register held through every freeze, and each partition's two stages of the voxel trip (input register, then the resampler's first stage on a slot and no load without one, and the slot clock ticking only on its gate's enable), on the RTL in Verilator |
 | `make deep-clip` | a 512-slice, two-tile frame with clips up to slice 511, written from the model, through the bench's workload, backpressure and bubble runs on the RTL in Verilator |
 | `make deep-clip-eco` | the same on the early termination RTL, with `TERM` at zero |
+| `make start-state`, `make start-state-eco` | the bench's eight runs from an all-zero and an all-one start on the RTL in Verilator, with every RAM access and the control outputs after reset compared; the second on the early termination RTL |
 | `make eco-bench` | the testbench on the RTL with the early termination patch applied to a copy, with the change's own cases |
 | `make eco-vrc_pipe` | the early termination change merged into a copy of the routed partition, with its fill, GDS, SPEF and views, in `build/eco/vrc_pipe` |
 | `make eco-vrc` | the top reassembled with the ECO partition, in `build/eco/vrc` |
@@ -230,4 +243,4 @@ writes the deep clip case, which is not committed.
 | `doc/` | specification, interface, budgets, integration notes and the review table |
 | `runs/` | run table and records |
 | `scripts/` | the floorplan check, the target scripts, flat timing and the layout picture |
-| `tests/` | the faults that sign-off plants (`tests/faults/`), the four-state reset check, the scan shift check, the slot register hold check, the deep clip check and the route violation count's test |
+| `tests/` | the faults that sign-off plants (`tests/faults/`), the four-state reset check, the scan shift check, the slot register hold check, the deep clip check, the start state check and the route violation count's test |
