@@ -75,7 +75,7 @@ run and every partition, with one access more from the all-one start::
       START STATE RAM vrc_start_state_tb.u_bench.dut.u_pipe0.u_classifier.u_class_table.u_ram 20737 accesses 1da4cf5ccac46f35
     START STATE FAIL: 8 of 8 runs failed
 
-R26's stage 24 fault fails it in the same way. A scratch copy with the
+R26's stage 24 fault fails it in the same way, 8 of 8 runs with one class table access more in every partition. A scratch copy with the
 partition's ``tile_init_ready`` left out of the turnaround's reset
 passes the bench's runs and fails the control signature in all eight
 (``FAIL workload: differs between the starts at CONTROL``); it was not

@@ -16,73 +16,26 @@ specification is `doc/specification.rst`, the ports and registers are in
 Both levels and the early ray termination ECO pass `signoff`, flat
 timing passes for the closed design and for the ECO assembly, and every
 target of the project's own scripts is met. `signoff/pending` lists
-nothing. The latest sign-off runs from an empty build folder came from
-`make signoff` in R22, on a new machine (started at commit 34c4e4c): they
-ended in `SIGNOFF PASS vrc_pipe: 28 passed`, `SIGNOFF PASS vrc: 30
-passed`, `SIGNOFF PASS vrc_pipe_eco: 29 passed` and `SIGNOFF PASS vrc_eco: 31 passed`, each
-with the figures recorded in `runs/signoff.csv` (its `record` check
-passed). Every own check of the run passed: the targets, flat timing of
-the closed design and of the ECO assembly, scan shift, four-state, slot hold and
-the partitions' voxel trip. The pictures of both finished layouts equal
-R18's and R6's byte for byte, and the hand-off package's checksums are
-committed (`runs/R22-handoff.sha256`) for comparing later rebuilds.
-R23 (commit d7830e1) put the early termination change's thirteen
-threshold flops into partition scan chain 2 and gave the change's new
-paths a hold margin; both ECO levels passed sign-off again with
-`--record` (`SIGNOFF PASS vrc_pipe_eco: 28 passed`, `SIGNOFF PASS
-vrc_eco: 30 passed`), and so did their flat timing and the scan shift
-of the changed partition alone and in the top. `make signoff` at commit
-134ed73 then passed every step on that build folder, all four sign-offs
-with `record` included, and left the frozen design's hand-off files as
-R22 wrote them (`runs/R23-handoff.sha256`).
-R24 (commit 471c794) found that the flat timing script's shift
-sessions had left the registers behind the partitions' three clock
-gates untimed, since the mode file's constant on `scan_en` reaches the
-gates' SE pins and OpenSTA then passes no clock edge through them; the
-script now keeps the gates' SE pins free, fails on any untimed
-endpoint, and passes in every mode and corner for both assemblies
-(`runs/R24-flat-shift-gates.rst`). `signoff` had timed those paths.
-R25 (commits bcacff1 and 952c91a) rebuilt the early termination ECO
-with its script reading the frozen SPEF before the SDC, which gave
-R23's netlist and DEF byte for byte, and added `make deep-clip`, which
-runs a 512-slice frame of two tiles with rays clipped up to slice 511
-through the bench's workload, backpressure and bubble runs on the RTL
-and matches every pixel to the model. The bench change that
-it needed is read by every level's bench, so all four sign-offs ran
-again with `--record` and passed with unchanged figures
-(`runs/R25-eco-order-deep-clip.rst`). `make deep-clip-eco` runs the
-same frame on the early termination RTL. `make signoff` then passed
-every step at commits 582df38 and b7c1448 on R22's build folder, each
-in about 66 min, all four sign-offs with `record` included.
-R26 (commits 5bd05a3 and d3b98e5) lists seven faults that the
-project's own checks catch as `[[fault]]` entries of the sign-off
-configurations, each a committed patch in `tests/faults/`: the top's
-slot register loading in freezes (mutants 111 and 112), the clip
-faults that only the deep frame shows, the early termination
-partition's surviving sample index bit, a classifier read flag left
-unreset, and the slot hold check's open slot clock gate. Sign-off
-plants each in a copy and passes the item only when the project's
-check fails it. The four-state check now also requires every RAM's
-chip and write enables to be known after reset, which catches the
-unreset read flag. `make signoff` runs every level at the release
-bars (`--release`); at commit 5bd05a3 it passed every step in 100
-min, with `SIGNOFF PASS vrc_pipe: 29 passed`, `SIGNOFF PASS vrc: 31
-passed`, `SIGNOFF PASS vrc_pipe_eco: 30 passed` and `SIGNOFF PASS
-vrc_eco: 32 passed` and the figures of `runs/signoff.csv`
-(`runs/R26-faults-release.rst`). It passed every step again at commit
-4d176e8, with the four-state check's RAM enables and the read flag
-fault, in 87 min, and the package's checksums are
-`runs/R26-handoff.sha256`.
-R27 (commit 191d06e) adds `make start-state`, which runs each of the
-bench's eight runs twice, from an all-zero and from an all-one start
-of every register and RAM, and requires every RAM access and the
-control outputs after reset to be equal in both. It catches a read
-flag left unreset inside the classifier's delay line (stage 21, the
-stage that the top's mutant 29 leaves unreset), which the four-state
-check and the bench pass, and sign-off plants that fault at every
-level. `make signoff` at commit 191d06e passed every step in 96 min,
-with the same four verdict lines and figures, and the package's
-checksums are `runs/R27-handoff.sha256` (`runs/R27-start-state.rst`).
+nothing. The latest release run is R27's `make signoff` at commit
+191d06e, which ended in `SIGNOFF PASS vrc_pipe: 29 passed`, `SIGNOFF
+PASS vrc: 31 passed`, `SIGNOFF PASS vrc_pipe_eco: 30 passed` and
+`SIGNOFF PASS vrc_eco: 32 passed`, each at the release bars and with
+the figures of `runs/signoff.csv`. Every own check of that run passed:
+the targets, both flat timing runs, scan shift, the four-state, slot
+hold, deep clip and start state checks, and each fault that sign-off
+plants failed the check named for it. The run used the build folder
+that R22's `make signoff` built from an empty folder on a new machine
+(from commit 34c4e4c), whose layout pictures equalled R6's and R18's
+byte for byte. The hand-off package's checksums are kept for each release run,
+the latest in `runs/R27-handoff.sha256`.
+
+Since the design closed, R23 put the early termination change's
+thirteen threshold flops into partition scan chain 2, R24 made flat
+timing's shift sessions time the registers behind the partitions'
+clock gates, R25 had the early termination script read the SPEF before
+the SDC (same result) and added the deep clip check, R26 made sign-off
+plant the project's faults and run at the release bars, and R27 added
+the start state check. Their records are in `runs/`.
 
 The partition's layout is R6's on its final outline. The top's is
 R18's (flow commit 76967cd), closed in scripted stages on the routed
@@ -114,31 +67,31 @@ its latest measured figure.
 | Hold at FF, partition | 0 | +3.7 ps routed and extracted | R6, commit f45b846 | met |
 | Setup at SS, top | WNS 0 | +23.4 ps (`u_beam_sequencer.frame_state[2]` to `beam_flush[3]`); outputs above +112 ps | R18 sign-off, stage `5_7_repeat`, commit 76967cd | met |
 | Hold at FF and SS, top | 0 | +6.4 ps at FF, +29.1 ps at SS | R18 sign-off | met |
-| Slew and clock slew, top | no pin over the limit | no pin over: worst slew 0.290 ns at SS (`repeat_buffer_10936/A`), clock slew 54.0 ps at TT (`beam_fy[36]`); R16 had 9 slew pins up to 0.456 ns and 7 clock pins up to 86.4 ps | R18 sign-off | met |
-| Slew at partition input pins (own check; sign-off does not judge them) | 320 ps, the library's limit at a BUFx4 input | 0 of 1,944 pins over, worst 288.5 ps at `u_pipe5/beam_fx[1]` | `scripts/target_pin_slew.tcl`, R18 (956 over on R13, 25 on R15, 9 on R16, none on R17 with 316.1 ps) | met |
-| Flat timing, eight contexts | no negative slack | setup +21.1 ps at SS, hold +3.3 ps at FF; every boundary path keeps 153.2 ps of setup and 27.1 ps of hold; ring wrap and turn keep 369.2 ps of setup and 219.2 ps of hold at SS, 122.3 ps of hold at FF; the one set of partition budgets holds in every copy (+9.9 ps at worst, `u_pipe2` behind `pix_ready` at SS) | `make flat-timing` on R18, func at SS, FF and TT, shift at SS and FF (FLAT PASS; R15 broke the budget by 0.8 ps); same figures in R22; R24 (commit 471c794) on the same databases: no untimed endpoint in any session, and shift now times the registers behind the partitions' clock gates (shift hold +3.3 ps at FF, was +6.4 with those registers untimed up to R23; ring hops +122.3 ps of hold at FF in shift) | met |
-| Flat timing, early termination assembly | no negative slack | setup +21.1 ps at SS, hold +3.7 ps at FF (`u_pipe0` class table write data); boundary paths keep 153.9 ps of setup and 27.1 ps of hold; the one set of budgets holds in every copy (+8.9 ps at worst, behind `pix_ready` in `u_pipe2` at SS; +11.8 ps behind `cfg_term_threshold` at FF, which the change reads) | `make flat-timing-eco` on R23's ECO databases, commit d7830e1, func at SS, FF and TT, shift at SS and FF (FLAT PASS); R21 gave +3.2 ps of hold and a +7.0 ps budget behind `cfg_term_threshold`; R24 (commit 471c794) on the same databases with the shift paths behind the clock gates timed: FLAT PASS, shift hold +3.7 ps at FF, no untimed endpoint | met |
+| Slew and clock slew, top | no pin over the limit | no pin over: worst slew 0.290 ns at SS (`repeat_buffer_10936/A`), clock slew 54.0 ps at TT (`beam_fy[36]`) | R18 sign-off | met |
+| Slew at partition input pins (own check; sign-off does not judge them) | 320 ps, the library's limit at a BUFx4 input | 0 of 1,944 pins over, worst 288.5 ps at `u_pipe5/beam_fx[1]` | `scripts/target_pin_slew.tcl`, R18 | met |
+| Flat timing, eight contexts | no negative slack | setup +21.1 ps at SS, hold +3.3 ps at FF; every boundary path keeps 153.2 ps of setup and 27.1 ps of hold; ring wrap and turn keep 369.2 ps of setup and 219.2 ps of hold at SS, 122.3 ps of hold at FF; the one set of partition budgets holds in every copy (+9.9 ps at worst, `u_pipe2` behind `pix_ready` at SS); shift hold +3.3 ps at FF with the registers behind the partitions' clock gates timed (since R24) | `make flat-timing` on R18's databases, func at SS, FF and TT, shift at SS and FF: FLAT PASS; latest in R27 at commit 191d06e, same figures | met |
+| Flat timing, early termination assembly | no negative slack | setup +21.1 ps at SS, hold +3.7 ps at FF (`u_pipe0` class table write data); boundary paths keep 153.9 ps of setup and 27.1 ps of hold; the one set of budgets holds in every copy (+8.9 ps at worst, behind `pix_ready` in `u_pipe2` at SS; +11.8 ps behind `cfg_term_threshold` at FF, which the change reads) | `make flat-timing-eco` on R23's ECO databases (commit d7830e1): FLAT PASS; latest in R27 at commit 191d06e, same figures | met |
 | Clock skew, top against partition registers (DR6) | within 45 ps | -27.4 to +4.6 ps at SS, -1.5 to +9.0 ps at FF (flat) | `make flat-timing`, R18 | met |
 | Starting utilisation, with scan flops | 52% | 52.03% | `make targets-vrc_pipe`, R6 | met |
 | Channels and side margins | at most 12 um | 11.934 um within rows, 10.530 um between rows | `scripts/target_channels.tcl`, R18 | met |
 | SLVT share | at most 35% | 0.5% partition, 0.1% top (31 of 22,664 cells) | target scripts, R6 and R18 | met |
 | Partition port registers against its abstract | within 45 ps | 24.5 ps SS, 15.4 ps FF, 18.4 ps TT | `make targets-vrc_pipe`, R6 | met |
-| Top port registers and partitions against the top's mean arrival | within 45.5 ps | 40.4 ps at SS, 30.2 ps at FF, 33.7 ps at TT, each at a top register; R17 read 60.5, 47.6 and 52.2 ps | `scripts/target_clock.tcl` (`make targets-vrc`), R18 | met |
+| Top port registers and partitions against the top's mean arrival | within 45.5 ps | 40.4 ps at SS, 30.2 ps at FF, 33.7 ps at TT, each at a top register | `scripts/target_clock.tcl` (`make targets-vrc`), R18 | met |
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R18 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R18, `scripts/target_ir.tcl` | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record since R26 (28 before), on the frozen RTL; first recorded in `runs/signoff.csv` at R6 | R6, rerun at commit fd432a5 in 11 min, on R14's rebuild from an empty build folder at commit 86fcf50 in 15 min, in R19 at commit 36c0776 (27 passed, record not applicable: figures written, not compared), 7.7 min, and in R20 at commits 90656c4 and c81d10b, 6.5 and 5.5 min; in R21 within `make signoff` from an empty build folder at commit bd6c513; in R22 within `make signoff` on a new machine from an empty build folder (started at commit 34c4e4c), 28 passed with `lock`, same figures; in R25 at commit 952c91a with the bench's new voxel store parameter, `--record`, 27 passed, same figures, 6.9 min; in R26 within `make signoff` at the release bars at commits 5bd05a3 and 4d176e8, 29 passed with `faults` and `record`, same figures, and in R27 at commit 191d06e with the start state fault | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with lock, faults and record since R26 (29 without lock and faults), recorded in `runs/signoff.csv` | R18, whole `signoff run signoff/vrc.toml -j 11 --record` on flow commit 76967cd, 18 min, R19 on R18's database at commit 36c0776, 20 min, and R20 at commits 90656c4 and c81d10b, 20 and 21 min (R17 passed too, at d43226f); in R21 within `make signoff` from an empty build folder at commit bd6c513, same figures; in R22 within `make signoff` on a new machine, 30 passed with `lock`, same figures, drc 18 min; in R25 at commit 952c91a, `--record`, 29 passed, same figures, 21 min; in R26 within `make signoff` at the release bars at commits 5bd05a3 and 4d176e8, 31 passed with `faults` and `record`, same figures, and in R27 at commit 191d06e with the start state fault | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record, on the frozen RTL, figures in `runs/signoff.csv` | first in R6 (commit f45b846); latest in R27 within `make signoff` at commit 191d06e, same figures | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with lock, faults and record, figures in `runs/signoff.csv` | first in R17 (commit d43226f), R18's layout since R18 (flow commit 76967cd); latest in R27 within `make signoff` at commit 191d06e, same figures | met |
 | Faults of the project, planted by sign-off | each fails a check of the project's own | 5 of 5 partition, 5 of 5 top, 2 of 2 at each early termination level: seven fail the slot hold, deep clip, four-state or start state check while the bench's eight runs pass them, and one (the open slot clock gate) fails slot hold and the bench | sign-off's `faults` check, R26 (commits 5bd05a3 and d3b98e5) and R27 (commit 191d06e, the stage 21 read flag) | met |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
 | Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off | met |
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off | met |
-| Slot register hold (own check) | held in every freeze | 11,562 freeze and 2,144 slot cycles (bubbles), 41,282 and 21,968 (backpressure), no change in a freeze; a copy with the slot enable stuck at 1 fails both runs | `make slot-hold`, R20, commit e408135; same counts in R22 | met |
+| Slot register hold (own check) | held in every freeze | 11,562 freeze and 2,144 slot cycles (bubbles), 41,282 and 21,968 (backpressure), no change in a freeze; a copy with the slot enable stuck at 1 fails both runs | `make slot-hold`, R20 (commit e408135); same counts in R27 at commit 191d06e | met |
 | Clip slice 511 and 512 slices on the RTL (own check) | every pixel equal to the model's | 4,096 pixel beats equal in the workload, backpressure and bubble runs of a 512-slice, two-tile frame with clips up to 511; `slice_cycles` 529.00 at 512 slices; copies saturating the clip at 510, dropping slice 511 or clearing clip bit 8 of a refused init word fail it | `make deep-clip`, R25, commit d86128c, 79 s | met |
-| Voxel trip, partition stages (own check) | input register one cycle after the beam ports, resampler one cycle later, no load without a slot | all eight partitions, at least 2,144 slot cycles each (bubbles) and 21,968 (backpressure), no miss; the slot clock ticks exactly at the edges its gate's enable allows; copies with the resampler's or the input register's weights crossed, or with the slot clock gate always enabled, fail both runs at partition 0 | `make slot-hold`, R22 | met |
+| Voxel trip, partition stages (own check) | input register one cycle after the beam ports, resampler one cycle later, no load without a slot | all eight partitions, at least 2,144 slot cycles each (bubbles) and 21,968 (backpressure), no miss; the slot clock ticks exactly at the edges its gate's enable allows; copies with the resampler's or the input register's weights crossed, or with the slot clock gate always enabled, fail both runs at partition 0 | `make slot-hold`, R22; latest in R27 at commit 191d06e | met |
 | Start state of RAM accesses and control outputs (own check) | equal from any power-up state | 8 of 8 bench runs equal from an all-zero and an all-one start: 2,883,415 RAM accesses and 301,775 cycles of control outputs after reset; the same on the early termination RTL; copies with the classifier's read flag unreset at stage 21 or 24 fail at the class tables of all eight partitions, one with the partition's `tile_init_ready` unreset at the control outputs | `make start-state` and `make start-state-eco` within `make signoff`, R27, commit 191d06e | met |
-| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists; the same on the early termination partition, alone and in the top, with chain 2 at 886 flops; with the frozen chain file in its place the changed partition fails at chain 2 | `make scan-shift` on R15 to R19 and R22; `make scan-shift-eco`, R23 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | written from R6 and R18 by `make views`, again in R19 and in R20 (commit c81d10b, GDS and SPEF without dates), each timing view in a session of its own; since R21 (commit bd6c513) `make handoff` adds the early termination databases and views of both levels, the top's Liberty timed through the changed partition's views, both flat timing reports and the change list, 51 files with checksums; R22's checksums are committed as `runs/R22-handoff.sha256`; since R25 (commit 1c30432) a `SOURCE` file names the commit, 52 files, checksums in `runs/R25-handoff.sha256` | `build/handoff/` | written; both levels pass sign-off and the project's own targets |
-| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 28 checks with record: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 30 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir), recorded in `runs/signoff.csv` | partition: `make eco-vrc_pipe` and `signoff run signoff/vrc_pipe_eco.toml --record -j 10` in R23 at commit d7830e1, 6.6 min; top: `make eco-vrc` and `signoff run signoff/vrc_eco.toml -j 11 --record` in R23 at commit d7830e1, 22 min; up to R22 the threshold flops were outside the chains and the partition held +2.8 ps of hold at FF (run records R20 to R23); R25 rebuilt the partition ECO with the script reading the SPEF before the SDC (commit bcacff1), byte for byte R23's netlist and DEF, and both ECO sign-offs passed again with `--record` and the same figures (7.4 and 21 min); in R26 within `make signoff` at the release bars at commits 5bd05a3 and 4d176e8, 30 and 32 passed with `faults` and `record`, and again in R27 at commit 191d06e | met |
+| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists; the same on the early termination partition, alone and in the top, with chain 2 at 886 flops; with the frozen chain file in its place the changed partition fails at chain 2 | `make scan-shift` and `make scan-shift-eco`, first in R15 and R23; latest in R27 at commit 191d06e | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | `make handoff`: both designs' views (each timing view written in a session of its own), the early termination databases and views, both flat timing reports, the change list and a `SOURCE` file naming the commit, 52 files with checksums | R27 at commit 191d06e, `runs/R27-handoff.sha256`; views unchanged since R20 | written; both levels pass sign-off and the project's own targets |
+| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 30 checks: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 32 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir) | built in R23 at commit d7830e1 and again byte for byte in R25 (commit bcacff1); latest sign-off in R27 within `make signoff` at commit 191d06e, same figures | met |
 
 Figures before routing are estimates: the wires are not routed, and the
 SRAM views are typical only (derated 10%). The routed figures of R6, R10 and R15 to R18
