@@ -239,12 +239,18 @@ deep-clip-eco: build/eco/rtl.files
 # ------------------------------------------------------------------
 
 # RAM accesses and control outputs after reset, equal from an all-zero
-# and an all-one start
+# and an all-one start, on the RTL and then also on the routed netlists
 start-state:
 	tests/start_state/run.sh
 
 start-state-eco: build/eco/rtl.files
 	START_STATE_WORK=build/eco/start_state tests/start_state/run.sh build/eco/rtl
+
+start-state-gates: build/vrc/6_final.odb build/vrc_pipe/6_final.odb
+	START_STATE_WORK=build/start_state_gates tests/start_state/run.sh gates build/vrc/6_final.v build/vrc_pipe/6_final.v
+
+start-state-gates-eco: build/eco/rtl.files build/eco/vrc_pipe/6_final.odb
+	START_STATE_WORK=build/eco/start_state_gates tests/start_state/run.sh gates build/vrc/6_final.v build/eco/vrc_pipe/6_final.v build/eco/rtl
 
 # ------------------------------------------------------------------
 # Hand-off views and sign-off
@@ -308,10 +314,10 @@ signoff: final-vrc_pipe final-vrc views
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	$(MAKE) --no-print-directory slot-hold || status=1; \
 	$(MAKE) --no-print-directory deep-clip || status=1; \
-	$(MAKE) --no-print-directory start-state || status=1; \
+	$(MAKE) --no-print-directory start-state-gates || status=1; \
 	$(MAKE) --no-print-directory eco-rtl eco-vrc_pipe eco-vrc || status=1; \
 	$(MAKE) --no-print-directory deep-clip-eco || status=1; \
-	$(MAKE) --no-print-directory start-state-eco || status=1; \
+	$(MAKE) --no-print-directory start-state-gates-eco || status=1; \
 	$(SIGNOFF) run signoff/vrc_pipe_eco.toml --release -j $(signoff_cores) || status=1; \
 	$(SIGNOFF) run signoff/vrc_eco.toml --release -j $(signoff_cores) || status=1; \
 	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
@@ -343,6 +349,6 @@ ci: ci-flow synth-vrc abstract-vrc_pipe
 	$(SIGNOFF) run signoff/vrc_pipe.toml --early build/vrc_pipe/3_place.odb -j $(signoff_cores)
 	$(SIGNOFF) run signoff/vrc.toml --early build/vrc/1_synth.v -j $(signoff_cores)
 
-.PHONY: FORCE ci-flow ci picture-% fourstate slot-hold deep-clip deep-clip-eco start-state start-state-eco targets-vrc_pipe targets-vrc scan-shift scan-shift-eco views handoff signoff flat-timing
+.PHONY: FORCE ci-flow ci picture-% fourstate slot-hold deep-clip deep-clip-eco start-state start-state-eco start-state-gates start-state-gates-eco targets-vrc_pipe targets-vrc scan-shift scan-shift-eco views handoff signoff flat-timing
 include eco/eco.mk
 include eco/layout.mk

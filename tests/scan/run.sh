@@ -51,64 +51,18 @@ rm -rf $work
 mkdir -p $work
 
 # ------------------------------------------------------------------
-# Cell models
+# Cell models and netlists
 # ------------------------------------------------------------------
 
-# Cells come from the kit's Liberty functions. Yosys skips the clock
-# gates, whose statetable it cannot read, so they are written below.
-liberty_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
-liberty_files=()
-for vt in RVT LVT SLVT; do
-  for group in AO INVBUF OA SIMPLE SEQ; do
-    found=($liberty_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*)
-    [ ${#found[@]} -eq 1 ] && [ -f "${found[0]}" ] \
-      || fail "no single Liberty file for $group $vt in $liberty_dir"
-    liberty_files+=("${found[0]}")
-  done
-done
-
+source tests/common/cell_models.sh
+problem=$(write_cell_models $work) || fail "$problem"
 cells=$work/cells.v
-read_commands=""
-for file in "${liberty_files[@]}"; do
-  read_commands+="read_liberty -ignore_miss_func $file; "
-done
-TMPDIR=/tmp timeout $build_limit yosys -q -l $work/cells.log -p "$read_commands write_verilog -noattr $cells" \
-  > /dev/null 2>&1 || fail "yosys could not write cell models, see $work/cells.log"
-
-# Every clock gate of the kit latches ENA or SE while CLK is low.
 clock_gates=$work/clock_gates.v
-for file in "${liberty_files[@]}"; do
-  if [[ $file == */asap7sc7p5t_SEQ_* ]]; then
-    zcat -f "$file"
-  fi
-done | awk '
-  /^ *cell *\(/ { cell = $0; gsub(/^ *cell *\( *| *\).*$/, "", cell) }
-  /clock_gating_integrated_cell/ {
-    if ($0 !~ /latch_posedge_precontrol/) {
-      print "clock gate " cell " is not latch_posedge_precontrol"
-      exit 1
-    }
-    print cell
-  }' > $work/clock_gates.txt || fail "$(tail -n1 $work/clock_gates.txt)"
-sort -u $work/clock_gates.txt | while read -r cell; do
-  printf 'module %s (input CLK, input ENA, input SE, output GCLK);\n' "$cell"
-  printf '  reg enabled;\n'
-  printf '  always @* if (!CLK) enabled = ENA | SE;\n'
-  printf '  assign GCLK = CLK & enabled;\n'
-  printf 'endmodule\n'
-done > $clock_gates
-[ -s $clock_gates ] || fail "no clock gate found in the kit's Liberty"
 
-# ------------------------------------------------------------------
-# Netlists
-# ------------------------------------------------------------------
-
-# Fillers, taps and decaps have no pins and are left out.
 sources=()
 for index in "${!netlists[@]}"; do
   copy=$work/netlist_$index.v
-  grep -v -E '^ [A-Za-z_][A-Za-z0-9_]* [^ ]+ \(\);$' "${netlists[$index]}" > $copy \
-    || fail "cannot read ${netlists[$index]}"
+  problem=$(copy_netlist "${netlists[$index]}" $copy) || fail "$problem"
   sources+=($copy)
 done
 
