@@ -81,8 +81,48 @@ passes the bench's runs and fails the control signature in all eight
 (``FAIL workload: differs between the starts at CONTROL``); it was not
 committed.
 
-3 Faults and sign-off
-=====================
+3 Routed netlists
+=================
+
+Commit 82de959 gives the check a second form, ``tests/start_state/run.sh
+gates TOP_NETLIST PARTITION_NETLIST [RTL_FOLDER]``, which ``make
+start-state-gates`` runs on ``build/vrc/6_final.v`` and
+``build/vrc_pipe/6_final.v`` and ``make start-state-gates-eco`` on the
+frozen top's netlist with the early termination partition and RTL.
+It builds the RTL as before and the two netlists with the kit's cells
+from their Liberty functions (the same models as the scan shift check,
+now in ``tests/common/cell_models.sh``), runs all 32 runs, four at a
+time, and requires every signature of each run to equal the RTL's from
+the all-zero start. The RAM instances and the partitions' control
+ports keep the RTL's hierarchical names in the netlists, so the same
+wrapper serves both. The routed design passes, with every access in
+the same core cycle as in the RTL::
+
+    rtl built in 35 s
+    gates built in 166 s
+    PASS workload: 800803 RAM accesses and 46311 cycles of control outputs equal from both starts, in the RTL and the netlists
+    PASS bubbles: 73999 RAM accesses and 13708 cycles of control outputs equal from both starts, in the RTL and the netlists
+    ...
+    PASS stress: 800803 RAM accesses and 86478 cycles of control outputs equal from both starts, in the RTL and the netlists
+    START STATE PASS: 8 of 8 runs
+
+The whole check took about 8 min, and ``make start-state-gates-eco``
+gave the same eight lines in 8.5 min. An RTL copy whose class table
+is also read at stage 23, which starts the same from both values,
+fails against the unchanged netlists in every run::
+
+    FAIL workload: differs between the RTL and the netlists from start 0 at dut.u_pipe0.u_classifier.u_class_table.u_ram ...
+      START STATE RAM vrc_start_state_tb.u_bench.dut.u_pipe0.u_classifier.u_class_table.u_ram 20776 accesses 99df0f18d910b3ad
+      START STATE RAM vrc_start_state_tb.u_bench.dut.u_pipe0.u_classifier.u_class_table.u_ram 20736 accesses b91cd15914dca4cb
+    START STATE FAIL: 8 of 8 runs failed
+
+The scan shift check passed on the partition's routed netlist after
+the cell models moved (``PASS vrc_pipe 4 chains, 1874 cycles``), and
+failed as before with no Liberty file to read (``FAIL no single
+Liberty file for AO RVT``).
+
+4 Faults and sign-off
+======================
 
 The stage 21 fault is a ``[[fault]]`` entry at all four levels: the
 partition and the top run ``tests/start_state/run.sh``, the early
@@ -116,19 +156,36 @@ again. The hand-off package differs from ``runs/R26-handoff.sha256``
 only in ``SOURCE``, which names commit 191d06e with no tracked file
 modified, and in the run time column of the two flat timing reports.
 
-4 CI
+``make signoff`` ran again at commit 82de959, with the start state
+check on the netlists in place of the RTL alone, and every step passed
+in 88.3 min with the same four verdict lines. Its ``faults`` checks
+passed 5 of 5 items at the partition (131 s) and at the top (134 s)
+and 2 of 2 at the early termination levels (115 s and 148 s). Both
+start state checks on the netlists gave the lines of section 3, scan
+shift passed every chain of both levels and of the changed partition
+with the moved cell models (``PASS vrc 36 chains, 2356 cycles``), and
+the flat timing reports were those of the run at 191d06e, since their
+inputs had not changed. The hand-off package differs from the run at
+191d06e only in ``SOURCE``, which names commit 82de959 with no tracked
+file modified; ``runs/R27-handoff.sha256`` holds this run's checksums.
+
+5 CI
 ====
 
 ``make ci`` runs the start state check after the deep clip check. A
 fresh clone at commit 191d06e passed ``.ci/run`` with an empty HOME in
 15.5 min (15.3 min at R26's 4d176e8), with ``START STATE PASS: 8 of 8
-runs`` and the top's ``faults`` check at 5 of 5 items (152 s).
+runs`` and the top's ``faults`` check at 5 of 5 items (152 s). A fresh
+clone at commit 82de959, whose CI runs the same RTL form of the check,
+passed in 16.8 min, with the top's ``faults`` check at 5 of 5 items
+(154 s).
 
-5 Not done
+6 Not done
 ==========
 
-No layout was built again. The check runs on the RTL only, in the
-bench's eight runs, and compares RAM accesses and the listed control
-outputs; a lost reset that changes only data is not seen. The mutants
+No layout was built again. The check runs in the bench's eight runs
+only, and compares RAM accesses and the listed control outputs; a lost
+reset that changes only data is not seen. CI runs it on the RTL alone,
+since the netlists are built only by ``make signoff``. The mutants
 check still runs the bench alone, so mutant 29 stays set aside at the
 top and a survivor at the early termination top.

@@ -82,4 +82,4 @@ reason from a report, a review finding or a failing test.
 - R24: flat timing's shift sessions time the registers behind the partitions' clock gates, and every session fails on an untimed endpoint; the cause of R23's 1.8 ps hold difference in the early termination script (``R24-flat-shift-gates.rst``)
 - R25: the early termination script reads the SPEF before the SDC, with the same result as R23; the deep clip check at 512 slices on the RTL; the flat timing stop on the clock gate count seen to fail; all four sign-offs again with the new bench parameter (``R25-eco-order-deep-clip.rst``)
 - R26: the project's faults planted by sign-off at every level, the four-state check of the RAM enables, and ``make signoff`` at the release bars; no layout built again (``R26-faults-release.rst``)
-- R27: the start state check of RAM accesses and control outputs from all-zero and all-one starts, the stage of the classifier's mutant, and ``make signoff`` with its fault; no layout built again (``R27-start-state.rst``)
+- R27: the start state check of RAM accesses and control outputs from all-zero and all-one starts, on the RTL and the routed netlists, the stage of the classifier's mutant, and ``make signoff`` with its fault; no layout built again (``R27-start-state.rst``)

@@ -17,12 +17,14 @@ Both levels and the early ray termination ECO pass `signoff`, flat
 timing passes for the closed design and for the ECO assembly, and every
 target of the project's own scripts is met. `signoff/pending` lists
 nothing. The latest release run is R27's `make signoff` at commit
-191d06e, which ended in `SIGNOFF PASS vrc_pipe: 29 passed`, `SIGNOFF
+82de959, which ended in `SIGNOFF PASS vrc_pipe: 29 passed`, `SIGNOFF
 PASS vrc: 31 passed`, `SIGNOFF PASS vrc_pipe_eco: 30 passed` and
 `SIGNOFF PASS vrc_eco: 32 passed`, each at the release bars and with
 the figures of `runs/signoff.csv`. Every own check of that run passed:
-the targets, both flat timing runs, scan shift, the four-state, slot
-hold, deep clip and start state checks, and each fault that sign-off
+the targets, both flat timing reports (made at commit 191d06e, whose
+inputs the run found unchanged), scan shift, the four-state, slot
+hold, deep clip and start state checks (the last on the RTL and on
+both levels' routed netlists), and each fault that sign-off
 plants failed the check named for it. The run used the build folder
 that R22's `make signoff` built from an empty folder on a new machine
 (from commit 34c4e4c), whose layout pictures equalled R6's and R18's
@@ -69,8 +71,8 @@ its latest measured figure.
 | Hold at FF and SS, top | 0 | +6.4 ps at FF, +29.1 ps at SS | R18 sign-off | met |
 | Slew and clock slew, top | no pin over the limit | no pin over: worst slew 0.290 ns at SS (`repeat_buffer_10936/A`), clock slew 54.0 ps at TT (`beam_fy[36]`) | R18 sign-off | met |
 | Slew at partition input pins (own check; sign-off does not judge them) | 320 ps, the library's limit at a BUFx4 input | 0 of 1,944 pins over, worst 288.5 ps at `u_pipe5/beam_fx[1]` | `scripts/target_pin_slew.tcl`, R18 | met |
-| Flat timing, eight contexts | no negative slack | setup +21.1 ps at SS, hold +3.3 ps at FF; every boundary path keeps 153.2 ps of setup and 27.1 ps of hold; ring wrap and turn keep 369.2 ps of setup and 219.2 ps of hold at SS, 122.3 ps of hold at FF; the one set of partition budgets holds in every copy (+9.9 ps at worst, `u_pipe2` behind `pix_ready` at SS); shift hold +3.3 ps at FF with the registers behind the partitions' clock gates timed (since R24) | `make flat-timing` on R18's databases, func at SS, FF and TT, shift at SS and FF: FLAT PASS; latest in R27 at commit 191d06e, same figures | met |
-| Flat timing, early termination assembly | no negative slack | setup +21.1 ps at SS, hold +3.7 ps at FF (`u_pipe0` class table write data); boundary paths keep 153.9 ps of setup and 27.1 ps of hold; the one set of budgets holds in every copy (+8.9 ps at worst, behind `pix_ready` in `u_pipe2` at SS; +11.8 ps behind `cfg_term_threshold` at FF, which the change reads) | `make flat-timing-eco` on R23's ECO databases (commit d7830e1): FLAT PASS; latest in R27 at commit 191d06e, same figures | met |
+| Flat timing, eight contexts | no negative slack | setup +21.1 ps at SS, hold +3.3 ps at FF; every boundary path keeps 153.2 ps of setup and 27.1 ps of hold; ring wrap and turn keep 369.2 ps of setup and 219.2 ps of hold at SS, 122.3 ps of hold at FF; the one set of partition budgets holds in every copy (+9.9 ps at worst, `u_pipe2` behind `pix_ready` at SS); shift hold +3.3 ps at FF with the registers behind the partitions' clock gates timed (since R24) | `make flat-timing` on R18's databases, func at SS, FF and TT, shift at SS and FF: FLAT PASS; made again in R27 at commit 191d06e, same figures | met |
+| Flat timing, early termination assembly | no negative slack | setup +21.1 ps at SS, hold +3.7 ps at FF (`u_pipe0` class table write data); boundary paths keep 153.9 ps of setup and 27.1 ps of hold; the one set of budgets holds in every copy (+8.9 ps at worst, behind `pix_ready` in `u_pipe2` at SS; +11.8 ps behind `cfg_term_threshold` at FF, which the change reads) | `make flat-timing-eco` on R23's ECO databases (commit d7830e1): FLAT PASS; made again in R27 at commit 191d06e, same figures | met |
 | Clock skew, top against partition registers (DR6) | within 45 ps | -27.4 to +4.6 ps at SS, -1.5 to +9.0 ps at FF (flat) | `make flat-timing`, R18 | met |
 | Starting utilisation, with scan flops | 52% | 52.03% | `make targets-vrc_pipe`, R6 | met |
 | Channels and side margins | at most 12 um | 11.934 um within rows, 10.530 um between rows | `scripts/target_channels.tcl`, R18 | met |
@@ -79,19 +81,19 @@ its latest measured figure.
 | Top port registers and partitions against the top's mean arrival | within 45.5 ps | 40.4 ps at SS, 30.2 ps at FF, 33.7 ps at TT, each at a top register | `scripts/target_clock.tcl` (`make targets-vrc`), R18 | met |
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R18 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R18, `scripts/target_ir.tcl` | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record, on the frozen RTL, figures in `runs/signoff.csv` | first in R6 (commit f45b846); latest in R27 within `make signoff` at commit 191d06e, same figures | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with lock, faults and record, figures in `runs/signoff.csv` | first in R17 (commit d43226f), R18's layout since R18 (flow commit 76967cd); latest in R27 within `make signoff` at commit 191d06e, same figures | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record, on the frozen RTL, figures in `runs/signoff.csv` | first in R6 (commit f45b846); latest in R27 within `make signoff` at commit 82de959, same figures | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with lock, faults and record, figures in `runs/signoff.csv` | first in R17 (commit d43226f), R18's layout since R18 (flow commit 76967cd); latest in R27 within `make signoff` at commit 82de959, same figures | met |
 | Faults of the project, planted by sign-off | each fails a check of the project's own | 5 of 5 partition, 5 of 5 top, 2 of 2 at each early termination level: seven fail the slot hold, deep clip, four-state or start state check while the bench's eight runs pass them, and one (the open slot clock gate) fails slot hold and the bench | sign-off's `faults` check, R26 (commits 5bd05a3 and d3b98e5) and R27 (commit 191d06e, the stage 21 read flag) | met |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
 | Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off | met |
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off | met |
-| Slot register hold (own check) | held in every freeze | 11,562 freeze and 2,144 slot cycles (bubbles), 41,282 and 21,968 (backpressure), no change in a freeze; a copy with the slot enable stuck at 1 fails both runs | `make slot-hold`, R20 (commit e408135); same counts in R27 at commit 191d06e | met |
+| Slot register hold (own check) | held in every freeze | 11,562 freeze and 2,144 slot cycles (bubbles), 41,282 and 21,968 (backpressure), no change in a freeze; a copy with the slot enable stuck at 1 fails both runs | `make slot-hold`, R20 (commit e408135); same counts in R27 at commit 82de959 | met |
 | Clip slice 511 and 512 slices on the RTL (own check) | every pixel equal to the model's | 4,096 pixel beats equal in the workload, backpressure and bubble runs of a 512-slice, two-tile frame with clips up to 511; `slice_cycles` 529.00 at 512 slices; copies saturating the clip at 510, dropping slice 511 or clearing clip bit 8 of a refused init word fail it | `make deep-clip`, R25, commit d86128c, 79 s | met |
-| Voxel trip, partition stages (own check) | input register one cycle after the beam ports, resampler one cycle later, no load without a slot | all eight partitions, at least 2,144 slot cycles each (bubbles) and 21,968 (backpressure), no miss; the slot clock ticks exactly at the edges its gate's enable allows; copies with the resampler's or the input register's weights crossed, or with the slot clock gate always enabled, fail both runs at partition 0 | `make slot-hold`, R22; latest in R27 at commit 191d06e | met |
-| Start state of RAM accesses and control outputs (own check) | equal from any power-up state | 8 of 8 bench runs equal from an all-zero and an all-one start: 2,883,415 RAM accesses and 301,775 cycles of control outputs after reset; the same on the early termination RTL; copies with the classifier's read flag unreset at stage 21 or 24 fail at the class tables of all eight partitions, one with the partition's `tile_init_ready` unreset at the control outputs | `make start-state` and `make start-state-eco` within `make signoff`, R27, commit 191d06e | met |
-| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists; the same on the early termination partition, alone and in the top, with chain 2 at 886 flops; with the frozen chain file in its place the changed partition fails at chain 2 | `make scan-shift` and `make scan-shift-eco`, first in R15 and R23; latest in R27 at commit 191d06e | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | `make handoff`: both designs' views (each timing view written in a session of its own), the early termination databases and views, both flat timing reports, the change list and a `SOURCE` file naming the commit, 52 files with checksums | R27 at commit 191d06e, `runs/R27-handoff.sha256`; views unchanged since R20 | written; both levels pass sign-off and the project's own targets |
-| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 30 checks: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 32 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir) | built in R23 at commit d7830e1 and again byte for byte in R25 (commit bcacff1); latest sign-off in R27 within `make signoff` at commit 191d06e, same figures | met |
+| Voxel trip, partition stages (own check) | input register one cycle after the beam ports, resampler one cycle later, no load without a slot | all eight partitions, at least 2,144 slot cycles each (bubbles) and 21,968 (backpressure), no miss; the slot clock ticks exactly at the edges its gate's enable allows; copies with the resampler's or the input register's weights crossed, or with the slot clock gate always enabled, fail both runs at partition 0 | `make slot-hold`, R22; latest in R27 at commit 82de959 | met |
+| Start state of RAM accesses and control outputs (own check) | equal from any power-up state | 8 of 8 bench runs equal from an all-zero and an all-one start: 2,883,415 RAM accesses and 301,775 cycles of control outputs after reset, on the RTL and on both levels' routed netlists, whose accesses and outputs equal the RTL's; the same with the early termination partition and RTL; copies with the classifier's read flag unreset at stage 21 or 24 fail at the class tables of all eight partitions, one with the partition's `tile_init_ready` unreset at the control outputs, and an RTL copy with an extra class table read fails against the netlists | `make start-state-gates` and `make start-state-gates-eco` within `make signoff`, R27, commit 82de959; `make start-state` in CI | met |
+| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists; the same on the early termination partition, alone and in the top, with chain 2 at 886 flops; with the frozen chain file in its place the changed partition fails at chain 2 | `make scan-shift` and `make scan-shift-eco`, first in R15 and R23; latest in R27 at commit 82de959 | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | `make handoff`: both designs' views (each timing view written in a session of its own), the early termination databases and views, both flat timing reports, the change list and a `SOURCE` file naming the commit, 52 files with checksums | R27 at commit 82de959, `runs/R27-handoff.sha256`; views unchanged since R20 | written; both levels pass sign-off and the project's own targets |
+| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 30 checks: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 32 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir) | built in R23 at commit d7830e1 and again byte for byte in R25 (commit bcacff1); latest sign-off in R27 within `make signoff` at commit 82de959, same figures | met |
 
 Figures before routing are estimates: the wires are not routed, and the
 SRAM views are typical only (derated 10%). The routed figures of R6, R10 and R15 to R18
@@ -109,7 +111,7 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - Three top-level mutants survive the bench (the draw at commit 86fcf50 left the two beam-register mutants, 111 and 112, and did not draw the third). Two let the top's `beam_row` and `beam_voxel` registers load in cycles without a slot; the partitions read those fields only through registers clocked by the slot clock, which ticks only after a slot, so no port shows a difference outside reset. `make slot-hold` (R20) catches both in its own bench, which reads the slot register by name, but sign-off's mutant builds flatten the design and lose those names, so that bench cannot join them as an extra bench and the two stay survivors there. Since R26 sign-off's `faults` check plants the same fault and sees `make slot-hold` fail it. One moves a reset write in the classifier's composite-flag delay line, which leaves one stage unreset through a core reset; its stale bit can only cause one extra table read for a sample that is never composited. In the draw of every `make signoff` since R26 it is mutant 29, which leaves stage 21 of `u_pipe3` unreset: the top's sign-off sets it aside as RAM accesses that no output uses, and the early termination top's lists it as a survivor. Since R26 the four-state check catches the last stage left unreset, whose flag drives the class table's chip enable; since R27 `make start-state` catches stage 21 left unreset in every partition, which the four-state check passes, and sign-off plants both faults. The mutants check itself still runs the bench alone.
 - The backpressure run kills the pixel-queue-count mutant only in partitions 4 to 7, with 21 beats of the first tile left untaken. Stopping at 23 would catch it everywhere but relies on the gather holding three beats, which no document states.
 - Slice 511 and clips above 255 reach the RTL only in `make deep-clip` (R25), which runs outside sign-off's bench, so sign-off's mutants are not drawn against it. R25 found that the bench's eight runs, whose clips stay below 256, pass an RTL copy that clears clip bit 8 of a refused init word shown again; the deep backpressure and bubble runs fail it. The deep case shows beat misalignment only weakly (0 to 4 pixels changed in the model by a beat shifted one column), so the bench's own bubble run stays the test of beat alignment. The early termination partition's sign-off survivor, bit 5 of the compositor's sample index held at 0, is of the same kind: `make deep-clip-eco` runs the deep frame on the changed RTL, and a copy with that fault fails it, but sign-off still lists the mutant as a survivor. Since R26 sign-off plants the clip faults and that index fault as `[[fault]]` entries and sees the deep clip checks fail them, so the deep frame is judged in every sign-off, though still not by the mutants check.
-- The four-state check finds only lost resets that leave a control output or a RAM's chip or write enable unknown, with no voxel sent after the reset. `make start-state` (R27) covers traffic after reset, but only in the bench's eight runs and only at the RAM accesses (enable, write and address) and the compared control outputs (each partition's `tile_init_ready`, `tile_busy` and `pix_valid`, the top's `vox_in_ready`, `depth_in_ready`, `pix_out_valid` and bit 7 of `reg_out`); a lost reset that changes only data, or that those runs never expose, is not seen, and it runs on the RTL only.
+- The four-state check finds only lost resets that leave a control output or a RAM's chip or write enable unknown, with no voxel sent after the reset. `make start-state` (R27) covers traffic after reset, but only in the bench's eight runs and only at the RAM accesses (enable, write and address) and the compared control outputs (each partition's `tile_init_ready`, `tile_busy` and `pix_valid`, the top's `vox_in_ready`, `depth_in_ready`, `pix_out_valid` and bit 7 of `reg_out`); a lost reset that changes only data, or that those runs never expose, is not seen, and it needs the bench's hierarchical names of the partitions' control ports and RAM instances, which both levels' netlists keep.
 - The flow's SDC gives paths from `scan_en`, `test_mode` and the reset pin's test bypass eleven core periods, and cuts the test controls into the ring domain; this rests on the tester changing them only at the shift period. Sign-off's mode files hold them by case analysis instead.
 - `scan_en` is buffered as a chain of about 23 buffers in series, not a tree.
 - The partition's clock insertion delay is 206 ps at SS (R6), against the first estimate of 85 ps.
@@ -172,6 +174,7 @@ levels.
 | `make deep-clip` | a 512-slice, two-tile frame with clips up to slice 511, written from the model, through the bench's workload, backpressure and bubble runs on the RTL in Verilator |
 | `make deep-clip-eco` | the same on the early termination RTL, with `TERM` at zero |
 | `make start-state`, `make start-state-eco` | the bench's eight runs from an all-zero and an all-one start on the RTL in Verilator, with every RAM access and the control outputs after reset compared; the second on the early termination RTL |
+| `make start-state-gates`, `make start-state-gates-eco` | the same runs on the RTL and on both levels' routed netlists, which must also equal the RTL's accesses and outputs; the second with the early termination partition and RTL |
 | `make eco-bench` | the testbench on the RTL with the early termination patch applied to a copy, with the change's own cases |
 | `make eco-vrc_pipe` | the early termination change merged into a copy of the routed partition, with its fill, GDS, SPEF and views, in `build/eco/vrc_pipe` |
 | `make eco-vrc` | the top reassembled with the ECO partition, in `build/eco/vrc` |
@@ -196,4 +199,4 @@ writes the deep clip case, which is not committed.
 | `doc/` | specification, interface, budgets, integration notes and the review table |
 | `runs/` | run table and records |
 | `scripts/` | the floorplan check, the target scripts, flat timing and the layout picture |
-| `tests/` | the faults that sign-off plants (`tests/faults/`), the four-state reset check, the scan shift check, the slot register hold check, the deep clip check, the start state check and the route violation count's test |
+| `tests/` | the faults that sign-off plants (`tests/faults/`), the four-state reset check, the scan shift check, the slot register hold check, the deep clip check, the start state check, the kit cell models for netlist simulation (`tests/common/`) and the route violation count's test |
