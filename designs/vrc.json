@@ -15,7 +15,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=bubbles", "+test=backpressure", "+test=core_reset",
-                 "+test=ring_reset", "+test=registers", "+test=edges", "+test=stress"]
+                 "+test=ring_reset", "+test=registers", "+test=ring_chain", "+test=edges", "+test=stress"]
   },
   "spec": "doc/specification.rst",
   "model": "model/vrc_model.py",

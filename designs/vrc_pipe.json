@@ -14,7 +14,7 @@
     "instance": "dut.u_pipe0",
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=bubbles", "+test=backpressure", "+test=core_reset",
-                 "+test=ring_reset", "+test=registers", "+test=edges", "+test=stress"]
+                 "+test=ring_reset", "+test=registers", "+test=ring_chain", "+test=edges", "+test=stress"]
   },
   "spec": "doc/specification.rst",
   "model": "model/vrc_model.py",

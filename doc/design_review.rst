@@ -212,4 +212,5 @@ The findings, their fixes and their coverage are listed in the table below.
        sides of the crossing are idle after either reset (Ports and
        Registers 3).
      - ``core_reset``, ``ring_reset`` (an access in the first cycle after
-       each reset ends), ``registers``
+       each reset ends, and reads with a core reset in mid-access),
+       ``registers``, ``ring_chain`` (a second node in front of the block)

@@ -103,7 +103,7 @@ reason = "the ring reset pin enters the ring domain through its two-stage synchr
 [[crossing]]
 scheme = "qualified"
 from   = ["read_data"]
-reason = "the core holds the read data from its acknowledge until the request falls, and the ring node loads it only after its synchronizer has seen the acknowledge"
+reason = "the read data has no reset, so the core holds it from its acknowledge until the request falls, through a core reset too, and the ring node loads it only after its synchronizer has seen the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
@@ -116,7 +116,7 @@ workload = "test=workload"
 from_ns  = "frame_start_ns"
 to_ns    = "frame_end_ns"
 
-# Faults that the bench's eight runs pass, each caught by a check of the
+# Faults that the bench's nine runs pass, each caught by a check of the
 # project's own. Sign-off's mutant builds flatten the design, which the
 # slot hold bench cannot read, the bench's clips stay below 256, and an
 # unreset read flag shows only at a RAM enable, inside the delay line

@@ -115,7 +115,7 @@ reason = "the ring reset pin enters the ring domain through its two-stage synchr
 [[crossing]]
 scheme = "qualified"
 from   = ["read_data"]
-reason = "the core holds the read data from its acknowledge until the request falls, and the ring node loads it only after its synchronizer has seen the acknowledge"
+reason = "the read data has no reset, so the core holds it from its acknowledge until the request falls, through a core reset too, and the ring node loads it only after its synchronizer has seen the acknowledge"
 
 [[crossing]]
 scheme = "qualified"

@@ -52,7 +52,7 @@ what   = "unread_input"
 names  = ["cfg_term_threshold", "test_mode"]
 reason = "cfg_term_threshold is the reserved early-termination field, wired now so that the change needs no new pin; the partition's resets come from the top, whose synchronizers take the test_mode bypass"
 
-# Faults caught by checks of the project's own. The bench's eight runs
+# Faults caught by checks of the project's own. The bench's nine runs
 # pass the compositor faults, since their clips stay below 256, and the
 # unreset read flags, which only a RAM enable shows. The open slot clock
 # gate is the slot hold check's own bad input, which the bench fails too.

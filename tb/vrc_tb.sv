@@ -98,6 +98,13 @@ module vrc_tb #(
   localparam real REG_DRIVE_NS  = 0.8;
   localparam real REG_ACTION_NS = 0.4;
 
+  // Core reset in mid-read, at 25 points 0.5 ns apart from the edge that
+  // raises the request
+  localparam int          MID_READ_POINTS  = 25;
+  localparam real         MID_READ_STEP_NS = 0.5;
+  localparam int          MID_READ_CYCLES  = 12;
+  localparam logic [31:0] MID_READ_VALUE   = 32'h1234_5678;
+
   real period_ns = 0.0;
   real high_ns;
   real drive_ns;
@@ -143,6 +150,8 @@ module vrc_tb #(
   logic [63:0]  pix_out_data;
   logic [7:0]   reg_in;
   logic [7:0]   reg_out;
+  logic [7:0]   master_out;
+  logic [7:0]   node_out;
   logic         scan_en;
   logic         test_mode;
   logic [35:0]  scan_in;
@@ -156,6 +165,11 @@ module vrc_tb #(
   int pixel_errors;
   int ring_accesses;
   int ring_errors;
+  int ring_nodes;
+  int node_accesses;
+
+  // model node ahead of the block in ring_chain
+  assign reg_in = ring_nodes > 1 ? node_out : master_out;
 
   vrc dut (
     .clk            (clk),
@@ -222,10 +236,19 @@ module vrc_tb #(
     .reg_clk        (reg_clk),
     .reg_rst_n      (reg_rst_n),
     .drive_delay_ns (REG_DRIVE_NS),
-    .reg_in         (reg_in),
+    .nodes          (ring_nodes),
+    .reg_in         (master_out),
     .reg_out        (reg_out),
     .accesses       (ring_accesses),
     .errors         (ring_errors)
+  );
+
+  vrc_tb_ring_node u_ring_node (
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .reg_in         (master_out),
+    .reg_out        (node_out),
+    .accesses       (node_accesses)
   );
 
   // ------------------------------------------------------------------
@@ -245,6 +268,9 @@ module vrc_tb #(
   logic        idle_check;
   logic        dropped_expected;
   logic [31:0] shadow [0:255];
+  logic [4:0]  block_hops;
+  logic [31:0] node_shadow [0:255];
+  int          node_accesses_sent;
 
   int          register_count;
   int          voxel_beats;
@@ -489,7 +515,7 @@ module vrc_tb #(
   task automatic ring_write(input logic [7:0] address, input logic [31:0] value);
     logic [31:0] read_data;
     logic [7:0]  status;
-    u_ring.access(OP_WRITE, 5'd0, address, value, read_data, status);
+    u_ring.access(OP_WRITE, block_hops, address, value, read_data, status);
     if (status != DONE || read_data != 32'h0)
       fail($sformatf("write of %08h to register %02h answered status %02h, data %08h; expected %02h, 0",
                      value, address, status, read_data, DONE));
@@ -499,7 +525,7 @@ module vrc_tb #(
 
   task automatic ring_read(input logic [7:0] address, output logic [31:0] value);
     logic [7:0] status;
-    u_ring.access(OP_READ, 5'd0, address, 32'h0, value, status);
+    u_ring.access(OP_READ, block_hops, address, 32'h0, value, status);
     if (status != DONE)
       fail($sformatf("read of register %02h answered status %02h, expected %02h", address, status, DONE));
   endtask
@@ -564,7 +590,7 @@ module vrc_tb #(
 
     reads = 0;
     do begin
-      u_ring.access(OP_READ, 5'd0, ADDRESS_STATUS, 32'h0, value, status);
+      u_ring.access(OP_READ, block_hops, ADDRESS_STATUS, 32'h0, value, status);
       reads++;
     end while ((status != DONE || value[0]) && reads < 40);
     if (value[0])
@@ -593,7 +619,7 @@ module vrc_tb #(
     reads         = 0;
     do begin
       sent_after_end = pixels_received >= pixel_beats;
-      u_ring.access(OP_READ, 5'd0, ADDRESS_STATUS, 32'h0, value, status);
+      u_ring.access(OP_READ, block_hops, ADDRESS_STATUS, 32'h0, value, status);
       beats_left = pixels_received < pixel_beats;
       reads++;
       if (status != DONE)
@@ -759,6 +785,8 @@ module vrc_tb #(
     logic [7:0]  status;
     int          first;
     int          timed_out_count;
+    int          done_count;
+    real         offset_ns;
 
     configure();
     start_frame(STEADY, STEADY, STEADY, 1'b1);
@@ -835,6 +863,38 @@ module vrc_tb #(
     end
     if (timed_out_count == 0)
       fail("no ring request stood across the release of a core reset");
+
+    // A reset that clears the acknowledge while the node's synchronizer
+    // still shows it must leave the read's data in place, so every read
+    // answers done with its value or times out with zero data.
+    step = "core reset in mid-read";
+    done_count      = 0;
+    timed_out_count = 0;
+    for (int point = 0; point < MID_READ_POINTS; point++) begin
+      offset_ns = MID_READ_STEP_NS * point;
+      ring_write(ADDRESS_DEPTH, MID_READ_VALUE);
+      u_ring.send_access(OP_READ, 5'd0, ADDRESS_DEPTH, 32'h0, first);
+      u_ring.wait_sent(first + 5);
+      @(posedge reg_clk);
+      #(offset_ns);
+      rst_n = 1'b0;
+      core_cycles(MID_READ_CYCLES);
+      rst_n = 1'b1;
+      u_ring.collect(first, value, status);
+      forget_frame();
+      if (status == DONE && value == MID_READ_VALUE)
+        done_count++;
+      else if (status == TIMED_OUT && value == 32'h0)
+        timed_out_count++;
+      else
+        fail($sformatf("read with a core reset %0.1f ns after its request answered status %02h, data %08h; expected %02h, %08h or %02h, 0",
+                       offset_ns, status, value, DONE, MID_READ_VALUE, TIMED_OUT));
+    end
+    $display("note: reads with a core reset in mid-access answered %0d done, %0d timed out", done_count,
+             timed_out_count);
+    if (done_count == 0 || timed_out_count == 0)
+      fail("the core resets in mid-read did not give both done and timed out");
+    expect_registers();
 
     step = "frame after the resets";
     configure();
@@ -1006,6 +1066,105 @@ module vrc_tb #(
     expect_registers();
   endtask
 
+  // Access addressed to the model node, at hops 0
+  task automatic node_write(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] read_data;
+    logic [7:0]  status;
+    u_ring.access(OP_WRITE, 5'd0, address, value, read_data, status);
+    node_accesses_sent++;
+    if (status != DONE || read_data != 32'h0)
+      fail($sformatf("write of %08h to word %02h of the model node answered status %02h, data %08h; expected %02h, 0",
+                     value, address, status, read_data, DONE));
+    node_shadow[address] = value;
+  endtask
+
+  task automatic node_expect(input logic [7:0] address);
+    logic [31:0] value;
+    logic [7:0]  status;
+    u_ring.access(OP_READ, 5'd0, address, 32'h0, value, status);
+    node_accesses_sent++;
+    if (status != DONE || value != node_shadow[address])
+      fail($sformatf("word %02h of the model node reads %08h with status %02h; expected %08h, %02h",
+                     address, value, status, node_shadow[address], DONE));
+  endtask
+
+  // Ring of the master, the model node and the block. Every header comes
+  // back with hops less two, and the registers of each node see only the
+  // packets addressed to it.
+  task automatic run_ring_chain();
+    logic [31:0] value;
+    logic [7:0]  status;
+    logic [4:0]  beyond [3];
+    logic [7:0]  packet [13];
+
+    for (int i = 0; i < 256; i++)
+      node_shadow[i] = u_ring_node.reset_word(i);
+    node_accesses_sent = 0;
+
+    step = "block at hops 1";
+    expect_registers();
+
+    step = "reads addressed to the model node";
+    for (int address = ADDRESS_CONTROL; address <= ADDRESS_TABLE_DATA; address++)
+      node_expect(8'(address));
+
+    // a start and the complement of every register
+    step = "writes addressed to the model node";
+    node_write(ADDRESS_SHEAR, shadow[ADDRESS_SHEAR] ^ 32'h0000_7E81);
+    expect_register(ADDRESS_SHEAR);
+    for (int address = ADDRESS_CONTROL; address <= ADDRESS_TABLE_DATA; address++)
+      node_write(8'(address), ~read_expected(8'(address)));
+    expect_registers();
+    for (int address = ADDRESS_CONTROL; address <= ADDRESS_TABLE_DATA; address++)
+      node_expect(8'(address));
+
+    step = "accesses addressed to the block";
+    ring_write(ADDRESS_SHEAR, 32'h0000_2468);
+    expect_register(ADDRESS_SHEAR);
+    for (int address = ADDRESS_VOLUME; address <= ADDRESS_TABLE_INDEX; address++)
+      ring_write(8'(address), 32'hA5C3_5A3C ^ 32'(address));
+    expect_registers();
+    for (int address = ADDRESS_CONTROL; address <= ADDRESS_TABLE_DATA; address++)
+      node_expect(8'(address));
+
+    step = "packets for nodes behind the block";
+    beyond = '{5'd2, 5'd5, 5'd31};
+    foreach (beyond[i]) begin
+      u_ring.access(OP_WRITE, beyond[i], ADDRESS_SHEAR, 32'h0000_FFFF, value, status);
+      if (status != 8'h00 || value != 32'h0)
+        fail($sformatf("write at hops %0d answered status %02h, data %08h; expected 00, 0", beyond[i], status, value));
+      u_ring.access(OP_READ, beyond[i], ADDRESS_SHEAR, 32'h0, value, status);
+      if (status != 8'h00 || value != 32'h0)
+        fail($sformatf("read at hops %0d answered status %02h, data %08h; expected 00, 0", beyond[i], status, value));
+    end
+    packet = '{{1'b1, OP_WRITE, 5'd2}, ADDRESS_SHEAR, 8'h21, 8'h43, 8'h00, 8'h00,
+               8'h9C, 8'h81, 8'h7F, 8'h00, 8'hFF, 8'h5A, 8'hA5};
+    u_ring.forward(packet);
+    packet[0] = {1'b1, OP_READ, 5'd3};
+    u_ring.forward(packet);
+    expect_registers();
+    node_expect(ADDRESS_SHEAR);
+
+    step = "ops 0 and 3 at both nodes";
+    for (int hops = 0; hops < 2; hops++) begin
+      u_ring.access(2'd0, 5'(hops), ADDRESS_SHEAR, 32'h0000_4321, value, status);
+      if (status != NOT_PERFORMED || value != 32'h0)
+        fail($sformatf("op 0 at hops %0d answered status %02h, data %08h; expected %02h, 0", hops, status, value,
+                       NOT_PERFORMED));
+      u_ring.access(2'd3, 5'(hops), ADDRESS_SHEAR, 32'h0000_4321, value, status);
+      if (status != NOT_PERFORMED || value != 32'h0)
+        fail($sformatf("op 3 at hops %0d answered status %02h, data %08h; expected %02h, 0", hops, status, value,
+                       NOT_PERFORMED));
+    end
+    expect_registers();
+    node_expect(ADDRESS_SHEAR);
+
+    if (node_accesses != node_accesses_sent)
+      fail($sformatf("the model node performed %0d accesses, %0d were addressed to it", node_accesses,
+                     node_accesses_sent));
+    $display("note: %0d accesses performed by the model node", node_accesses);
+  endtask
+
   // ------------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------------
@@ -1029,6 +1188,9 @@ module vrc_tb #(
     frame_running      = 1'b0;
     idle_check         = 1'b0;
     dropped_expected   = 1'b0;
+    ring_nodes         = 1;
+    block_hops         = 5'd0;
+    node_accesses_sent = 0;
     register_count     = 0;
     voxel_beats        = 0;
     depth_beats        = 0;
@@ -1062,6 +1224,7 @@ module vrc_tb #(
       "core_reset":   cycle_limit = 100000;
       "ring_reset":   cycle_limit = 60000;
       "registers":    cycle_limit = 80000;
+      "ring_chain":   cycle_limit = 12000;
       "edges":        cycle_limit = 60000;
       "stress":       cycle_limit = 200000;
       default: begin
@@ -1069,6 +1232,11 @@ module vrc_tb #(
         $finish;
       end
     endcase
+
+    if (test == "ring_chain") begin
+      ring_nodes = 2;
+      block_hops = 5'd1;
+    end
 
     // limit for a longer case
     void'($value$plusargs("cycle_limit=%d", cycle_limit));
@@ -1083,6 +1251,7 @@ module vrc_tb #(
       "core_reset":   run_core_reset();
       "ring_reset":   run_ring_reset();
       "registers":    run_registers();
+      "ring_chain":   run_ring_chain();
       "edges":        run_edges();
       "stress":       run_stress();
       default:        ;

@@ -6,6 +6,7 @@ module vrc_tb_ring_master (
   input  logic       reg_clk,
   input  logic       reg_rst_n,
   input  real        drive_delay_ns,
+  input  int         nodes,
   output logic [7:0] reg_in,
   input  logic [7:0] reg_out,
   output int         accesses,
@@ -24,9 +25,9 @@ module vrc_tb_ring_master (
 
   localparam int SHOWN = 8;
 
-  // The node registers reg_in and drives reg_out from a register, so a
-  // byte driven in cycle c is on reg_out in cycle c + 2.
-  localparam int LATENCY = 2;
+  // Each node registers its input and drives its output from a register,
+  // so a byte driven in cycle c is back in cycle c + 2 per node.
+  localparam int NODE_LATENCY = 2;
 
   // The node's reset synchronizer holds it in reset for two cycles after
   // reg_rst_n rises, so those bytes are lost. The next two may meet one
@@ -62,6 +63,10 @@ module vrc_tb_ring_master (
 
   function automatic logic [7:0] idle_byte(input int at);
     return 8'((at * 37 + 11) % 128);
+  endfunction
+
+  function automatic int latency();
+    return NODE_LATENCY * nodes;
   endfunction
 
   // ------------------------------------------------------------------
@@ -116,13 +121,15 @@ module vrc_tb_ring_master (
     logic [7:0] wanted;
     int         kind;
     logic       wrong;
+    int         lag;
 
+    lag             = latency();
     returned[cycle] = reg_out;
     received_cycle  = cycle;
-    if (sent_kind.exists(cycle - LATENCY)) begin
-      sent   = sent_value[cycle - LATENCY];
-      kind   = sent_kind[cycle - LATENCY];
-      wanted = kind == FEWER ? {sent[7:5], sent[4:0] - 5'd1} : sent;
+    if (sent_kind.exists(cycle - lag)) begin
+      sent   = sent_value[cycle - lag];
+      kind   = sent_kind[cycle - lag];
+      wanted = kind == FEWER ? {sent[7:5], sent[4:0] - 5'(nodes)} : sent;
       wrong  = 1'b0;
       if (kind == SAME || kind == FEWER)
         wrong = reg_out != wanted;
@@ -131,9 +138,9 @@ module vrc_tb_ring_master (
       if (wrong) begin
         if (errors < SHOWN)
           $display("error: reg_out in ring cycle %0d is %02h, expected %02h (bytes sent %0d, %0d and %0d cycles before: %02h %02h %02h)",
-                   cycle, reg_out, wanted, LATENCY - 1, LATENCY, LATENCY + 1,
-                   sent_value.exists(cycle - LATENCY + 1) ? sent_value[cycle - LATENCY + 1] : 8'h00, sent,
-                   sent_value.exists(cycle - LATENCY - 1) ? sent_value[cycle - LATENCY - 1] : 8'h00);
+                   cycle, reg_out, wanted, lag - 1, lag, lag + 1,
+                   sent_value.exists(cycle - lag + 1) ? sent_value[cycle - lag + 1] : 8'h00, sent,
+                   sent_value.exists(cycle - lag - 1) ? sent_value[cycle - lag - 1] : 8'h00);
         errors++;
       end
     end
@@ -148,29 +155,33 @@ module vrc_tb_ring_master (
     forever begin
       @(negedge reg_clk);
       #(drive_delay_ns / 4.0);
-      if (popped > number && received_cycle >= sent_cycle[number] + LATENCY)
+      if (popped > number && received_cycle >= sent_cycle[number] + latency())
         break;
     end
   endtask
 
   function automatic logic [7:0] answer(input int number);
-    return returned[sent_cycle[number] + LATENCY];
+    return returned[sent_cycle[number] + latency()];
   endfunction
 
-  // One packet and the idle byte behind it. An addressed packet comes back
-  // with bytes 8 to 12 answered, any other with hops less one.
+  // One packet and the idle byte behind it. Every node decrements the hop
+  // count, the addressed one included, so the header comes back with hops
+  // less the number of nodes, wrapping. A packet for a node of the ring
+  // comes back with bytes 8 to 12 answered, any other unchanged.
   task automatic send_access(input logic [1:0] op, input logic [4:0] hops, input logic [7:0] address,
                              input logic [31:0] write_data, output int first);
     logic [7:0] packet [13];
+    logic       taken;
 
     packet = '{{1'b1, op, hops}, address, write_data[7:0], write_data[15:8], write_data[23:16],
                write_data[31:24], 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
-    first = pushed;
+    taken  = int'(hops) < nodes;
+    first  = pushed;
     for (int i = 0; i < 13; i++) begin
-      if (hops != 5'd0)
-        push(packet[i], i == 0 ? FEWER : SAME);
+      if (i == 0)
+        push(packet[i], FEWER);
       else
-        push(packet[i], i >= 8 ? ANSWER : SAME);
+        push(packet[i], taken && i >= 8 ? ANSWER : SAME);
     end
     push(8'h00, SAME);
   endtask
@@ -190,7 +201,7 @@ module vrc_tb_ring_master (
     collect(first, read_data, status);
   endtask
 
-  // Packet for a node further along
+  // Packet for a node beyond the ring's last
   task automatic forward(input logic [7:0] packet [13]);
     int first;
     first = pushed;

@@ -224,7 +224,10 @@ module vrc_register_file (
   // ------------------------------------------------------------------
 
   // Held from the access until the next one, so it is stable while the
-  // acknowledge stands
+  // acknowledge stands. It has no reset: the ring node reads it only
+  // under the acknowledge, which its synchronizer may still show for two
+  // reg_clk cycles after a core reset has cleared the acknowledge, so a
+  // read taken before the reset still answers with its value.
   logic [31:0] register_value;
 
   always_comb begin
@@ -243,9 +246,7 @@ module vrc_register_file (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_data <= '0;
-    end else if (read_access) begin
+    if (read_access) begin
       read_data <= register_value;
     end
   end

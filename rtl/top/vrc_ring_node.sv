@@ -176,8 +176,11 @@ module vrc_ring_node (
       answer = answer_data;
     end
 
+    // Every node decrements the hop count of each header it passes on,
+    // 0 wrapping to 31, so that no later node of a ring of up to 32
+    // nodes sees a count of zero for a packet that one node has taken.
     out_next = in_byte;
-    if (is_header & (in_byte[4:0] != 5'd0)) begin
+    if (is_header) begin
       out_next = {in_byte[7:5], in_byte[4:0] - 5'd1};
     end
     if (access_byte) begin

@@ -17,7 +17,7 @@ work=${START_STATE_WORK:-build/start_state}
 build_limit=1800
 run_limit=900
 parallel_runs=4
-tests=(workload bubbles backpressure core_reset ring_reset registers edges stress)
+tests=(workload bubbles backpressure core_reset ring_reset registers ring_chain edges stress)
 period_ns=0.909
 rams_expected=40
 
