@@ -62,7 +62,7 @@ buffers. The tail is the partition's latency bound of 56 slots plus one row
 of eight. The turnaround then drains the 4,096 pixels of the tile at two a
 cycle (2,048 cycles) and needs a few more cycles to start and to empty. Its
 init writes follow the drain, and the next tile's depths arrive at four a
-beat, twice the drain rate, so the drain sets the pace. The table gives the
+beat every other cycle, the drain rate. The table gives the
 cycles of one tile at N = 512 with a voxel source that never stalls.
 
 =========================================  ==============
@@ -77,8 +77,9 @@ Frame, 64 tiles                            about 17.50 M
 Frame rate at 1.1 GHz                      62.8 frames/s
 =========================================  ==============
 
-A frame also begins with one turnaround that only initialises, about 1,024
-cycles at four depths a beat, which changes the rate by less than 0.01%.
+A frame also begins with one turnaround that only initialises, about 2,060
+cycles at one depth beat every other cycle, which changes the frame rate by
+about 0.01%.
 
 2.3 Throughput bound
 --------------------

@@ -55,9 +55,10 @@ The block has its own tree behind the pin, and its Liberty view gives the
 insertion delay at each corner for the chip's tree to balance against. The
 block is timed with 27 ps of setup uncertainty and 8 ps of hold
 uncertainty, and jitter and chip-level skew at the pin must fit within
-them. ``reg_clk`` may have any phase and frequency offset against ``clk``,
-because every path between the domains passes the block's own
-synchronizers. In ``shift`` both clocks should come from the same tester
+them. ``reg_clk`` may have any phase against ``clk`` and any period of 4 ns or
+more, because every path between the domains passes the block's own
+synchronizers and the acknowledge must arrive within two ``reg_clk``
+periods (Budgets 7). In ``shift`` both clocks should come from the same tester
 clock.
 
 2.2 Resets
@@ -144,7 +145,9 @@ order of Specification 2.2 to 2.5. Its duties are these:
   registers. The block does not export them.
 
 At one beat a cycle the stream carries 16 bytes at 1.1 GHz, or 17.6 GB/s.
-The block takes a beat in every cycle of a slice and holds
+The block takes a beat in every cycle of a slice pass, except that while
+the source withholds the tile's last beat, ``vox_in_ready`` is high only in
+every other cycle, so that beat can wait one cycle. It holds
 ``vox_in_ready`` low through the flush, the tail and the turnaround of each
 tile, about 2,640 cycles. The controller's stalls may average 24 cycles a
 slice before ``slice_cycles`` reaches its bound of 553 (Budgets 2.3).
@@ -182,10 +185,12 @@ comes from the previous node or the master, and ``reg_out`` goes to the
 next. A byte on ``reg_in`` leaves on ``reg_out`` two ``reg_clk`` cycles later,
 so each node adds two cycles to the ring. A packet is 13 bytes and begins
 with a header byte with bit 7 set, which holds the op (1 read, 2 write) and
-a 5-bit hop count. A node that receives a count other than zero forwards
-the packet with the count less one, and the node that receives zero
-performs the access. The master therefore sets the count to the number of
-nodes between itself and this block. The answer travels in the same
+a 5-bit hop count. Every node decrements the hop count of each header it
+passes on, 0 wrapping to 31, so that no later node of a ring of up to 32
+nodes sees a count of zero for a packet that one node has taken. The node
+that receives zero performs the access. The master therefore sets the count
+to the number of nodes between itself and this block, and a ring holds at
+most 32 nodes. The answer travels in the same
 packet, read data in bytes 8 to 11 and status in byte 12 (Ports and
 Registers 3.1), and the master reads it when the packet has come round.
 Bytes with bit 7 clear between packets are idle, and the master leaves at
@@ -272,8 +277,14 @@ Constraints     ``NAME.sdc``, ``NAME.func.sdc``,         flow constraints, then
 The slow corner is SS at 0.63 V and 100 C, and the fast corner is FF. Each
 Liberty view is written in a session that holds its corner alone, so no
 view takes another corner's clock-to-output. Each mode file sets its
-periods and test level and then reads ``NAME.sdc``, which holds
-``scan_en`` and ``test_mode`` at that level by case analysis.
+periods and test level ahead of the constraints of ``NAME.sdc``, which hold
+``scan_en`` and ``test_mode`` at that level by case analysis. Every file
+stands alone and reads no other file, so it loads from any folder in
+OpenROAD or OpenSTA. The port budgets count from the clock arrival at a
+named register, the one nearest the mean arrival at the slow and fast
+corners of the routed block, and the clocks are propagated. ``make views``
+reads each file again from its package folder and requires exactly the
+constraints that the flow's own file gives on the routed block.
 
 ``make handoff`` collects the package for chip integration under
 ``build/handoff/``, listed with checksums in ``MANIFEST.sha256``. Its

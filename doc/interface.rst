@@ -296,10 +296,12 @@ drives idle bytes.
    * - 12
      - status
 
-A node that receives a header with ``hops`` not zero forwards the packet
-with ``hops`` less one and leaves the rest alone. The node that receives
-``hops`` equal to zero is addressed: it forwards the header unchanged, and
-replaces bytes 8 to 12 with its read data (zero for a write or a failed
+Every node decrements the hop count of each header it passes on, 0 wrapping
+to 31, so that no later node of a ring of up to 32 nodes sees a count of zero
+for a packet that one node has taken. A node that receives a header with
+``hops`` not zero forwards the packet with ``hops`` less one and leaves the
+rest alone. The node that receives ``hops`` equal to zero is addressed: it
+forwards the header with ``hops`` 31, and replaces bytes 8 to 12 with its read data (zero for a write or a failed
 access) and its status. The master sends zero in bytes 8 to 12. A packet with
 op 0 or 3 is an ordinary packet: its hops are decremented on the way, and the
 addressed node performs nothing and answers zero data with status *not
@@ -326,6 +328,8 @@ An addressed access that can be performed raises a request level toward the
 core domain on the edge at which byte 5 arrives, with the address, op and
 write data held stable. The core performs the access once on the request's
 rising edge and raises an acknowledge level with the read data held stable.
+The read data has no reset, so a core reset that clears the acknowledge while
+its synchronizer still shows it leaves the data of the read in place.
 If the acknowledge, after its synchronizer, is seen while byte 8 is in the
 input register, the status is *done*. Otherwise the request is withdrawn and
 the status is *timed out*. The two gap bytes give the core two ``reg_clk``
@@ -445,9 +449,9 @@ not applied, set ``dropped`` and still answer *done*.
    * - Voxel or depth beat while no frame runs
      - Held at the port (ready low) until a start; depths are converted with the ``DEPTH`` value of the frame they belong to
    * - Access whose byte 5 arrives while the core reset asserts
-     - *not performed* if the node has seen the core reset by byte 5, otherwise *timed out*
+     - *not performed* when byte 5 arrives four ``reg_clk`` cycles or more after ``rst_n`` falls; earlier, *not performed* or *timed out*
    * - Access after a core reset
-     - Performed when its byte 5 arrives more than three ``reg_clk`` cycles after ``rst_n`` rises
+     - Performed when its byte 5 arrives more than three ``reg_clk`` cycles after ``rst_n`` rises. Earlier, any status, with its meaning in section 3.1
    * - Core reset in mid-transfer
      - The frame stops, the streams empty, ready and valid outputs go low, registers return to reset values
    * - Register-ring reset in mid-packet

@@ -167,8 +167,10 @@ slice in steady state, counted at the voxel port from the first beat of the
 second slice of a tile to the first beat of its last slice, stalls included.
 Its bound is 553 cycles (512 plus 8%), which is 60.1 frames/s with the flush,
 tail and turnaround. The design
-accepts a beat in every cycle of a slice pass, so with a source that never
-stalls it measures 529.
+accepts a beat in every cycle of a slice pass, except that while the source
+withholds the tile's last beat, ``vox_in_ready`` is high only in every other
+cycle, so that beat can wait one cycle. With a source that never stalls it
+measures 529.
 
 3 Arithmetic
 ============
@@ -405,8 +407,10 @@ order of an init write and the transfer of its ray's pixel is free.
 ``tile_busy`` is high from the cycle after ``tile_start`` until the cycle
 after the partition's last ray-buffer access of the turnaround. A
 partition's turnaround ends once its last ray is read, even while
-``pix_out_ready`` is low, as long as no more than five of its pixels and the
-beat offered on ``pix_out`` remain untaken. The top therefore counts the
+``pix_out_ready`` is low, as long as no more than five of its pixels wait in
+the partition and in the gather's buffer for it. With the gather's pair and
+skid registers and the beat offered on ``pix_out``, at most 23 beats of the
+tile then remain untaken. The top therefore counts the
 frame's pixels rather than waiting on ``tile_busy``, and the next tile's
 slots go ahead of those pixels. The top waits for every partition before it
 issues the next slot.
@@ -441,7 +445,7 @@ domain by a two-stage synchronizer, and every control register resets
 synchronously. Registers that are read only under a valid flag, such as
 sample, colour and pixel data or a table write address, have no reset. From
 the end of a reset, every SRAM access and every control output is independent
-of the state at power-up. Each reset must be held low for at least three
+of the state at power-up. Each reset must be held low for at least two
 cycles of its own clock, with that clock running. The partitions receive the
 core reset from the top as a synchronous input. ``test_mode`` high bypasses
 both reset synchronizers, so that a tester controls the resets directly.
