@@ -257,7 +257,10 @@ start-state-gates-eco: build/eco/rtl.files build/eco/vrc_pipe/6_final.odb
 # ------------------------------------------------------------------
 
 # GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of a level:
-# hand-off folder, level's build folder, level, netlist.
+# hand-off folder, level's build folder, level, netlist, and at the top
+# the partition views that it was timed with. The SDC of each mode is
+# written without the project's paths or the sign-off helper, and
+# checked in the folder.
 define handoff_views
 	rm -rf $(1) && mkdir -p $(1)
 	cp $(2)/6_final.gds $(1)/$(3).gds
@@ -265,13 +268,13 @@ define handoff_views
 	cp $(2)/6_final.spef $(1)/$(3).spef
 	cp $(2)/views/$(3).lef $(1)/
 	cp $(foreach corner,$(vrc_pipe_corners),$(2)/views/$(3)_$(corner).lib) $(1)/
-	cp constraints/$(3).sdc constraints/$(3).func.sdc constraints/$(3).shift.sdc $(1)/
+	scripts/handoff_sdc.sh $(3) $(2)/6_final.odb $(2)/6_final.spef $(1) $(5)
 	@echo "$(1): $$(ls $(1) | tr '\n' ' ')"
 endef
 
 views: abstract-vrc_pipe abstract-vrc
 	$(call handoff_views,build/handoff/vrc_pipe,build/vrc_pipe,vrc_pipe,build/vrc_pipe/6_final.v)
-	$(call handoff_views,build/handoff/vrc,build/vrc,vrc,build/vrc/6_final.v)
+	$(call handoff_views,build/handoff/vrc,build/vrc,vrc,build/vrc/6_final.v,build/vrc_pipe/views)
 
 # The package for chip integration: the frozen views, the early
 # termination databases with their views, both flat timing reports, the
@@ -281,7 +284,7 @@ handoff_docs := doc/interface.rst doc/budgets.rst doc/integration.rst doc/eco.rs
 
 handoff: views eco-views flat-timing flat-timing-eco
 	$(call handoff_views,build/handoff/eco/vrc_pipe,build/eco/vrc_pipe,vrc_pipe,build/eco/vrc_pipe/6_final.v)
-	$(call handoff_views,build/handoff/eco/vrc,build/eco/vrc,vrc,build/vrc/6_final.v)
+	$(call handoff_views,build/handoff/eco/vrc,build/eco/vrc,vrc,build/vrc/6_final.v,build/eco/vrc_pipe/views)
 	cp build/eco/vrc_pipe/6_final.odb build/eco/vrc_pipe/6_final.def build/handoff/eco/vrc_pipe/
 	cp build/eco/vrc/6_final.odb build/eco/vrc/6_final.def build/handoff/eco/vrc/
 	rm -rf build/handoff/reports build/handoff/doc && mkdir -p build/handoff/reports build/handoff/doc
