@@ -13,7 +13,7 @@ Each run below is recorded in a file of its own when it decided something.
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the
 SRAMs and 27 ps of setup uncertainty. Hold is at the fast corner with ideal
 clocks until a clock tree exists. Overflow and DRC count need global and
-detailed routing, which only R5, R6, R8 to R23 and R25 have reached. Figures that rest on the
+detailed routing, which only R5, R6, R8 to R23, R25 and R28 have reached. Figures that rest on the
 typical-only SRAM views are estimates.
 
 The table lists every run in order.
@@ -51,11 +51,16 @@ R22    34c4e4c   vrc        final       +23.4      0.0        +6.4      0       
 R23    d7830e1   vrc_pipe   final       +21.1      0.0        +4.1      0         0    ECO, threshold flops in scan
 R23    d7830e1   vrc_eco    final       +23.4      0.0        +6.4      0         0    R18's layout, R23's partition
 R25    bcacff1   vrc_pipe   final       +21.1      0.0        +4.1      0         0    ECO again, SPEF before SDC
+R28    1978b3a   vrc_pipe   final       +21.1      0.0        +3.7      0         0    empty build folder, R6's layout
+R28    1978b3a   vrc        sizing      -59.8      -344.9     +5.3      0         0    ring fixes, top laid out again
+R28    1978b3a   vrc        repeaters   --         --         --        0         174  first pass, second route
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
-The RTL is frozen at commit b41a42c, the commit of R8's top. R6's
-partition was built from the same partition RTL. Later RTL changes need a
-reason from a report, a review finding or a failing test.
+The RTL was frozen at commit b41a42c, the commit of R8's top. R6's
+partition was built from the same partition RTL, which has not changed
+since. The top's ring node and register file changed at commit 1978b3a
+on failing bench runs (R28). Later RTL changes need a reason from a
+report, a review finding or a failing test.
 
 2 Records
 =========
@@ -83,3 +88,4 @@ reason from a report, a review finding or a failing test.
 - R25: the early termination script reads the SPEF before the SDC, with the same result as R23; the deep clip check at 512 slices on the RTL; the flat timing stop on the clock gate count seen to fail; all four sign-offs again with the new bench parameter (``R25-eco-order-deep-clip.rst``)
 - R26: the project's faults planted by sign-off at every level, the four-state check of the RAM enables, and ``make signoff`` at the release bars; no layout built again (``R26-faults-release.rst``)
 - R27: the start state check of RAM accesses and control outputs from all-zero and all-one starts, on the RTL and the routed netlists, the stage of the classifier's mutant, and ``make signoff`` with its fault; no layout built again (``R27-start-state.rst``)
+- R28: the ring's hop count and the read data through a core reset mended in the top's RTL, with their bench tests; self-contained hand-off SDC; both levels from an empty build folder, the partition signed off again, the top laid out again up to its first repeater pass (``R28-ring-top-rebuild.rst``)

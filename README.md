@@ -9,55 +9,58 @@ holds the register file behind a byte-serial register ring. The
 specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![Top routed with its eight partitions and the repeater rows between them, run R18](runs/R18-vrc-final.png)
+![Top routed with its eight partitions and the repeater rows between them, run R18 on the previous RTL](runs/R18-vrc-final.png)
 
 ## Status
 
-Both levels and the early ray termination ECO pass `signoff`, flat
-timing passes for the closed design and for the ECO assembly, and every
-target of the project's own scripts is met. `signoff/pending` lists
-nothing. The latest release run is R27's `make signoff` at commit
-82de959, which ended in `SIGNOFF PASS vrc_pipe: 29 passed`, `SIGNOFF
-PASS vrc: 31 passed`, `SIGNOFF PASS vrc_pipe_eco: 30 passed` and
-`SIGNOFF PASS vrc_eco: 32 passed`, each at the release bars and with
-the figures of `runs/signoff.csv`. Every own check of that run passed:
-the targets, both flat timing reports (made at commit 191d06e, whose
-inputs the run found unchanged), scan shift, the four-state, slot
-hold, deep clip and start state checks (the last on the RTL and on
-both levels' routed netlists), and each fault that sign-off
-plants failed the check named for it. The run used the build folder
-that R22's `make signoff` built from an empty folder on a new machine
-(from commit 34c4e4c), whose layout pictures equalled R6's and R18's
-byte for byte. The hand-off package's checksums are kept for each release run,
-the latest in `runs/R27-handoff.sha256`.
+Not signed off at this commit. Two defects of the top's RTL were
+mended after the design had closed (R28, commit 1978b3a): the ring node
+now decrements the hop count of every header it passes on, 0 wrapping
+to 31, so that one packet is performed by one node only, and the
+register file's read data has no reset, so a read cut by a core reset
+answers *done* with its value or *timed out* with zero data. The bench
+gained the run `ring_chain`, with a second node in front of the block,
+and a sweep of core resets in mid-read in `core_reset`; both fail on the
+previous RTL. The hand-off SDC files now stand alone in their package
+(commit 01129fd). The RTL checks of sign-off at the top (bench,
+coverage, mutants, faults), the four-state, slot hold, deep clip and
+start state checks on the RTL, and CI in a fresh clone passed at commit
+01129fd.
 
-Since the design closed, R23 put the early termination change's
-thirteen threshold flops into partition scan chain 2, R24 made flat
-timing's shift sessions time the registers behind the partitions'
-clock gates, R25 had the early termination script read the SPEF before
-the SDC (same result) and added the deep clip check, R26 made sign-off
-plant the project's faults and run at the release bars, and R27 added
-the start state check. Their records are in `runs/`.
+The partition's RTL did not change, and its layout, rebuilt from an
+empty build folder, is R6's; its release sign-off passed again with the
+new bench at commit 01129fd (`SIGNOFF PASS vrc_pipe: 29 passed`). The
+top is laid out again from synthesis with the unchanged flow (R28). Its
+stages ran through driver sizing with 0 route violations, but from a
+worse start than R18's: setup at SS read -59.8 ps after sizing against
+-7.1 ps in R13. The first repeater pass then stopped with 174 route
+violations, most of them in the north strip, which a third route of the
+same nets left in place (`runs/R28-ring-top-rebuild.rst`).
+The top with the new RTL is therefore not finished, and its sign-off,
+the early termination top, flat timing, the own checks on the routed
+netlists and the hand-off package have not been run on it; the top's
+rows of the table below still give R18's layout on the previous RTL,
+and `signoff/pending` lists the item. The last release run, R27's
+`make signoff` at commit 82de959, signed off both levels and the ECO on
+the previous RTL; its checksums are in `runs/R27-handoff.sha256`.
 
-The partition's layout is R6's on its final outline. The top's is
-R18's (flow commit 76967cd), closed in scripted stages on the routed
-database, each restarting from the one before: repair on extracted
-parasitics (R11), a routed ECO of the crossing nets, far gates and
-wide clock leaves (R12), driver sizing (R13), then three passes of
-repeaters along the routed wires, each on the extraction of the pass
-before, with the far clock leaf buffers moved to their sinks' middle
-and the rerouted trunk clock nets kept on M6 and M7 (R15 to R18).
-Together they took setup at SS from -95.4 to +23.4 ps and the slew
-misses at SS from 271 pins to none.
+The partition's layout is R6's on its final outline. The top's flow
+closes it in scripted stages on the routed database, each restarting
+from the one before, which closed R18's top on the previous RTL: repair on extracted parasitics (R11), a routed ECO of the
+crossing nets, far gates and wide clock leaves (R12), driver sizing
+(R13), then three passes of repeaters along the routed wires, each on
+the extraction of the pass before, with the far clock leaf buffers moved
+to their sinks' middle and the rerouted trunk clock nets kept on M6 and
+M7 (R15 to R18).
 
-The RTL is frozen at commit b41a42c (see below). The early ray
-termination ECO is a script on the routed partition (`make
+The early ray termination ECO is a script on the routed partition (`make
 eco-vrc_pipe`); the top is reassembled from the frozen top's DEF with
 the changed partition's abstract (`make eco-vrc`), and its frozen check
-passes (`doc/eco.rst`). `make handoff` collects both designs' views,
-the ECO databases, both flat timing reports and the change list
+compares the two (`doc/eco.rst`). `make handoff` collects both designs'
+views, the ECO databases, both flat timing reports and the change list
 (`doc/integration.rst`, section 9). The table gives each target against
-its latest measured figure.
+its latest measured figure. The top's layout figures and the checks on its routed netlist come from
+R18's layout on the previous RTL.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
@@ -81,37 +84,42 @@ its latest measured figure.
 | Top port registers and partitions against the top's mean arrival | within 45.5 ps | 40.4 ps at SS, 30.2 ps at FF, 33.7 ps at TT, each at a top register | `scripts/target_clock.tcl` (`make targets-vrc`), R18 | met |
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R18 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R18, `scripts/target_ir.tcl` | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record, on the frozen RTL, figures in `runs/signoff.csv` | first in R6 (commit f45b846); latest in R27 within `make signoff` at commit 82de959, same figures | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks with lock, faults and record, figures in `runs/signoff.csv` | first in R17 (commit d43226f), R18's layout since R18 (flow commit 76967cd); latest in R27 within `make signoff` at commit 82de959, same figures | met |
-| Faults of the project, planted by sign-off | each fails a check of the project's own | 5 of 5 partition, 5 of 5 top, 2 of 2 at each early termination level: seven fail the slot hold, deep clip, four-state or start state check while the bench's eight runs pass them, and one (the open slot clock gate) fails slot hold and the bench | sign-off's `faults` check, R26 (commits 5bd05a3 and d3b98e5) and R27 (commit 191d06e, the stage 21 read flag) | met |
-| Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off | met |
-| Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off | met |
-| Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off | met |
-| Slot register hold (own check) | held in every freeze | 11,562 freeze and 2,144 slot cycles (bubbles), 41,282 and 21,968 (backpressure), no change in a freeze; a copy with the slot enable stuck at 1 fails both runs | `make slot-hold`, R20 (commit e408135); same counts in R27 at commit 82de959 | met |
-| Clip slice 511 and 512 slices on the RTL (own check) | every pixel equal to the model's | 4,096 pixel beats equal in the workload, backpressure and bubble runs of a 512-slice, two-tile frame with clips up to 511; `slice_cycles` 529.00 at 512 slices; copies saturating the clip at 510, dropping slice 511 or clearing clip bit 8 of a refused init word fail it | `make deep-clip`, R25, commit d86128c, 79 s | met |
-| Voxel trip, partition stages (own check) | input register one cycle after the beam ports, resampler one cycle later, no load without a slot | all eight partitions, at least 2,144 slot cycles each (bubbles) and 21,968 (backpressure), no miss; the slot clock ticks exactly at the edges its gate's enable allows; copies with the resampler's or the input register's weights crossed, or with the slot clock gate always enabled, fail both runs at partition 0 | `make slot-hold`, R22; latest in R27 at commit 82de959 | met |
-| Start state of RAM accesses and control outputs (own check) | equal from any power-up state | 8 of 8 bench runs equal from an all-zero and an all-one start: 2,883,415 RAM accesses and 301,775 cycles of control outputs after reset, on the RTL and on both levels' routed netlists, whose accesses and outputs equal the RTL's; the same with the early termination partition and RTL; copies with the classifier's read flag unreset at stage 21 or 24 fail at the class tables of all eight partitions, one with the partition's `tile_init_ready` unreset at the control outputs, and an RTL copy with an extra class table read fails against the netlists | `make start-state-gates` and `make start-state-gates-eco` within `make signoff`, R27, commit 82de959; `make start-state` in CI | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record, figures in `runs/signoff.csv` | first in R6 (commit f45b846); latest in R28 at commit 01129fd, with the bench's nine runs, on the layout rebuilt from an empty build folder, same figures | met |
+| Top sign-off | SIGNOFF PASS | on the previous RTL: SIGNOFF PASS, 31 checks with lock, faults and record, figures in `runs/signoff.csv`; on this RTL not run, the layout unfinished (R28) | first in R17 (commit d43226f), R18's layout since R18 (flow commit 76967cd); latest in R27 within `make signoff` at commit 82de959, same figures | open on this RTL |
+| Faults of the project, planted by sign-off | each fails a check of the project's own | 5 of 5 partition, 5 of 5 top, 2 of 2 at each early termination level: seven fail the slot hold, deep clip, four-state or start state check while the bench's eight runs of R26 and R27 pass them, and one (the open slot clock gate) fails slot hold and the bench | sign-off's `faults` check, R26 (commits 5bd05a3 and d3b98e5) and R27 (commit 191d06e, the stage 21 read flag); 5 of 5 at both levels again in R28 at commits 1978b3a and 01129fd | met; the early termination levels not run on this RTL |
+| Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off; again in R28 with the bench's nine runs | met |
+| Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off; again in R28 on this RTL with the bench's nine runs (`--only`, commit 1978b3a) | met on the RTL |
+| Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off; the partition's again in R28 with the nine runs; the top's on the previous RTL only | open at the top on this RTL |
+| Slot register hold (own check) | held in every freeze | 11,562 freeze and 2,144 slot cycles (bubbles), 41,282 and 21,968 (backpressure), no change in a freeze; a copy with the slot enable stuck at 1 fails both runs | `make slot-hold`, R20 (commit e408135); same counts in R27 at commit 82de959 and in R28 at commit 1978b3a | met |
+| Clip slice 511 and 512 slices on the RTL (own check) | every pixel equal to the model's | 4,096 pixel beats equal in the workload, backpressure and bubble runs of a 512-slice, two-tile frame with clips up to 511; `slice_cycles` 529.00 at 512 slices; copies saturating the clip at 510, dropping slice 511 or clearing clip bit 8 of a refused init word fail it | `make deep-clip`, R25, commit d86128c, 79 s; again in R28 at commit 1978b3a, same result | met |
+| Voxel trip, partition stages (own check) | input register one cycle after the beam ports, resampler one cycle later, no load without a slot | all eight partitions, at least 2,144 slot cycles each (bubbles) and 21,968 (backpressure), no miss; the slot clock ticks exactly at the edges its gate's enable allows; copies with the resampler's or the input register's weights crossed, or with the slot clock gate always enabled, fail both runs at partition 0 | `make slot-hold`, R22; latest in R28 at commit 1978b3a | met |
+| Start state of RAM accesses and control outputs (own check) | equal from any power-up state | 8 of 8 bench runs equal from an all-zero and an all-one start: 2,883,415 RAM accesses and 301,775 cycles of control outputs after reset, on the RTL and on both levels' routed netlists, whose accesses and outputs equal the RTL's; the same with the early termination partition and RTL; copies with the classifier's read flag unreset at stage 21 or 24 fail at the class tables of all eight partitions, one with the partition's `tile_init_ready` unreset at the control outputs, and an RTL copy with an extra class table read fails against the netlists | `make start-state-gates` and `make start-state-gates-eco` within `make signoff`, R27, commit 82de959; `make start-state` in CI; on this RTL in R28 at commit 1978b3a, 9 of 9 runs on the RTL (`ring_chain` makes no RAM access), not on netlists | met on the RTL; the netlists of the previous RTL only |
 | Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists; the same on the early termination partition, alone and in the top, with chain 2 at 886 flops; with the frozen chain file in its place the changed partition fails at chain 2 | `make scan-shift` and `make scan-shift-eco`, first in R15 and R23; latest in R27 at commit 82de959 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | `make handoff`: both designs' views (each timing view written in a session of its own), the early termination databases and views, both flat timing reports, the change list and a `SOURCE` file naming the commit, 52 files with checksums | R27 at commit 82de959, `runs/R27-handoff.sha256`; views unchanged since R20 | written; both levels pass sign-off and the project's own targets |
-| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 30 checks: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 32 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir) | built in R23 at commit d7830e1 and again byte for byte in R25 (commit bcacff1); latest sign-off in R27 within `make signoff` at commit 82de959, same figures | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | `make handoff`: both designs' views (each timing view written in a session of its own), the early termination databases and views, both flat timing reports, the change list and a `SOURCE` file naming the commit, 52 files with checksums | R27 at commit 82de959, `runs/R27-handoff.sha256`, on the previous RTL; since commit 01129fd `make views` writes each SDC file to stand alone and reads it again in its folder, tried on the partition only (R28) | open on this RTL: the top is unfinished |
+| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 30 checks: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 32 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir) | built in R23 at commit d7830e1 and again byte for byte in R25 (commit bcacff1); latest sign-off in R27 within `make signoff` at commit 82de959, same figures; partition built again in R28 (setup +21.1 ps, hold +4.1 ps) | met on the previous RTL; the top open on this RTL |
 
 Figures before routing are estimates: the wires are not routed, and the
 SRAM views are typical only (derated 10%). The routed figures of R6, R10 and R15 to R18
 also rest on the typical-only SRAM views for paths through the SRAMs.
 
-RTL freeze: the RTL is frozen at commit b41a42c. Its last change added an
-assertion that the top's configuration changes only outside frames, which
-the multicycle paths of the top's constraints rest on. Later RTL changes
-need a reason from a report, a review finding or a failing test.
+RTL freeze: the RTL was frozen at commit b41a42c, whose last change added
+an assertion that the top's configuration changes only outside frames,
+which the multicycle paths of the top's constraints rest on. The top's
+ring node and register file changed after it, at commit 1978b3a, on
+bench runs that failed (R28); the partition's RTL is unchanged since the
+freeze. Later RTL changes need a reason from a report, a review finding
+or a failing test.
 
 ## Known weaknesses
 
 These were found by runs, probes or reasoning and are not yet fixed.
 
 - Three top-level mutants survive the bench (the draw at commit 86fcf50 left the two beam-register mutants, 111 and 112, and did not draw the third). Two let the top's `beam_row` and `beam_voxel` registers load in cycles without a slot; the partitions read those fields only through registers clocked by the slot clock, which ticks only after a slot, so no port shows a difference outside reset. `make slot-hold` (R20) catches both in its own bench, which reads the slot register by name, but sign-off's mutant builds flatten the design and lose those names, so that bench cannot join them as an extra bench and the two stay survivors there. Since R26 sign-off's `faults` check plants the same fault and sees `make slot-hold` fail it. One moves a reset write in the classifier's composite-flag delay line, which leaves one stage unreset through a core reset; its stale bit can only cause one extra table read for a sample that is never composited. In the draw of every `make signoff` since R26 it is mutant 29, which leaves stage 21 of `u_pipe3` unreset: the top's sign-off sets it aside as RAM accesses that no output uses, and the early termination top's lists it as a survivor. Since R26 the four-state check catches the last stage left unreset, whose flag drives the class table's chip enable; since R27 `make start-state` catches stage 21 left unreset in every partition, which the four-state check passes, and sign-off plants both faults. The mutants check itself still runs the bench alone.
-- The backpressure run kills the pixel-queue-count mutant only in partitions 4 to 7, with 21 beats of the first tile left untaken. Stopping at 23 would catch it everywhere but relies on the gather holding three beats, which no document states.
-- Slice 511 and clips above 255 reach the RTL only in `make deep-clip` (R25), which runs outside sign-off's bench, so sign-off's mutants are not drawn against it. R25 found that the bench's eight runs, whose clips stay below 256, pass an RTL copy that clears clip bit 8 of a refused init word shown again; the deep backpressure and bubble runs fail it. The deep case shows beat misalignment only weakly (0 to 4 pixels changed in the model by a beat shifted one column), so the bench's own bubble run stays the test of beat alignment. The early termination partition's sign-off survivor, bit 5 of the compositor's sample index held at 0, is of the same kind: `make deep-clip-eco` runs the deep frame on the changed RTL, and a copy with that fault fails it, but sign-off still lists the mutant as a survivor. Since R26 sign-off plants the clip faults and that index fault as `[[fault]]` entries and sees the deep clip checks fail them, so the deep frame is judged in every sign-off, though still not by the mutants check.
-- The four-state check finds only lost resets that leave a control output or a RAM's chip or write enable unknown, with no voxel sent after the reset. `make start-state` (R27) covers traffic after reset, but only in the bench's eight runs and only at the RAM accesses (enable, write and address) and the compared control outputs (each partition's `tile_init_ready`, `tile_busy` and `pix_valid`, the top's `vox_in_ready`, `depth_in_ready`, `pix_out_valid` and bit 7 of `reg_out`); a lost reset that changes only data, or that those runs never expose, is not seen, and it needs the bench's hierarchical names of the partitions' control ports and RAM instances, which both levels' netlists keep.
+- The backpressure run kills the pixel-queue-count mutant only in partitions 4 to 7, with 21 beats of the first tile left untaken. Stopping at 23 beats, the bound that Specification 4.4 now gives, would catch it everywhere; the run has not been changed.
+- Slice 511 and clips above 255 reach the RTL only in `make deep-clip` (R25), which runs outside sign-off's bench, so sign-off's mutants are not drawn against it. R25 found that the bench's eight runs of the time, whose clips stay below 256, pass an RTL copy that clears clip bit 8 of a refused init word shown again; the deep backpressure and bubble runs fail it. The deep case shows beat misalignment only weakly (0 to 4 pixels changed in the model by a beat shifted one column), so the bench's own bubble run stays the test of beat alignment. The early termination partition's sign-off survivor, bit 5 of the compositor's sample index held at 0, is of the same kind: `make deep-clip-eco` runs the deep frame on the changed RTL, and a copy with that fault fails it, but sign-off still lists the mutant as a survivor. Since R26 sign-off plants the clip faults and that index fault as `[[fault]]` entries and sees the deep clip checks fail them, so the deep frame is judged in every sign-off, though still not by the mutants check.
+- The four-state check finds only lost resets that leave a control output or a RAM's chip or write enable unknown, with no voxel sent after the reset. `make start-state` (R27) covers traffic after reset, but only in the bench's nine runs and only at the RAM accesses (enable, write and address) and the compared control outputs (each partition's `tile_init_ready`, `tile_busy` and `pix_valid`, the top's `vox_in_ready`, `depth_in_ready`, `pix_out_valid` and bit 7 of `reg_out`); a lost reset that changes only data, or that those runs never expose, is not seen, and it needs the bench's hierarchical names of the partitions' control ports and RAM instances, which both levels' netlists keep.
+- `ring_chain` puts the model node in front of the block only, so a block that took a packet meant for the node before it is caught by the header's hop count alone, and the run has no ring reset. The core reset sweep in mid-read runs at one period and one phase of the two clocks; the split between *done* and *timed out* (21 and 4 in R28) moves with the phase.
+- The hand-off SDC names the register that `at_mean_arrival` chose in an OpenROAD session at the slow and fast corners with the routed SPEF. Sign-off chooses in its own sessions and may take another register near the mean; `scripts/handoff_sdc.sh` compares the package's files only with the flow's file in the same kind of session.
 - The flow's SDC gives paths from `scan_en`, `test_mode` and the reset pin's test bypass eleven core periods, and cuts the test controls into the ring domain; this rests on the tester changing them only at the shift period. Sign-off's mode files hold them by case analysis instead.
 - `scan_en` is buffered as a chain of about 23 buffers in series, not a tree.
 - The partition's clock insertion delay is 206 ps at SS (R6), against the first estimate of 85 ps.
@@ -162,7 +170,7 @@ levels.
 | `make place-vrc` | top synthesis, floorplan, power grid and global placement |
 | `make final-vrc_pipe` | partition clock tree, routing, fill, GDS and extracted timing |
 | `make final-vrc` | top clock trunk and trees, routing, repair on extracted parasitics (`make repair-vrc`), the routed ECO of crossing nets and clock leaves (`make eco-route-vrc`), driver sizing on its extraction (`make size-vrc`), repeaters along the routed wires with far clock leaf buffers moved (`make repeat-vrc`), a second and a third repeater pass, each on the pass before's extraction (`make repeat2-vrc`, `make repeat3-vrc`), fill, GDS and extracted timing |
-| `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, in `build/handoff/` |
+| `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, in `build/handoff/`; each SDC file stands alone, with its port budgets against the register that `at_mean_arrival` chose on the routed block, and is read again from its folder (`scripts/handoff_sdc.sh`) |
 | `make flat-timing`, `make flat-timing-eco` | flat timing of the top with its eight partitions, closed design and early termination assembly, run again only when an input changes |
 | `make handoff` | the package for chip integration in `build/handoff/`: both designs' views, the ECO databases, the flat timing reports, the change list and the integration documents, with checksums |
 | `make signoff` | both levels to GDS, `signoff run --release` at both levels, the project's own checks, the early termination ECO at both levels with its sign-off and flat timing, then `make handoff` |
@@ -173,7 +181,7 @@ levels.
 | `make slot-hold` | the top's slot register held through every freeze, and each partition's two stages of the voxel trip (input register, then the resampler's first stage on a slot and no load without one, and the slot clock ticking only on its gate's enable), on the RTL in Verilator |
 | `make deep-clip` | a 512-slice, two-tile frame with clips up to slice 511, written from the model, through the bench's workload, backpressure and bubble runs on the RTL in Verilator |
 | `make deep-clip-eco` | the same on the early termination RTL, with `TERM` at zero |
-| `make start-state`, `make start-state-eco` | the bench's eight runs from an all-zero and an all-one start on the RTL in Verilator, with every RAM access and the control outputs after reset compared; the second on the early termination RTL |
+| `make start-state`, `make start-state-eco` | the bench's nine runs from an all-zero and an all-one start on the RTL in Verilator, with every RAM access and the control outputs after reset compared; the second on the early termination RTL |
 | `make start-state-gates`, `make start-state-gates-eco` | the same runs on the RTL and on both levels' routed netlists, which must also equal the RTL's accesses and outputs; the second with the early termination partition and RTL |
 | `make eco-bench` | the testbench on the RTL with the early termination patch applied to a copy, with the change's own cases |
 | `make eco-vrc_pipe` | the early termination change merged into a copy of the routed partition, with its fill, GDS, SPEF and views, in `build/eco/vrc_pipe` |
@@ -198,5 +206,5 @@ writes the deep clip case, which is not committed.
 | `designs/` | design descriptions of both levels |
 | `doc/` | specification, interface, budgets, integration notes and the review table |
 | `runs/` | run table and records |
-| `scripts/` | the floorplan check, the target scripts, flat timing and the layout picture |
+| `scripts/` | the floorplan check, the target scripts, flat timing, the hand-off SDC and the layout picture |
 | `tests/` | the faults that sign-off plants (`tests/faults/`), the four-state reset check, the scan shift check, the slot register hold check, the deep clip check, the start state check, the kit cell models for netlist simulation (`tests/common/`) and the route violation count's test |
