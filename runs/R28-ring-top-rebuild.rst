@@ -167,7 +167,30 @@ the supply shapes that the via stacks of the strip's grid leave on M3;
 neither was measured before the session ended. No later stage of the
 top ran, and no change of the flow was tried.
 
-5 Not run at this commit
+5 Where the pixel gather sits
+=============================
+
+The plan puts the pixel gather in the south strip, beside the bottom row's
+pixel ports and the ``pix_out`` pins, with the top row's pixel ports on
+the row channel. The top's placement has no region for it. In this
+run's placement (``3_place.odb``) 804 of its 962 cells lie in the south
+strip, 138 in the row channel and 20 in the north strip: the 13 flops
+of ``beats_owed``, ``beat_sent``, ``gen_buffer[0].ready_delayed`` and
+five ``capture_data`` flops. ``ready_delayed`` of buffer 0 stands at
+y = 251 um and feeds ``pix_ready[0]`` in the south strip, which is the
+worst path after the repair (-113.9 ps), and ``beat_sent`` stayed at
+y = 245.7 um after sizing, where the first repeater pass stopped on its
+SE pin. In R18's placement the gather was not measured.
+
+A trial on a scratch copy of the floorplan database, not committed,
+fenced every gather cell below y = 129.6 um with an ODB region and
+group before global placement. The placement then read setup at SS of
+-135.3 ps (``top_internal``) against +23.2 ps without the fence, so a
+plain fence is not the fix; a region for the south strip alone, or
+keeping the counter and its handshake beside the sequencer, was not
+tried.
+
+6 Not run at this commit
 ========================
 
 The top's later stages, its sign-off, the reassembled early termination
