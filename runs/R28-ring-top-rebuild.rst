@@ -182,12 +182,17 @@ worst path after the repair (-113.9 ps), and ``beat_sent`` stayed at
 y = 245.7 um after sizing, where the first repeater pass stopped on its
 SE pin. In R18's placement the gather was not measured.
 
-A trial on a scratch copy of the floorplan database, not committed,
-fenced every gather cell below y = 129.6 um with an ODB region and
-group before global placement. The placement then read setup at SS of
--135.3 ps (``top_internal``) against +23.2 ps without the fence, so a
-plain fence is not the fix; a region for the south strip alone, or
-keeping the counter and its handshake beside the sequencer, was not
+Two trials on a scratch copy of the floorplan database, not committed,
+fenced every gather cell with an ODB region and group before global
+placement, first below y = 129.6 um, then below 236 um, which leaves
+out only the north strip. The placement then read setup at SS of
+-135.3 ps and -737.7 ps (``top_internal``) against +23.2 ps without
+the fence. In both every gather cell lay between the strips; in the
+second they spread from y = 19.9 to 235.2 um with the median at 37.3 um
+and x from 142 to 305 um, over the partitions' outlines, so the global
+placer does not keep a group to its region's free sites. A fence is therefore not the fix
+as it stands; keeping the counter and its handshake beside the
+sequencer, or placing the stray flops after global placement, was not
 tried.
 
 6 Not run at this commit
