@@ -25,7 +25,7 @@ previous RTL. The hand-off SDC files now stand alone in their package
 (commit 01129fd). The RTL checks of sign-off at the top (bench,
 coverage, mutants, faults), the four-state, slot hold, deep clip and
 start state checks on the RTL, and CI in a fresh clone passed at commit
-01129fd.
+01129fd, and CI again at commit db398e8 in 18.9 minutes.
 
 The partition's RTL did not change, and its layout, rebuilt from an
 empty build folder, is R6's; its release sign-off passed again with the
