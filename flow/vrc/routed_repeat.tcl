@@ -63,6 +63,12 @@ set tie_span          20.0
 # the middle of its sinks moves there, in the first pass only.
 set clock_move_span   10.0
 set move_clock_leaves [expr {![info exists ::env(MOVE_CLOCK_LEAVES)] || $::env(MOVE_CLOCK_LEAVES) ne "0"}]
+# A violation left after a route takes, besides its own nets, every
+# signal net of the cells within route_window (um) of it; these are
+# routed again with each of their global guides widened by guide_spread
+# gcells on every side and opened to every layer.
+set route_window      0.5
+set guide_spread      2
 set hold_margin       5
 set setup_margin      3
 
@@ -761,6 +767,19 @@ global_route -end_incremental
 # nets in a violation, are destroyed, and the route is run again, at
 # most twice; violations left after that fail the stage below.
 set rerouted_nets {}
+set die [$block getDieArea]
+set gcell_xs [[$block getGCellGrid] getGridX]
+if {[llength $gcell_xs] < 2} {
+  error "the block has no gcell grid to widen guides on"
+}
+set gcell_size [expr {[lindex $gcell_xs 1] - [lindex $gcell_xs 0]}]
+# Guides on every routing layer from M1, where the cells' pins lie, to
+# the top signal layer.
+set guide_layers {}
+set top_level [[[ord::get_db_tech] findLayer [lindex $signal_layers 1]] getRoutingLevel]
+for {set level 1} {$level <= $top_level} {incr level} {
+  lappend guide_layers [[ord::get_db_tech] findRoutingLayer $level]
+}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1} message]
@@ -795,17 +814,90 @@ for {set attempt 1} {1} {incr attempt} {
       }
       lappend nets $net
     }
+    set windows {}
+    foreach {-> x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+      lappend windows [list [expr {round(($x0 - $route_window) * $dbu)}] [expr {round(($y0 - $route_window) * $dbu)}] \
+                            [expr {round(($x1 + $route_window) * $dbu)}] [expr {round(($y1 + $route_window) * $dbu)}]]
+    }
+    if {![llength $windows]} {
+      error "the route's violation report gives no violation area"
+    }
+    set near_cells 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          incr near_cells
+          foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+              lappend nets [$iterm getNet]
+            }
+          }
+          break
+        }
+      }
+    }
+    puts "repeat: $near_cells cells lie within $route_window um of a violation"
   }
+  # Each net taken is routed again with its global guides widened and
+  # opened to every layer. In R28's first pass, routing the violations'
+  # nets again on their own guides gave the same 174 violations at the
+  # same places, and the route's last 60 iterations had not changed the
+  # count: the guide of repeat_net_10916, for one, ran on M3 up the gcell
+  # column under an M7 VSS strap, whose via stacks leave an M3 pad at
+  # every VSS rail, to a partition pin below the strap, and the route
+  # kept six shorts to VSS there. A trial of these guides on that
+  # route's result, in a scratch folder, took the nets of 664 cells
+  # (1,466 nets) and ended with no violation.
   set count 0
   foreach net [lsort -unique $nets] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
+    set boxes {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbGuide_destroy $guide
+    }
+    # A net without a guide takes the box around its pins.
+    if {![llength $boxes]} {
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+      if {![llength $xs]} {
+        error "net [$net getName] has neither a global guide nor a cell pin"
+      }
+      lappend boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    set spread [expr {$guide_spread * $gcell_size}]
+    foreach box [lsort -unique $boxes] {
+      lassign $box x0 y0 x1 y1
+      set rect [odb::Rect]
+      $rect init [expr {max([$die xMin], $x0 - $spread)}] [expr {max([$die yMin], $y0 - $spread)}] \
+                 [expr {min([$die xMax], $x1 + $spread)}] [expr {min([$die yMax], $y1 + $spread)}]
+      for {set i 0} {$i < [llength $guide_layers]} {incr i} {
+        set layer [lindex $guide_layers $i]
+        set above [lindex $guide_layers [expr {min($i + 1, [llength $guide_layers] - 1)}]]
+        foreach via_layer [lsort -unique [list $layer $above]] {
+          set guide [odb::dbGuide_create $net $layer $via_layer $rect 0]
+          $guide setIsConnectedToTerm 1
+        }
+      }
+    }
     lappend rerouted_nets [$net getName]
-    puts "repeat: [$net getName] routed again, since detailed route left $cause on it"
+    puts "repeat: [$net getName] routed again on widened guides, since detailed route left $cause on it or near it"
     incr count
   }
   if {!$count} {
