@@ -69,6 +69,11 @@ set move_clock_leaves [expr {![info exists ::env(MOVE_CLOCK_LEAVES)] || $::env(M
 # gcells on every side and opened to every layer.
 set route_window      0.5
 set guide_spread      2
+# Sites kept free on each side of a moving cell in legalisation.
+set moving_padding    1
+# Routes of the stage at most; a route that leaves no fewer violations
+# than the one before it ends the stage too.
+set max_routes        5
 set hold_margin       5
 set setup_margin      3
 
@@ -726,7 +731,25 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Each moving cell keeps one site free on either side. In R28's first
+# pass, which legalised them abutting, 45 of the 174 violations that the
+# route left were M2 shorts between a new repeater's pin access and its
+# neighbour's, and the route stopped once on a neighbour's pin left
+# without access (DRT-1231); the north strip's rows are 28% full.
+set padded {}
+foreach name $moving {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] ne "LOCKED"} {
+    lappend padded [sta::find_instance $name]
+  }
+}
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left $moving_padding -right $moving_padding
+}
 detailed_placement
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -763,9 +786,11 @@ global_route -end_incremental
 # its access to a new neighbour; in the stage's first run with clock
 # leaves split it stopped so on a flop's SE pin in its third iteration,
 # and its second route then left three shorts to VDD on M3 beside the
-# die's north edge. The wires of the nets of such pins, or of the signal
-# nets in a violation, are destroyed, and the route is run again, at
-# most twice; violations left after that fail the stage below.
+# die's north edge. The wires of the nets of such pins, or of the nets
+# in and beside a violation, are destroyed, and the route is run again
+# on widened guides, up to max_routes routes in all and only while each
+# route leaves fewer violations than the one before; violations left
+# after that fail the stage below.
 set rerouted_nets {}
 set die [$block getDieArea]
 set gcell_xs [[$block getGCellGrid] getGridX]
@@ -780,6 +805,60 @@ set top_level [[[ord::get_db_tech] findLayer [lindex $signal_layers 1]] getRouti
 for {set level 1} {$level <= $top_level} {incr level} {
   lappend guide_layers [[ord::get_db_tech] findRoutingLayer $level]
 }
+
+# A signal net's global guides are each widened by guide_spread gcells
+# on every side and opened to every layer; a net without a guide takes
+# the box around its pins. Clock nets keep their guides, so that trunks
+# stay on M6 and M7 (R18).
+proc widen_guides {net} {
+  global block die gcell_size guide_spread guide_layers
+  if {[$net getSigType] ne "SIGNAL"} {
+    return
+  }
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbGuide_destroy $guide
+  }
+  if {![llength $boxes]} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    if {![llength $xs]} {
+      error "net [$net getName] has neither a global guide nor a cell pin"
+    }
+    lappend boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  }
+  set spread [expr {$guide_spread * $gcell_size}]
+  foreach box [lsort -unique $boxes] {
+    lassign $box x0 y0 x1 y1
+    set rect [odb::Rect]
+    $rect init [expr {max([$die xMin], $x0 - $spread)}] [expr {max([$die yMin], $y0 - $spread)}] \
+               [expr {min([$die xMax], $x1 + $spread)}] [expr {min([$die yMax], $y1 + $spread)}]
+    for {set i 0} {$i < [llength $guide_layers]} {incr i} {
+      set layer [lindex $guide_layers $i]
+      set above [lindex $guide_layers [expr {min($i + 1, [llength $guide_layers] - 1)}]]
+      foreach via_layer [lsort -unique [list $layer $above]] {
+        set guide [odb::dbGuide_create $net $layer $via_layer $rect 0]
+        $guide setIsConnectedToTerm 1
+      }
+    }
+  }
+}
+
+# The first route already gives every signal net that it routes
+# widened guides. The retry below, tried in a scratch folder on R28's
+# result with 174 violations, ended clean; the stage's own run of the
+# same retry after its second route stalled at 181 (R29).
+foreach net $changed {
+  widen_guides $net
+}
+set previous_violations {}
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1} message]
@@ -787,7 +866,7 @@ for {set attempt 1} {1} {incr attempt} {
   set nets {}
   if {$failed} {
     set pins [lsort -unique [regexp -all -inline -line {Pin \S+ does not have access point} $route_log]]
-    if {$message ne "DRT-1231" || ![llength $pins] || $attempt > 2} {
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= $max_routes} {
       error "detailed route stopped: $message"
     }
     set cause "a pin without access"
@@ -803,9 +882,12 @@ for {set attempt 1} {1} {incr attempt} {
     set channel [open $report_dir/${stage}_drc.rpt]
     set report [read $channel]
     close $channel
-    if {![regexp -line {^\s*violation type:} $report] || $attempt > 2} {
+    set left [regexp -all -line {^\s*violation type:} $report]
+    puts "repeat: route $attempt left $left violations"
+    if {!$left || $attempt >= $max_routes || ($previous_violations ne "" && $left >= $previous_violations)} {
       break
     }
+    set previous_violations $left
     set cause "a violation"
     foreach {-> name} [regexp -all -inline {net:(\S+)} $report] {
       set net [$block findNet $name]
@@ -858,44 +940,10 @@ for {set attempt 1} {1} {incr attempt} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set boxes {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      odb::dbGuide_destroy $guide
-    }
-    # A net without a guide takes the box around its pins.
-    if {![llength $boxes]} {
-      set xs {}
-      set ys {}
-      foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-      }
-      if {![llength $xs]} {
-        error "net [$net getName] has neither a global guide nor a cell pin"
-      }
-      lappend boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    set spread [expr {$guide_spread * $gcell_size}]
-    foreach box [lsort -unique $boxes] {
-      lassign $box x0 y0 x1 y1
-      set rect [odb::Rect]
-      $rect init [expr {max([$die xMin], $x0 - $spread)}] [expr {max([$die yMin], $y0 - $spread)}] \
-                 [expr {min([$die xMax], $x1 + $spread)}] [expr {min([$die yMax], $y1 + $spread)}]
-      for {set i 0} {$i < [llength $guide_layers]} {incr i} {
-        set layer [lindex $guide_layers $i]
-        set above [lindex $guide_layers [expr {min($i + 1, [llength $guide_layers] - 1)}]]
-        foreach via_layer [lsort -unique [list $layer $above]] {
-          set guide [odb::dbGuide_create $net $layer $via_layer $rect 0]
-          $guide setIsConnectedToTerm 1
-        }
-      }
-    }
+    widen_guides $net
     lappend rerouted_nets [$net getName]
     puts "repeat: [$net getName] routed again on widened guides, since detailed route left $cause on it or near it"
     incr count
@@ -930,6 +978,7 @@ puts $channel [format "%-18s %d" cells_changed [llength $moving]]
 puts $channel [format "%-18s %d" vt_swaps_in_place $vt_swaps]
 puts $channel [format "%-18s %d" nets_routed_again [llength $changed]]
 puts $channel [format "%-18s %d" nets_routed_after [llength [lsort -unique $rerouted_nets]]]
+puts $channel [format "%-18s %d" routes $attempt]
 puts $channel [format "%-18s %d" drc_violations $violations]
 close $channel
 if {$violations} {
