@@ -806,12 +806,79 @@ for {set level 1} {$level <= $top_level} {incr level} {
   lappend guide_layers [[ord::get_db_tech] findRoutingLayer $level]
 }
 
-# A signal net's global guides are each widened by guide_spread gcells
-# on every side and opened to every layer; a net without a guide takes
-# the box around its pins. Clock nets keep their guides, so that trunks
-# stay on M6 and M7 (R18).
+# The partitions' outlines, and the layers that their views block.
+set partition_boxes {}
+set blocked_layers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    lappend blocked_layers [[$obstruction getTechLayer] getName]
+  }
+}
+set blocked_layers [lsort -unique $blocked_layers]
+if {![llength $partition_boxes] || ![llength $blocked_layers]} {
+  error "no partition outline or blocked layer found for the guides"
+}
+
+# The parts of a box outside every partition outline, as boxes: the box
+# is cut at the outlines' edges and the pieces inside an outline left
+# out.
+proc outside_partitions {x0 y0 x1 y1} {
+  global partition_boxes
+  set xs [list $x0 $x1]
+  set ys [list $y0 $y1]
+  foreach box $partition_boxes {
+    lassign $box px0 py0 px1 py1
+    foreach x [list $px0 $px1] {
+      if {$x > $x0 && $x < $x1} {
+        lappend xs $x
+      }
+    }
+    foreach y [list $py0 $py1] {
+      if {$y > $y0 && $y < $y1} {
+        lappend ys $y
+      }
+    }
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  set pieces {}
+  for {set i 0} {$i + 1 < [llength $xs]} {incr i} {
+    for {set j 0} {$j + 1 < [llength $ys]} {incr j} {
+      set cx0 [lindex $xs $i]
+      set cx1 [lindex $xs [expr {$i + 1}]]
+      set cy0 [lindex $ys $j]
+      set cy1 [lindex $ys [expr {$j + 1}]]
+      set inside 0
+      foreach box $partition_boxes {
+        lassign $box px0 py0 px1 py1
+        if {$cx0 >= $px0 && $cx1 <= $px1 && $cy0 >= $py0 && $cy1 <= $py1} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        lappend pieces [list $cx0 $cy0 $cx1 $cy1]
+      }
+    }
+  }
+  return $pieces
+}
+
+# A signal net keeps its global guides, which reach a partition's pins
+# inside its outline, and gains each of them widened by guide_spread
+# gcells on every side and opened to every layer, but over a partition
+# only to the layers that its view leaves free; a net without a guide
+# takes the box around its pins. In the stage's first run with widened guides,
+# the route left four violations, three of them M6 wires over a
+# partition's outline (R29). Clock nets keep their guides, so that
+# trunks stay on M6 and M7 (R18).
 proc widen_guides {net} {
-  global block die gcell_size guide_spread guide_layers
+  global block die gcell_size guide_spread guide_layers blocked_layers
   if {[$net getSigType] ne "SIGNAL"} {
     return
   }
@@ -819,7 +886,6 @@ proc widen_guides {net} {
   foreach guide [$net getGuides] {
     set box [$guide getBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    odb::dbGuide_destroy $guide
   }
   if {![llength $boxes]} {
     set xs {}
@@ -837,15 +903,24 @@ proc widen_guides {net} {
   set spread [expr {$guide_spread * $gcell_size}]
   foreach box [lsort -unique $boxes] {
     lassign $box x0 y0 x1 y1
-    set rect [odb::Rect]
-    $rect init [expr {max([$die xMin], $x0 - $spread)}] [expr {max([$die yMin], $y0 - $spread)}] \
-               [expr {min([$die xMax], $x1 + $spread)}] [expr {min([$die yMax], $y1 + $spread)}]
+    set wide [list [expr {max([$die xMin], $x0 - $spread)}] [expr {max([$die yMin], $y0 - $spread)}] \
+                   [expr {min([$die xMax], $x1 + $spread)}] [expr {min([$die yMax], $y1 + $spread)}]]
+    set outside [outside_partitions {*}$wide]
     for {set i 0} {$i < [llength $guide_layers]} {incr i} {
       set layer [lindex $guide_layers $i]
       set above [lindex $guide_layers [expr {min($i + 1, [llength $guide_layers] - 1)}]]
-      foreach via_layer [lsort -unique [list $layer $above]] {
-        set guide [odb::dbGuide_create $net $layer $via_layer $rect 0]
-        $guide setIsConnectedToTerm 1
+      if {[$layer getName] in $blocked_layers} {
+        set pieces $outside
+      } else {
+        set pieces [list $wide]
+      }
+      foreach piece $pieces {
+        set rect [odb::Rect]
+        $rect init {*}$piece
+        foreach via_layer [lsort -unique [list $layer $above]] {
+          set guide [odb::dbGuide_create $net $layer $via_layer $rect 0]
+          $guide setIsConnectedToTerm 1
+        }
       }
     }
   }
