@@ -13,7 +13,7 @@ Each run below is recorded in a file of its own when it decided something.
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the
 SRAMs and 27 ps of setup uncertainty. Hold is at the fast corner with ideal
 clocks until a clock tree exists. Overflow and DRC count need global and
-detailed routing, which only R5, R6, R8 to R23, R25 and R28 have reached. Figures that rest on the
+detailed routing, which only R5, R6, R8 to R23, R25, R28 and R29 have reached. Figures that rest on the
 typical-only SRAM views are estimates.
 
 The table lists every run in order.
@@ -54,6 +54,8 @@ R25    bcacff1   vrc_pipe   final       +21.1      0.0        +4.1      0       
 R28    1978b3a   vrc_pipe   final       +21.1      0.0        +3.7      0         0    empty build folder, R6's layout
 R28    1978b3a   vrc        sizing      -59.8      -344.9     +5.3      0         0    ring fixes, top laid out again
 R28    1978b3a   vrc        repeaters   --         --         --        0         174  first pass, second route
+R29    97527f4   vrc        repeaters   --         --         --        0         181  first pass, retry on widened guides
+R29    1d5b286   vrc        repeaters   --         --         --        0         4    first pass, cells padded, widened guides
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
 The RTL was frozen at commit b41a42c, the commit of R8's top. R6's
@@ -89,3 +91,4 @@ report, a review finding or a failing test.
 - R26: the project's faults planted by sign-off at every level, the four-state check of the RAM enables, and ``make signoff`` at the release bars; no layout built again (``R26-faults-release.rst``)
 - R27: the start state check of RAM accesses and control outputs from all-zero and all-one starts, on the RTL and the routed netlists, the stage of the classifier's mutant, and ``make signoff`` with its fault; no layout built again (``R27-start-state.rst``)
 - R28: the ring's hop count and the read data through a core reset mended in the top's RTL, with their bench tests; self-contained hand-off SDC; both levels from an empty build folder, the partition signed off again, the top laid out again up to its first repeater pass (``R28-ring-top-rebuild.rst``)
+- R29: why the top's first repeater pass left its route violations, two scratch trials of new guides, and three changes of the stage's route: widened guides on a retry, padded cells with widened guides from the first route, and widened guides kept off the partitions' blocked layers; the top is not finished (``R29-repeater-route.rst``)

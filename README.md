@@ -35,7 +35,16 @@ stages ran through driver sizing with 0 route violations, but from a
 worse start than R18's: setup at SS read -59.8 ps after sizing against
 -7.1 ps in R13. The first repeater pass then stopped with 174 route
 violations, most of them in the north strip, which a third route of the
-same nets left in place (`runs/R28-ring-top-rebuild.rst`).
+same nets left in place (`runs/R28-ring-top-rebuild.rst`). R29 found
+the route stalled on its guides, among them guides up the M3 column
+under an M7 strap, whose via stacks block it, and on new cells abutting
+their neighbours' pin access (`runs/R29-repeater-route.rst`). The
+repeater stage now pads its new cells, routes every changed signal net
+on guides widened to every layer (off the partitions' blocked layers),
+and routes again around what is left while the count falls (commits
+97527f4, 1d5b286 and 71f74ff); its second version left 4 violations,
+three of them M6 wires over a partition, which the third version keeps
+out. The third version's run was still routing when this was written.
 The top with the new RTL is therefore not finished, and its sign-off,
 the early termination top, flat timing, the own checks on the routed
 netlists and the hand-off package have not been run on it; the top's
@@ -85,7 +94,7 @@ R18's layout on the previous RTL.
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R18 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R18, `scripts/target_ir.tcl` | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record, figures in `runs/signoff.csv` | first in R6 (commit f45b846); latest in R28 at commit 01129fd, with the bench's nine runs, on the layout rebuilt from an empty build folder, same figures | met |
-| Top sign-off | SIGNOFF PASS | on the previous RTL: SIGNOFF PASS, 31 checks with lock, faults and record, figures in `runs/signoff.csv`; on this RTL not run, the layout unfinished (R28) | first in R17 (commit d43226f), R18's layout since R18 (flow commit 76967cd); latest in R27 within `make signoff` at commit 82de959, same figures | open on this RTL |
+| Top sign-off | SIGNOFF PASS | on the previous RTL: SIGNOFF PASS, 31 checks with lock, faults and record, figures in `runs/signoff.csv`; on this RTL not run, the layout unfinished (R28, R29) | first in R17 (commit d43226f), R18's layout since R18 (flow commit 76967cd); latest in R27 within `make signoff` at commit 82de959, same figures | open on this RTL |
 | Faults of the project, planted by sign-off | each fails a check of the project's own | 5 of 5 partition, 5 of 5 top, 2 of 2 at each early termination level: seven fail the slot hold, deep clip, four-state or start state check while the bench's eight runs of R26 and R27 pass them, and one (the open slot clock gate) fails slot hold and the bench | sign-off's `faults` check, R26 (commits 5bd05a3 and d3b98e5) and R27 (commit 191d06e, the stage 21 read flag); 5 of 5 at both levels again in R28 at commits 1978b3a and 01129fd | met; the early termination levels not run on this RTL |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off; again in R28 with the bench's nine runs | met |
 | Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off; again in R28 on this RTL with the bench's nine runs (`--only`, commit 1978b3a) | met on the RTL |
@@ -101,6 +110,12 @@ R18's layout on the previous RTL.
 Figures before routing are estimates: the wires are not routed, and the
 SRAM views are typical only (derated 10%). The routed figures of R6, R10 and R15 to R18
 also rest on the typical-only SRAM views for paths through the SRAMs.
+
+No ECO script or patch is retired by the new layout: the top's routed
+repair, routed ECO, driver sizing and repeater stages are steps of its
+flow and run on the new layout as they did on R18's, the finishing
+stage's clock ECO stays in it, and the early termination change is
+applied to the new layout by the same scripts (`eco/`).
 
 RTL freeze: the RTL was frozen at commit b41a42c, whose last change added
 an assertion that the top's configuration changes only outside frames,
@@ -137,7 +152,7 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
 - The finishing stage's stop on violations after its clock ECO is tested only on its count (`tests/drc_count`); neither level has taken the clock ECO since it was added (R19).
 - The GDS's dates are zero and the SPEF's date is empty since R20, so finishing an unchanged database again gives the same files; the hand-off views carry no date of writing. Since R25 the package's `SOURCE` file names the commit that it was made from.
-- The repeater stage runs its detailed route again, at most twice, after a stop with DRT-1231 or on violations, with the wires of the named nets destroyed. In R17's trials the first kind of rerun routed past the stop, but the second left the same three shorts to VDD on M3 at an M7 strap's via stacks after each route, until swaps of threshold voltage kept their wires; R17 itself needed no rerun.
+- The repeater stage routes again after a stop with DRT-1231 or on violations, with the nets in and within 0.5 um of each violation on widened guides, up to five routes and only while the count falls (R29). R29's own runs have not yet shown it to end clean: the retry alone stalled at 181 after a scratch trial of the same guides had ended clean, and with widened guides from the first route the second route stalled at 6 after the first left 4. The global router still counts the M3 and M5 pads of the strip's via stacks as a part of a gcell's capacity at most, so its guides can run up a blocked column; region adjustments over the straps did not move such a guide (R29), and the widened guides are the stage's only answer.
 
 ## Tools
 
