@@ -826,9 +826,11 @@ if {![llength $partition_boxes] || ![llength $blocked_layers]} {
 
 # The parts of a box outside every partition outline, as boxes: the box
 # is cut at the outlines' edges and the pieces inside an outline left
-# out.
+# out. With pieces cut at the outlines themselves, off the gcell grid,
+# the stage's route stopped in its third guide tile iteration with the
+# library error vector<bool>::_M_fill_insert (R29).
 proc outside_partitions {x0 y0 x1 y1} {
-  global partition_boxes
+  global partition_boxes gcell_size
   set xs [list $x0 $x1]
   set ys [list $y0 $y1]
   foreach box $partition_boxes {
@@ -861,7 +863,13 @@ proc outside_partitions {x0 y0 x1 y1} {
           break
         }
       }
-      if {!$inside} {
+      # Each piece is shrunk to whole gcells, since the outlines lie off
+      # the gcell grid; a piece of less than a gcell is left out.
+      set cx0 [expr {(($cx0 + $gcell_size - 1) / $gcell_size) * $gcell_size}]
+      set cy0 [expr {(($cy0 + $gcell_size - 1) / $gcell_size) * $gcell_size}]
+      set cx1 [expr {($cx1 / $gcell_size) * $gcell_size}]
+      set cy1 [expr {($cy1 / $gcell_size) * $gcell_size}]
+      if {!$inside && $cx1 > $cx0 && $cy1 > $cy0} {
         lappend pieces [list $cx0 $cy0 $cx1 $cy1]
       }
     }
