@@ -119,14 +119,35 @@ those reach the partition pins, which lie just inside the outlines.
 Tried on R28's failed database, ``repeat_net_10916`` went from 16
 guides to 198, none of them on a blocked layer inside an outline.
 ``make final-vrc`` started again from ``5_5_repeat`` with it at 02:09.
+Its first route went from 22,019 through 307 to 82 violations, better
+than the second change's 35,796, 5,128 and 217, but in its third guide
+tile iteration, at 46 violations, the detailed router stopped with a
+library error, which the stage reports as a stopped route::
 
-6 State at this commit
+    Error: routed_repeat.tcl, 1032 detailed route stopped: vector<bool>::_M_fill_insert
+
+The pieces of the cut guides ended at the partition outlines, which lie
+off the gcell grid, while every guide of the global router and every
+widened guide before lies on it. That this caused the stop is likely
+but not shown.
+
+6 Fourth change: pieces on the gcell grid
+=========================================
+
+Commit c4bc1eb shrinks each piece to whole gcells and leaves out a piece
+of less than one. On R28's failed database the widened guides of four
+nets of the north strip (``repeat_net_10916``, ``net4902``,
+``net5042``, ``_02511_``) have no edge off the grid but at the die's
+edge. ``make final-vrc`` started again with it at 03:03.
+
+7 State at this commit
 ======================
 
-The third run of the stage was still routing when this record was
+The fourth run of the stage was still running when this record was
 written; its result, the later repeater passes, the finishing stage and
 every sign-off of the new top are not in this record. No stage database
-of R29 was kept: each stopped run was stopped inside its route, so
-there is no new layout picture; R28's picture of the sized top
-(``R28-vrc-size.png``) is the latest. The scratch trials' databases
-were not kept either.
+of R29 was kept: each run stopped inside its route, so there is no new
+layout picture; R28's picture of the sized top (``R28-vrc-size.png``)
+is the latest. The scratch trials' databases were not kept either. CI
+in a fresh clone with an empty HOME passed at commit 78e168e in 22.8
+minutes, beside the stage's third run.

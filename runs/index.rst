@@ -56,6 +56,7 @@ R28    1978b3a   vrc        sizing      -59.8      -344.9     +5.3      0       
 R28    1978b3a   vrc        repeaters   --         --         --        0         174  first pass, second route
 R29    97527f4   vrc        repeaters   --         --         --        0         181  first pass, retry on widened guides
 R29    1d5b286   vrc        repeaters   --         --         --        0         4    first pass, cells padded, widened guides
+R29    71f74ff   vrc        repeaters   --         --         --        0         46   router stopped, library error
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
 The RTL was frozen at commit b41a42c, the commit of R8's top. R6's
@@ -91,4 +92,4 @@ report, a review finding or a failing test.
 - R26: the project's faults planted by sign-off at every level, the four-state check of the RAM enables, and ``make signoff`` at the release bars; no layout built again (``R26-faults-release.rst``)
 - R27: the start state check of RAM accesses and control outputs from all-zero and all-one starts, on the RTL and the routed netlists, the stage of the classifier's mutant, and ``make signoff`` with its fault; no layout built again (``R27-start-state.rst``)
 - R28: the ring's hop count and the read data through a core reset mended in the top's RTL, with their bench tests; self-contained hand-off SDC; both levels from an empty build folder, the partition signed off again, the top laid out again up to its first repeater pass (``R28-ring-top-rebuild.rst``)
-- R29: why the top's first repeater pass left its route violations, two scratch trials of new guides, and three changes of the stage's route: widened guides on a retry, padded cells with widened guides from the first route, and widened guides kept off the partitions' blocked layers; the top is not finished (``R29-repeater-route.rst``)
+- R29: why the top's first repeater pass left its route violations, two scratch trials of new guides, and three changes of the stage's route: widened guides on a retry, padded cells with widened guides from the first route, widened guides kept off the partitions' blocked layers, and their pieces kept on the gcell grid; the top is not finished (``R29-repeater-route.rst``)

@@ -42,9 +42,13 @@ their neighbours' pin access (`runs/R29-repeater-route.rst`). The
 repeater stage now pads its new cells, routes every changed signal net
 on guides widened to every layer (off the partitions' blocked layers),
 and routes again around what is left while the count falls (commits
-97527f4, 1d5b286 and 71f74ff); its second version left 4 violations,
-three of them M6 wires over a partition, which the third version keeps
-out. The third version's run was still routing when this was written.
+97527f4, 1d5b286, 71f74ff and c4bc1eb); its second version left 4
+violations, three of them M6 wires over a partition, which the third
+version keeps out, and the third stopped inside the router with a
+library error at 46 violations, likely on guide pieces off the gcell
+grid, which the fourth keeps on it. The fourth version's run was still
+routing when this was written. CI in a fresh clone passed at commit
+78e168e in 22.8 minutes.
 The top with the new RTL is therefore not finished, and its sign-off,
 the early termination top, flat timing, the own checks on the routed
 netlists and the hand-off package have not been run on it; the top's
