@@ -493,6 +493,15 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -start_incremental
 
+# A resized driver leaves the estimator's parasitics invalid, and the
+# next insert_buffer then stops with EST-0104 (the second pass of R29,
+# whose first net's driver was resized). The estimates serve only the
+# insertion here; the stage estimates and reads the extraction again
+# after it.
+proc refresh_estimates {} {
+  estimate_parasitics -placement
+}
+
 # Repeaters of a net go in from the furthest out, so that each nearer
 # one drives the loads beyond it that no further repeater took, and the
 # inputs of the further repeaters next below it.
@@ -515,11 +524,13 @@ foreach plan $plans {
       if {$master ni $strong_buffers} {
         replace_cell [sta::find_instance [$inst getName]] $strong_buffer
         incr drivers_resized
+        refresh_estimates
       }
     } elseif {[string match INVx* $master] && ![$inst isFixed]} {
       if {$master ni $strong_inverters} {
         replace_cell [sta::find_instance [$inst getName]] $strong_inverter
         incr drivers_resized
+        refresh_estimates
       }
     } else {
       lappend points [list {*}$root_xy 0.0 $root]
