@@ -9,7 +9,9 @@ R29 Route of the Top's First Repeater Pass
 R28 laid the top out again on the RTL of commit 1978b3a, and its first
 repeater pass (``5_5_repeat``) stopped with 174 route violations that a
 route of the same nets again left in place. R29 finds why the route
-stalled and changes the stage's route in two commits. The build folder
+stalled, changes the stage's route in four commits, after which the
+first pass routes clean, and mends a stop of the second pass in a
+fifth. The build folder
 of R28 served: the stages up to driver sizing (``5_4_size``) did not
 run again, and ``make final-vrc`` started at ``5_5_repeat`` each time.
 The stage reads ``5_4_size``'s extraction at SS, where setup stood at
@@ -138,16 +140,53 @@ Commit c4bc1eb shrinks each piece to whole gcells and leaves out a piece
 of less than one. On R28's failed database the widened guides of four
 nets of the north strip (``repeat_net_10916``, ``net4902``,
 ``net5042``, ``_02511_``) have no edge off the grid but at the die's
-edge. ``make final-vrc`` started again with it at 03:03.
+edge. ``make final-vrc`` started again with it at 03:03, and the first
+pass ended clean in 34 minutes: its first route went from 29,968
+violations through 600, 178 and 4 to 0, so it needed no second route::
 
-7 State at this commit
+    signal_nets 491, nets_repeated 488, repeaters 1397, drivers_resized 12,
+    ties_added 22, clock_leaves_moved 1, cells_changed 1432,
+    nets_routed_again 1921, routes 1, drc_violations 0
+
+The stage's own reading of its changes, on placement estimates for the
+changed nets, was setup +4.4 ps and hold +5.3 ps. On the pass's own
+extraction, which the second pass reads, the top stands at setup
++0.2 ps at SS and hold -9.7 ps at FF before that pass's hold repair
+(R18: +23.2 and -11.2 ps). These flow figures are not sign-off's.
+
+7 Second pass: EST-0104
+=======================
+
+``make final-vrc`` went on to the second pass (``5_6_repeat``), which
+selected 23 signal nets and one clock leaf and stopped at its first
+repeater::
+
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: routed_repeat.tcl, 582 EST-0104
+
+A driver that the pass makes strong leaves the parasitics estimator in
+an invalid state, which ``insert_buffer`` refuses. R18's passes ran on
+the same script without this stop; they were run with an earlier
+OpenROAD, which was not checked. Commit 75e2869 estimates the
+placement parasitics again after each resize; the insertion reads no
+timing, and the stage estimates and reads the extraction again after
+it. Since the script changed, ``make`` would run the first pass again,
+so the second pass was run once by its own command line, outside make:
+it inserted 33 repeaters on 21 nets, resized 6 drivers, changed 41
+cells and read setup +13.0 ps and hold +5.2 ps on estimates for the
+changed nets, then began its route of 63 nets.
+
+8 State at this commit
 ======================
 
-The fourth run of the stage was still running when this record was
-written; its result, the later repeater passes, the finishing stage and
-every sign-off of the new top are not in this record. No stage database
-of R29 was kept: each run stopped inside its route, so there is no new
-layout picture; R28's picture of the sized top (``R28-vrc-size.png``)
-is the latest. The scratch trials' databases were not kept either. CI
-in a fresh clone with an empty HOME passed at commit 78e168e in 22.8
-minutes, beside the stage's third run.
+The top's first repeater pass is routed clean at commit c4bc1eb
+(``build/vrc/5_5_repeat.odb``, not committed). The second pass ran
+outside make and was routing when this record was written; the third
+pass, the finishing stage and every sign-off of the new top, the early
+termination top, flat timing and the own checks on the routed netlists
+are not in this record. Since commit 75e2869 changes the stage's
+script, the next ``make final-vrc`` runs the first pass again. No
+picture of the new layout was taken; R28's picture of the sized top
+(``R28-vrc-size.png``) is the latest. The scratch trials' databases
+were not kept. CI in a fresh clone with an empty HOME passed at commit
+78e168e in 22.8 minutes, beside the stage's third run.

@@ -57,6 +57,7 @@ R28    1978b3a   vrc        repeaters   --         --         --        0       
 R29    97527f4   vrc        repeaters   --         --         --        0         181  first pass, retry on widened guides
 R29    1d5b286   vrc        repeaters   --         --         --        0         4    first pass, cells padded, widened guides
 R29    71f74ff   vrc        repeaters   --         --         --        0         46   router stopped, library error
+R29    c4bc1eb   vrc        repeaters   +0.2       0.0        -9.7      0         0    first pass routed, before 5_6 hold repair
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
 The RTL was frozen at commit b41a42c, the commit of R8's top. R6's
@@ -92,4 +93,4 @@ report, a review finding or a failing test.
 - R26: the project's faults planted by sign-off at every level, the four-state check of the RAM enables, and ``make signoff`` at the release bars; no layout built again (``R26-faults-release.rst``)
 - R27: the start state check of RAM accesses and control outputs from all-zero and all-one starts, on the RTL and the routed netlists, the stage of the classifier's mutant, and ``make signoff`` with its fault; no layout built again (``R27-start-state.rst``)
 - R28: the ring's hop count and the read data through a core reset mended in the top's RTL, with their bench tests; self-contained hand-off SDC; both levels from an empty build folder, the partition signed off again, the top laid out again up to its first repeater pass (``R28-ring-top-rebuild.rst``)
-- R29: why the top's first repeater pass left its route violations, two scratch trials of new guides, and three changes of the stage's route: widened guides on a retry, padded cells with widened guides from the first route, widened guides kept off the partitions' blocked layers, and their pieces kept on the gcell grid; the top is not finished (``R29-repeater-route.rst``)
+- R29: why the top's first repeater pass left its route violations, two scratch trials of new guides, and three changes of the stage's route: widened guides on a retry, padded cells with widened guides from the first route, widened guides kept off the partitions' blocked layers, and their pieces kept on the gcell grid, after which the first pass routes clean; the second pass's EST-0104 stop mended; the top is not finished (``R29-repeater-route.rst``)

@@ -46,8 +46,15 @@ and routes again around what is left while the count falls (commits
 violations, three of them M6 wires over a partition, which the third
 version keeps out, and the third stopped inside the router with a
 library error at 46 violations, likely on guide pieces off the gcell
-grid, which the fourth keeps on it. The fourth version's run was still
-routing when this was written. CI in a fresh clone passed at commit
+grid, which the fourth keeps on it. With the fourth version the first
+pass routed clean in one route (0 violations, commit c4bc1eb), reading
+setup +0.2 ps at SS and hold -9.7 ps at FF on its own extraction before
+the second pass's hold repair. The second pass then stopped at its
+first repeater with EST-0104 after a driver resize; commit 75e2869
+estimates the placement parasitics again after each resize, and the
+second pass, run once outside make, got past that point and was routing
+when this was written. The third pass, the finishing stage and all
+that follows have not run. CI in a fresh clone passed at commit
 78e168e in 22.8 minutes.
 The top with the new RTL is therefore not finished, and its sign-off,
 the early termination top, flat timing, the own checks on the routed
@@ -156,7 +163,7 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
 - The finishing stage's stop on violations after its clock ECO is tested only on its count (`tests/drc_count`); neither level has taken the clock ECO since it was added (R19).
 - The GDS's dates are zero and the SPEF's date is empty since R20, so finishing an unchanged database again gives the same files; the hand-off views carry no date of writing. Since R25 the package's `SOURCE` file names the commit that it was made from.
-- The repeater stage routes again after a stop with DRT-1231 or on violations, with the nets in and within 0.5 um of each violation on widened guides, up to five routes and only while the count falls (R29). R29's own runs have not yet shown it to end clean: the retry alone stalled at 181 after a scratch trial of the same guides had ended clean, and with widened guides from the first route the second route stalled at 6 after the first left 4. The global router still counts the M3 and M5 pads of the strip's via stacks as a part of a gcell's capacity at most, so its guides can run up a blocked column; region adjustments over the straps did not move such a guide (R29), and the widened guides are the stage's only answer.
+- The repeater stage routes again after a stop with DRT-1231 or on violations, with the nets in and within 0.5 um of each violation on widened guides, up to five routes and only while the count falls (R29). With cells padded and widened guides from the first route, kept off the partitions' blocked layers and on the gcell grid, R29's first pass routed clean in one route, so the retry itself has not yet been seen to end clean in the stage: alone it stalled at 181 after a scratch trial of the same guides had ended clean, and with unclipped widened guides the second route stalled at 6 after the first left 4. The widened guides' pieces were once cut off the gcell grid and the router stopped with a library error; that this was the cause is likely, not shown. The global router still counts the M3 and M5 pads of the strip's via stacks as a part of a gcell's capacity at most, so its guides can run up a blocked column; region adjustments over the straps did not move such a guide (R29), and the widened guides are the stage's only answer.
 
 ## Tools
 
