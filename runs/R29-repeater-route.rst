@@ -174,14 +174,16 @@ it. Since the script changed, ``make`` would run the first pass again,
 so the second pass was run once by its own command line, outside make:
 it inserted 33 repeaters on 21 nets, resized 6 drivers, changed 41
 cells and read setup +13.0 ps and hold +5.2 ps on estimates for the
-changed nets, then began its route of 63 nets.
+changed nets, then routed its 63 nets clean in one route (1,647,
+12, 9, 0 violations) and wrote ``5_6_repeat.odb`` at 04:21. Its
+extraction and the third pass were not run.
 
 8 State at this commit
 ======================
 
 The top's first repeater pass is routed clean at commit c4bc1eb
 (``build/vrc/5_5_repeat.odb``, not committed). The second pass ran
-outside make and was routing when this record was written; the third
+once outside make at commit 75e2869 and routed clean; the third
 pass, the finishing stage and every sign-off of the new top, the early
 termination top, flat timing and the own checks on the routed netlists
 are not in this record. Since commit 75e2869 changes the stage's

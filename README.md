@@ -52,8 +52,8 @@ setup +0.2 ps at SS and hold -9.7 ps at FF on its own extraction before
 the second pass's hold repair. The second pass then stopped at its
 first repeater with EST-0104 after a driver resize; commit 75e2869
 estimates the placement parasitics again after each resize, and the
-second pass, run once outside make, got past that point and was routing
-when this was written. The third pass, the finishing stage and all
+second pass, run once outside make, got past that point and routed
+its 63 nets clean. The third pass, the finishing stage and all
 that follows have not run. CI in a fresh clone passed at commit
 78e168e in 22.8 minutes.
 The top with the new RTL is therefore not finished, and its sign-off,
