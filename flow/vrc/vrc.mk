@@ -174,14 +174,16 @@ build/vrc/5_7_repeat.odb: build/vrc/5_6_repeat.odb FORCE
 	  $(record); \
 	fi
 
-# The nets that the repeater passes select but leave, since their wires
-# need no repeater, get strong drivers on the third pass's extraction:
-# in R30 two flop outputs of 310 and 352 ps, each driving an INVx8 that
-# the sizing had given its load.
+# The last misses after the repeater passes, on the third pass's
+# extraction: strong drivers for the nets that the passes select but
+# leave, since their wires need no repeater (in R30 two flop outputs of
+# 310 and 352 ps, each driving an INVx8), the clock leaves over the
+# slew limit moved to their sinks' middle, and setup repaired with the
+# port budgets' reference register chosen on the extraction.
 build/vrc/5_8_drive.odb: build/vrc/5_7_repeat.odb FORCE
 	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_drive.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
-	  echo "drivers of the nets left by the repeater passes of vrc"; \
+	  echo "last misses of vrc after the repeater passes"; \
 	  BLOCK=vrc STAGE=5_7_repeat $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_8_extract.log flow/vrc/extract_stage.tcl; \
 	  BLOCK=vrc $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_8_drive.log flow/vrc/routed_drive.tcl; \
 	  $(record); \
