@@ -290,11 +290,7 @@ written back, the SPEF or the netlist differs from the frozen top's.
 partition's views and its sign-off report, and its frozen check
 compares the database with the frozen top's.
 
-Up to R19 the script copied the frozen database itself, and the
-frozen check stopped with ``frozen.start is the final layout itself``.
-With the database read from DEF, ``make eco-vrc`` and ``signoff run
-signoff/vrc_eco.toml -j 11 --record`` gave SIGNOFF PASS with 30 checks
-in R20 (commit 142e86c), on R18's layout, the frozen check passing 8 of
-8 items (see the run record of R20). R23 (commit d7830e1) repeated both
-with the partition whose threshold flops are in scan, and the top's
-figures stayed as they were (setup +23.4 ps, hold +6.4 ps, 30 checks).
+The database is read from the DEF, not copied, so that the frozen
+check compares two databases. The early termination top's sign-off
+figures are recorded in ``runs/signoff.csv`` under ``vrc_eco``, and the
+README's table names the run and commit that gave them.

@@ -27,42 +27,37 @@ coverage, mutants, faults), the four-state, slot hold, deep clip and
 start state checks on the RTL, and CI in a fresh clone passed at commit
 01129fd, and CI again at commit db398e8 in 18.9 minutes.
 
-The partition's RTL did not change, and its layout, rebuilt from an
-empty build folder, is R6's; its release sign-off passed again with the
-new bench at commit 01129fd (`SIGNOFF PASS vrc_pipe: 29 passed`). The
-top is laid out again from synthesis with the unchanged flow (R28). Its
-stages ran through driver sizing with 0 route violations, but from a
-worse start than R18's: setup at SS read -59.8 ps after sizing against
--7.1 ps in R13. The first repeater pass then stopped with 174 route
-violations, most of them in the north strip, which a third route of the
-same nets left in place (`runs/R28-ring-top-rebuild.rst`). R29 found
-the route stalled on its guides, among them guides up the M3 column
-under an M7 strap, whose via stacks block it, and on new cells abutting
-their neighbours' pin access (`runs/R29-repeater-route.rst`). The
-repeater stage now pads its new cells, routes every changed signal net
-on guides widened to every layer (off the partitions' blocked layers),
-and routes again around what is left while the count falls (commits
-97527f4, 1d5b286, 71f74ff and c4bc1eb); its second version left 4
-violations, three of them M6 wires over a partition, which the third
-version keeps out, and the third stopped inside the router with a
-library error at 46 violations, likely on guide pieces off the gcell
-grid, which the fourth keeps on it. With the fourth version the first
-pass routed clean in one route (0 violations, commit c4bc1eb), reading
-setup +0.2 ps at SS and hold -9.7 ps at FF on its own extraction before
-the second pass's hold repair. The second pass then stopped at its
-first repeater with EST-0104 after a driver resize; commit 75e2869
-estimates the placement parasitics again after each resize, and the
-second pass, run once outside make, got past that point and routed
-its 63 nets clean. The third pass, the finishing stage and all
-that follows have not run. CI in a fresh clone passed at commit
-78e168e in 22.8 minutes.
-The top with the new RTL is therefore not finished, and its sign-off,
-the early termination top, flat timing, the own checks on the routed
-netlists and the hand-off package have not been run on it; the top's
-rows of the table below still give R18's layout on the previous RTL,
-and `signoff/pending` lists the item. The last release run, R27's
-`make signoff` at commit 82de959, signed off both levels and the ECO on
-the previous RTL; its checksums are in `runs/R27-handoff.sha256`.
+The partition's RTL did not change. Rebuilt from an empty build folder
+on a new machine in R30, its layout is R6's again, and the partition and
+its early termination ECO passed their release sign-off at commit
+44a1687 (`SIGNOFF PASS vrc_pipe: 29 passed`, `SIGNOFF PASS vrc_pipe_eco:
+30 passed`, same figures as before). CI in a fresh clone with an empty
+HOME passed at commit 44a1687 in 32.9 minutes, beside a layout run.
+
+The top with the new RTL was laid out again from synthesis (R28). R29
+made its first repeater pass route clean (commits 97527f4 to c4bc1eb)
+and mended a stop of the second (commit 75e2869). R30 ran the third pass
+and the finishing stage, and sign-off of that layout passed every check
+but two: setup at SS missed by 21.9 ps on 43 endpoints behind the input
+`pix_out_ready`, and clock slew at TT by 6.5 ps on one leaf's four
+flops. The setup miss comes from the port budgets' reference register,
+which the flow's stages chose on clock arrivals without wire delay,
+24 ps earlier than sign-off's choice on the extracted arrivals. A last
+routed stage, `5_8_drive` (commits 05eedf6 and 44a1687), now gives the
+nets that the repeater passes leave strong drivers, moves the buffers of
+clock leaves over 58 ps at SS to their sinks' middle, reads the SDC after
+the extraction and repairs setup to a 20 ps margin
+(`runs/R30-vrc-finish.rst`).
+
+On the new machine the top is laid out again from an empty build folder
+with that stage; at this commit its stages have run through the routed
+ECO (`5_3_eco`), and the rest of its flow, its sign-off, the early
+termination top, flat timing, the own checks on its routed netlist and
+the hand-off package have not run on the new RTL. The top's rows of the
+table below therefore still give R18's layout on the previous RTL, and
+`signoff/pending` lists the item. The last release run, R27's `make
+signoff` at commit 82de959, signed off both levels and the ECO on the
+previous RTL; its checksums are in `runs/R27-handoff.sha256`.
 
 The partition's layout is R6's on its final outline. The top's flow
 closes it in scripted stages on the routed database, each restarting
@@ -104,8 +99,8 @@ R18's layout on the previous RTL.
 | Top port registers and partitions against the top's mean arrival | within 45.5 ps | 40.4 ps at SS, 30.2 ps at FF, 33.7 ps at TT, each at a top register | `scripts/target_clock.tcl` (`make targets-vrc`), R18 | met |
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R18 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R18, `scripts/target_ir.tcl` | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record, figures in `runs/signoff.csv` | first in R6 (commit f45b846); latest in R28 at commit 01129fd, with the bench's nine runs, on the layout rebuilt from an empty build folder, same figures | met |
-| Top sign-off | SIGNOFF PASS | on the previous RTL: SIGNOFF PASS, 31 checks with lock, faults and record, figures in `runs/signoff.csv`; on this RTL not run, the layout unfinished (R28, R29) | first in R17 (commit d43226f), R18's layout since R18 (flow commit 76967cd); latest in R27 within `make signoff` at commit 82de959, same figures | open on this RTL |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record, figures in `runs/signoff.csv` | first in R6 (commit f45b846); latest in R30 at commit 44a1687 (`--release`), with the bench's nine runs, on the layout rebuilt from an empty build folder on a new machine, same figures | met |
+| Top sign-off | SIGNOFF PASS | on the previous RTL: SIGNOFF PASS, 31 checks with lock, faults and record, figures in `runs/signoff.csv`; on this RTL, R30's first finished layout (commit 05eedf6): every check passed but `slack` (setup -21.9 ps at SS behind `pix_out_ready`, 43 endpoints) and `clocks` (66.5 ps at TT on 4 flops of one leaf); the layout with `5_8_drive` of commit 44a1687 not yet finished | first in R17 (commit d43226f), R18's layout since R18 (flow commit 76967cd); latest in R27 within `make signoff` at commit 82de959, same figures | open on this RTL |
 | Faults of the project, planted by sign-off | each fails a check of the project's own | 5 of 5 partition, 5 of 5 top, 2 of 2 at each early termination level: seven fail the slot hold, deep clip, four-state or start state check while the bench's eight runs of R26 and R27 pass them, and one (the open slot clock gate) fails slot hold and the bench | sign-off's `faults` check, R26 (commits 5bd05a3 and d3b98e5) and R27 (commit 191d06e, the stage 21 read flag); 5 of 5 at both levels again in R28 at commits 1978b3a and 01129fd | met; the early termination levels not run on this RTL |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off; again in R28 with the bench's nine runs | met |
 | Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off; again in R28 on this RTL with the bench's nine runs (`--only`, commit 1978b3a) | met on the RTL |
@@ -116,7 +111,7 @@ R18's layout on the previous RTL.
 | Start state of RAM accesses and control outputs (own check) | equal from any power-up state | 8 of 8 bench runs equal from an all-zero and an all-one start: 2,883,415 RAM accesses and 301,775 cycles of control outputs after reset, on the RTL and on both levels' routed netlists, whose accesses and outputs equal the RTL's; the same with the early termination partition and RTL; copies with the classifier's read flag unreset at stage 21 or 24 fail at the class tables of all eight partitions, one with the partition's `tile_init_ready` unreset at the control outputs, and an RTL copy with an extra class table read fails against the netlists | `make start-state-gates` and `make start-state-gates-eco` within `make signoff`, R27, commit 82de959; `make start-state` in CI; on this RTL in R28 at commit 1978b3a, 9 of 9 runs on the RTL (`ring_chain` makes no RAM access), not on netlists | met on the RTL; the netlists of the previous RTL only |
 | Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists; the same on the early termination partition, alone and in the top, with chain 2 at 886 flops; with the frozen chain file in its place the changed partition fails at chain 2 | `make scan-shift` and `make scan-shift-eco`, first in R15 and R23; latest in R27 at commit 82de959 | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | `make handoff`: both designs' views (each timing view written in a session of its own), the early termination databases and views, both flat timing reports, the change list and a `SOURCE` file naming the commit, 52 files with checksums | R27 at commit 82de959, `runs/R27-handoff.sha256`, on the previous RTL; since commit 01129fd `make views` writes each SDC file to stand alone and reads it again in its folder, tried on the partition only (R28) | open on this RTL: the top is unfinished |
-| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 30 checks: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 32 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir) | built in R23 at commit d7830e1 and again byte for byte in R25 (commit bcacff1); latest sign-off in R27 within `make signoff` at commit 82de959, same figures; partition built again in R28 (setup +21.1 ps, hold +4.1 ps) | met on the previous RTL; the top open on this RTL |
+| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 30 checks: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 32 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir) | built in R23 at commit d7830e1 and again byte for byte in R25 (commit bcacff1); latest sign-off in R27 within `make signoff` at commit 82de959, same figures; partition built again in R28 and in R30 on a new machine (setup +21.1 ps, hold +4.1 ps), its release sign-off SIGNOFF PASS, 30 checks, at commit 44a1687 | met on the previous RTL; the top open on this RTL |
 
 Figures before routing are estimates: the wires are not routed, and the
 SRAM views are typical only (derated 10%). The routed figures of R6, R10 and R15 to R18
@@ -150,14 +145,14 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - `scan_en` is buffered as a chain of about 23 buffers in series, not a tree.
 - The partition's clock insertion delay is 206 ps at SS (R6), against the first estimate of 85 ps.
 - Hold at FF inside the partition is +3.7 ps, below the 6 ps that flat timing may take away.
-- The top's strip trees have wide leaf nets, formed so by the tree builder despite the cluster limits it was given. R17 and R18 move the buffers of the four worst leaves to their sinks' middle (clock slew 54.0 ps at TT in R18, against 86.4 on 7 pins in R16); two more leaves, `clknet_leaf_83` and `clknet_leaf_111`, see over 58 ps at SS and are only listed by the second pass. The moves have the leaves' parent nets routed again; in R17 `clknet_leaf_98`'s parent, the 152 um wide `clknet_4_14__leaf_clock_north_net`, went from M6 and M7 to M4 and M5 and clocked every leaf on it 13 to 27 ps later (facing registers 60.5 ps off the top's mean at SS). R18 keeps such trunks on M6 and M7 (40.4 ps against 45.5), but that parent net still spans 152 um from a driver at its west end, with 110 ps of slew at its far inputs at SS; R18 leaves 5.1 ps to the target.
+- The top's strip trees have wide leaf nets, formed so by the tree builder despite the cluster limits it was given. R17 and R18 move the buffers of the four worst leaves to their sinks' middle (clock slew 54.0 ps at TT in R18, against 86.4 on 7 pins in R16); the second and third passes only list leaves over 58 ps at SS; in R30 the third pass listed `clknet_leaf_96_clock_north_net` at 70.1 ps, and sign-off found 66.5 ps at TT on its flops. Since commit 44a1687 `5_8_drive` moves the buffer of every such leaf whose buffer lies over 10 um from its sinks' middle, as the first pass does; a leaf whose buffer already lies there is only listed. The moves have the leaves' parent nets routed again; in R17 `clknet_leaf_98`'s parent, the 152 um wide `clknet_4_14__leaf_clock_north_net`, went from M6 and M7 to M4 and M5 and clocked every leaf on it 13 to 27 ps later (facing registers 60.5 ps off the top's mean at SS). R18 keeps such trunks on M6 and M7 (40.4 ps against 45.5), but that parent net still spans 152 um from a driver at its west end, with 110 ps of slew at its far inputs at SS; R18 leaves 5.1 ps to the target.
 - The global router gives no route over the partitions on M7: 3 of 259 long M7 segments of R12 lie over a partition, and the crossing nets detour through the column channels (R12). R16 and R17 mend the slew behind these detours with 1,414 repeaters along the routed wires, not the detours themselves.
 - The repeater stage runs three times, each pass selecting on its input's extraction over 290 ps; a net that the third pass's 14 rerouted nets push over is not mended. In R18 the second pass's new wires raised four nets' slew by 19 to 25% through coupling, to 310 to 345 ps, and the third pass took them and one more net over 290 ps; the finished top's worst slew is 0.290 ns at SS, 30 ps under the limit. A second pass selecting from 250 ps (R18's second build) took 108 nets and routed two repeater spans again on M3 alone, planned on the old wires' layers, and lost 20.9 ps of setup: the stage plans spacing on the layers of the wire it reads, not of the wire that the router gives the new nets.
 - The partition's Liberty view gives its input pins no transition limit, so sign-off does not judge them; `scripts/target_pin_slew.tcl` does, and R18's worst is 288.5 ps against 320 (316.1 in R17, 9 pins over in R16).
 - A second leaf buffer on a wide leaf's parent net delayed a sibling leaf by 25 ps at FF (R15's second attempt), and one among the far sinks on the leaf net itself made the finishing stage's trunk rule buffer the near flops after the last repair (hold -5.6 ps at FF) and clocked far port registers 34 ps late (R17's trials); R17 moves the leaf buffers instead. The repeater stage's first pass repairs hold on placement estimates of the moved leaves' wires, which read 17 ps too optimistic at FF; the second pass repairs it on the routed clock.
 - The early termination top's database is read again from the frozen top's DEF (R20), so it holds no routing guides or pin access data; a later routed ECO at the top would have to start from the frozen database instead.
 - Global routing estimates the long wires into the bottom row 100 to 150 ps short at SS, so repair on those estimates leaves setup and slew misses after routing (R9, R10). R9 and R10 differ only in the grid and their routed slack by 67 ps on the same placement.
-- The early termination script picked the register that the partition's port budgets count from on clock arrivals without wires up to R24, since it read the SDC before the frozen SPEF, and read the threshold ports' hold 1.8 ps off sign-off's reading (R23, R24: `cfg_term_threshold` at FF +6.90 ps against +7.99 ps with the register picked on extracted arrivals, which sign-off's +8.0 ps matches). Since commit bcacff1 it reads the SPEF first; its result in R25 is byte for byte R23's. The flow's routed stages, the finishing stage included, still read the SDC before their parasitics, so the flow's own port path slacks may differ from sign-off's by a few ps; changing them would rebuild the frozen design.
+- The early termination script picked the register that the partition's port budgets count from on clock arrivals without wires up to R24, since it read the SDC before the frozen SPEF, and read the threshold ports' hold 1.8 ps off sign-off's reading (R23, R24: `cfg_term_threshold` at FF +6.90 ps against +7.99 ps with the register picked on extracted arrivals, which sign-off's +8.0 ps matches). Since commit bcacff1 it reads the SPEF first; its result in R25 is byte for byte R23's. The top's routed stages up to the third repeater pass, and the finishing stage of both levels, still read the SDC before their parasitics, so they take the port budgets' reference register on clock arrivals without wire delay: in R30 it came 24 ps earlier at SS than sign-off's, and sign-off found setup behind `pix_out_ready` 21.9 ps short, with that input's seven hold buffers sized against the early reference. Since commit 44a1687 the last routed stage, `5_8_drive`, reads the SDC after the extraction and repairs setup to a 20 ps margin over the whole top, not only on port paths; the earlier stages were left as they are, and the finishing stage's own timing report still reads the early reference. Flat timing takes its mean over every register of the top and its partitions, 9.5 ps later again than sign-off's in R30.
 - Flat timing's shift sessions up to R23 left the registers behind the partitions' clock gates untimed (R24); their earlier shift figures cover the top's registers and the copies' ungated ones only. The script's stop on a clock gate count other than three a copy was seen to fail in R25, on scratch copies of the partition netlist and SPEF with a fourth gate on the `scan_en` tree.
 - The flat timing's budget split counts the port net outside the copy. Flat hold at FF is +3.3 ps (R16 to R18, inside the partition), a thin margin; the worst budget, +9.9 ps inside `u_pipe2` behind `pix_ready` at SS (R18), was +7.3 ps in R17 and -0.8 ps in R15.
 - The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
@@ -195,7 +190,7 @@ levels.
 | `make abstract-vrc_pipe` | partition LEF and Liberty for each corner |
 | `make place-vrc` | top synthesis, floorplan, power grid and global placement |
 | `make final-vrc_pipe` | partition clock tree, routing, fill, GDS and extracted timing |
-| `make final-vrc` | top clock trunk and trees, routing, repair on extracted parasitics (`make repair-vrc`), the routed ECO of crossing nets and clock leaves (`make eco-route-vrc`), driver sizing on its extraction (`make size-vrc`), repeaters along the routed wires with far clock leaf buffers moved (`make repeat-vrc`), a second and a third repeater pass, each on the pass before's extraction (`make repeat2-vrc`, `make repeat3-vrc`), fill, GDS and extracted timing |
+| `make final-vrc` | top clock trunk and trees, routing, repair on extracted parasitics (`make repair-vrc`), the routed ECO of crossing nets and clock leaves (`make eco-route-vrc`), driver sizing on its extraction (`make size-vrc`), repeaters along the routed wires with far clock leaf buffers moved (`make repeat-vrc`), a second and a third repeater pass, each on the pass before's extraction (`make repeat2-vrc`, `make repeat3-vrc`), the last misses on the third pass's extraction: strong drivers, far clock leaves and setup against the port budgets' reference chosen on the extraction (`make drive-vrc`), fill, GDS and extracted timing |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, in `build/handoff/`; each SDC file stands alone, with its port budgets against the register that `at_mean_arrival` chose on the routed block, and is read again from its folder (`scripts/handoff_sdc.sh`) |
 | `make flat-timing`, `make flat-timing-eco` | flat timing of the top with its eight partitions, closed design and early termination assembly, run again only when an input changes |
 | `make handoff` | the package for chip integration in `build/handoff/`: both designs' views, the ECO databases, the flat timing reports, the change list and the integration documents, with checksums |
