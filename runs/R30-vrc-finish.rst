@@ -149,6 +149,7 @@ top ``5_1_global_route``                  08:45
 top ``5_route``                           10:56
 top ``5_2_repair``                        11:48
 top ``5_3_eco``                           12:42
+top ``5_4_size``                          13:32
 ========================================  ==========
 
 The top's detailed route took 2 h 11 min, against 41 min in R22 on the
@@ -156,6 +157,19 @@ previous RTL: its first two iterations ran beside the partition's route
 and the early termination script (23 and 28 min), it stood at 42
 violations after its seventh iteration and then needed the router's guide and
 stubborn tile iterations to end clean, at up to 39 GB.
+
+The rebuild did not repeat R28's top. The stages read, at SS on their
+own extraction (R28's readings of the same stages in brackets): repair
+-122.0 ps before (-146.4), +19.9 ps after on its estimates; routed ECO
+-139.7 ps before (-113.9); driver sizing -53.7 ps before (-82.7) and
+-42.3 ps after; first repeater pass -30.3 ps before (-59.8). The top's
+detailed route already differed: R28's ended clean in 67 minutes, this
+one needed the extra iterations above. The tools print the same
+version (OpenROAD 26Q2, Yosys 0.69); which of the router's inputs or
+builds differs was not found. The first repeater pass selected 450
+signal nets, 2 tie nets and 4 clock leaves (R29's run: 491 nets), gave
+442 nets repeaters and changed 1,432 cells, and routed 1,939 nets again,
+starting from 23,622 violations.
 
 Results beside the top's stages, on the committed tree of 44a1687:
 
@@ -173,8 +187,9 @@ CI in a fresh clone, empty HOME                       passed in 32.9 min, beside
 =======
 
 At this record's commit the top's stages have run through the routed
-ECO (``5_3_eco``, ended 12:42); driver sizing, the three repeater passes,
-``5_8_drive`` and the finishing stage are running, and the top's
+ECO and driver sizing (``5_4_size``, ended 13:32); the first repeater
+pass is routing, and the other two passes, ``5_8_drive`` and the
+finishing stage follow, and the top's
 sign-off, the early termination top, flat timing and the own checks on
 the top's netlist have not run on the new layout. ``signoff/pending``
 lists the item.

@@ -50,8 +50,10 @@ the extraction and repairs setup to a 20 ps margin
 (`runs/R30-vrc-finish.rst`).
 
 On the new machine the top is laid out again from an empty build folder
-with that stage; at this commit its stages have run through the routed
-ECO (`5_3_eco`), and the rest of its flow, its sign-off, the early
+with that stage. The new layout is not R28's: its detailed route
+needed more iterations, and the stages' setup readings differ (-30.3 ps
+at SS before the first repeater pass, against -59.8 ps in R28). At this
+commit its stages have run through driver sizing (`5_4_size`), and the rest of its flow, its sign-off, the early
 termination top, flat timing, the own checks on its routed netlist and
 the hand-off package have not run on the new RTL. The top's rows of the
 table below therefore still give R18's layout on the previous RTL, and
