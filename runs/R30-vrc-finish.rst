@@ -150,6 +150,7 @@ top ``5_route``                           10:56
 top ``5_2_repair``                        11:48
 top ``5_3_eco``                           12:42
 top ``5_4_size``                          13:32
+top ``5_5_repeat``, stopped               15:10
 ========================================  ==========
 
 The top's detailed route took 2 h 11 min, against 41 min in R22 on the
@@ -186,10 +187,20 @@ CI in a fresh clone, empty HOME                       passed in 32.9 min, beside
 6 State
 =======
 
-At this record's commit the top's stages have run through the routed
-ECO and driver sizing (``5_4_size``, ended 13:32); the first repeater
-pass is routing, and the other two passes, ``5_8_drive`` and the
-finishing stage follow, and the top's
-sign-off, the early termination top, flat timing and the own checks on
-the top's netlist have not run on the new layout. ``signoff/pending``
-lists the item.
+The rebuilt top's first repeater pass (``5_5_repeat``) stopped. After
+its repeaters, hold and setup repair it read setup +9.4 ps at SS and
+hold +5.0 ps at FF on its estimates; its first route, from 23,622
+violations, ended with one: a short on M6 between ``repeat_net_13004``
+and the obstruction of ``u_pipe1`` at x = 124.85, y = 206.34 um. The
+stage routed that net again on widened guides, kept off the partitions'
+blocked layers, and the second route left the same one, so the stage
+saved ``5_5_repeat_failed.odb`` and stopped, as written, since the
+count did not fall. Why the router puts an M6 wire inside the
+partition's obstruction after the guides were kept off it was not read
+in this run.
+
+At this record's last commit the top with the ring fixes is therefore
+laid out through driver sizing only on the new machine; ``5_8_drive``
+has not run on the top, and the top's sign-off, the early termination
+top, flat timing and the own checks on the top's netlist have not run
+on the new RTL. ``signoff/pending`` lists the item.

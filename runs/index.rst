@@ -62,6 +62,7 @@ R30    75e2869   vrc        final       +1.9       0.0        +5.2      0       
 R30    05eedf6   vrc        final       -21.9      -440       +5.2      0         0    first 5_8_drive, sign-off's reading
 R30    44a1687   vrc_pipe   final       +21.1      0.0        +3.7      0         0    new machine, empty build folder
 R30    44a1687   vrc_pipe   final       +21.1      0.0        +4.1      0         0    ECO on the rebuilt partition
+R30    44a1687   vrc        repeaters   +9.4       0.0        +5.0      0         1    rebuilt top, first pass, M6 short
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
 The RTL was frozen at commit b41a42c, the commit of R8's top. R6's

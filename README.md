@@ -52,11 +52,14 @@ the extraction and repairs setup to a 20 ps margin
 On the new machine the top is laid out again from an empty build folder
 with that stage. The new layout is not R28's: its detailed route
 needed more iterations, and the stages' setup readings differ (-30.3 ps
-at SS before the first repeater pass, against -59.8 ps in R28). At this
-commit its stages have run through driver sizing (`5_4_size`), and the rest of its flow, its sign-off, the early
+at SS before the first repeater pass, against -59.8 ps in R28). Its first
+repeater pass then stopped with one route violation, a short on M6
+between a repeater net and the obstruction of `u_pipe1`, which a second
+route on widened guides left in place. At this commit the top is
+therefore laid out through driver sizing (`5_4_size`) only, and the rest of its flow, its sign-off, the early
 termination top, flat timing, the own checks on its routed netlist and
 the hand-off package have not run on the new RTL. The top's rows of the
-table below therefore still give R18's layout on the previous RTL, and
+table below still give R18's layout on the previous RTL, and
 `signoff/pending` lists the item. The last release run, R27's `make
 signoff` at commit 82de959, signed off both levels and the ECO on the
 previous RTL; its checksums are in `runs/R27-handoff.sha256`.
@@ -160,7 +163,7 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
 - The finishing stage's stop on violations after its clock ECO is tested only on its count (`tests/drc_count`); neither level has taken the clock ECO since it was added (R19).
 - The GDS's dates are zero and the SPEF's date is empty since R20, so finishing an unchanged database again gives the same files; the hand-off views carry no date of writing. Since R25 the package's `SOURCE` file names the commit that it was made from.
-- The repeater stage routes again after a stop with DRT-1231 or on violations, with the nets in and within 0.5 um of each violation on widened guides, up to five routes and only while the count falls (R29). With cells padded and widened guides from the first route, kept off the partitions' blocked layers and on the gcell grid, R29's first pass routed clean in one route, so the retry itself has not yet been seen to end clean in the stage: alone it stalled at 181 after a scratch trial of the same guides had ended clean, and with unclipped widened guides the second route stalled at 6 after the first left 4. The widened guides' pieces were once cut off the gcell grid and the router stopped with a library error; that this was the cause is likely, not shown. The global router still counts the M3 and M5 pads of the strip's via stacks as a part of a gcell's capacity at most, so its guides can run up a blocked column; region adjustments over the straps did not move such a guide (R29), and the widened guides are the stage's only answer.
+- The repeater stage routes again after a stop with DRT-1231 or on violations, with the nets in and within 0.5 um of each violation on widened guides, up to five routes and only while the count falls (R29). With cells padded and widened guides from the first route, kept off the partitions' blocked layers and on the gcell grid, R29's first pass routed clean in one route, so the retry itself has not yet been seen to end clean in the stage: alone it stalled at 181 after a scratch trial of the same guides had ended clean, and with unclipped widened guides the second route stalled at 6 after the first left 4. The widened guides' pieces were once cut off the gcell grid and the router stopped with a library error; that this was the cause is likely, not shown. The global router still counts the M3 and M5 pads of the strip's via stacks as a part of a gcell's capacity at most, so its guides can run up a blocked column; region adjustments over the straps did not move such a guide (R29), and the widened guides are the stage's only answer. On the layout rebuilt in R30 the retry left a short on M6 between `repeat_net_13004` and the obstruction of `u_pipe1` in place, so the first pass stopped: keeping the widened guides off the partitions' blocked layers does not keep the router's wire off them.
 
 ## Tools
 
