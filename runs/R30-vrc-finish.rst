@@ -195,9 +195,13 @@ and the obstruction of ``u_pipe1`` at x = 124.85, y = 206.34 um. The
 stage routed that net again on widened guides, kept off the partitions'
 blocked layers, and the second route left the same one, so the stage
 saved ``5_5_repeat_failed.odb`` and stopped, as written, since the
-count did not fall. Why the router puts an M6 wire inside the
-partition's obstruction after the guides were kept off it was not read
-in this run.
+count did not fall. Read on the failed database: the net runs from
+``repeat_buffer_13005`` at (127.80, 242.87) um, north of ``u_pipe1``, to
+``repeat_buffer_13004`` at (124.56, 127.04) um, south of it, up the
+column channel along the partition's west edge (x = 124.848 um), and
+the short lies on that edge, 0.06 um into the obstruction. Why the
+router keeps the wire on the edge after the guides were kept off the
+partition was not read.
 
 At this record's last commit the top with the ring fixes is therefore
 laid out through driver sizing only on the new machine; ``5_8_drive``
