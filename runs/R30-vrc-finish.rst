@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
-.. R30-vrc-finish.rst      The top finished on the ring-fix RTL
+.. R30-vrc-finish.rst      The top finished on the ring-fix RTL, not signed off
 .. ------------------------------------------------------------------
 
-==========================================================
-R30 The Top Finished and Signed Off on the Ring-Fix RTL
-==========================================================
+=========================================================================================
+R30 The Top Finished on the Ring-Fix RTL: First Sign-Off Reading (Two Misses) and Rebuild
+=========================================================================================
 
 R29 left the top on the RTL of commit 1978b3a routed clean through its
 second repeater pass. R30 runs the third pass and the finishing stage,

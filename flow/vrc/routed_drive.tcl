@@ -31,12 +31,14 @@
 # resized and moved cells move in legalisation, each keeping one site
 # free on either side; a cell that only took another threshold voltage
 # keeps its place and wires. Only the moved cells' nets, and the nets
-# that reach another pin of a cell in place, are routed again, by the incremental global and detailed routers. A route with
-# violations stops the stage.
+# that reach another pin of a cell in place, are routed again, by the
+# incremental global and detailed routers, with the repeater stage's
+# retries; violations left after them stop the stage.
 
 source flow/lib/session.tcl
 source flow/lib/checks.tcl
 source flow/lib/repair.tcl
+source flow/vrc/reroute.tcl
 
 set source_stage 5_7_repeat
 set stage        5_8_drive
@@ -74,6 +76,7 @@ set_grid_layer_rc
 # M7, as in the repeater stage.
 set_routing_layers -signal [join $signal_layers -] -clock M6-M7
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Placement estimates first, so that every net that the changes touch
 # gets an estimate of its own; then the extracted parasitics over them
@@ -356,7 +359,10 @@ foreach net $changed {
 }
 puts "drive: [llength $moving] cells added, resized or moved, $vt_swaps given another threshold voltage in place, $reconnected pins of cells in place on another net, [llength $changed] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1
+# The changed nets are routed in detail on widened guides, and those in
+# and beside what a route leaves are routed again (reroute.tcl), as in
+# the repeater stage.
+set routing [route_changed_nets $changed drive]
 global_connect
 
 # ------------------------------------------------------------------
@@ -376,6 +382,8 @@ puts $channel [format "%-18s %d" clock_leaves_over [llength $clock_leaves]]
 puts $channel [format "%-18s %d" clock_leaves_moved [llength $moved_leaves]]
 puts $channel [format "%-18s %d" cells_changed [llength $moving]]
 puts $channel [format "%-18s %d" nets_routed_again [llength $changed]]
+puts $channel [format "%-18s %d" nets_routed_after [llength [lsort -unique [dict get $routing rerouted]]]]
+puts $channel [format "%-18s %d" routes [dict get $routing routes]]
 puts $channel [format "%-18s %d" drc_violations $violations]
 close $channel
 if {$violations} {

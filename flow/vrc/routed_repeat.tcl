@@ -37,6 +37,7 @@
 source flow/lib/session.tcl
 source flow/lib/checks.tcl
 source flow/lib/repair.tcl
+source flow/vrc/reroute.tcl
 
 # Selection at SS: a signal net is taken when an input pin on it sees
 # more slew than slew_select (ps), partition pins included. A clock
@@ -63,17 +64,8 @@ set tie_span          20.0
 # the middle of its sinks moves there, in the first pass only.
 set clock_move_span   10.0
 set move_clock_leaves [expr {![info exists ::env(MOVE_CLOCK_LEAVES)] || $::env(MOVE_CLOCK_LEAVES) ne "0"}]
-# A violation left after a route takes, besides its own nets, every
-# signal net of the cells within route_window (um) of it; these are
-# routed again with each of their global guides widened by guide_spread
-# gcells on every side and opened to every layer.
-set route_window      0.5
-set guide_spread      2
 # Sites kept free on each side of a moving cell in legalisation.
 set moving_padding    1
-# Routes of the stage at most; a route that leaves no fewer violations
-# than the one before it ends the stage too.
-set max_routes        5
 set hold_margin       5
 set setup_margin      3
 
@@ -152,40 +144,6 @@ proc bterm_xy {bterm} {
 # ------------------------------------------------------------------
 # Routed wire as a graph
 # ------------------------------------------------------------------
-
-# Segments of a net's wire: {x1 y1 x2 y2 layer} in dbu. A path or
-# junction starts afresh; a via keeps the point and changes the layer;
-# patches (rectangles) add nothing. Every point also stands as a
-# segment of no length, since the router writes a via where two wires
-# cross as a path of one point, inside both wires.
-proc wire_segments {net} {
-  set wire [$net getWire]
-  set segments {}
-  if {$wire eq "NULL"} {
-    return $segments
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set previous {}
-  while {1} {
-    set op [$decoder next]
-    if {$op == 12} {
-      break
-    }
-    if {$op in {0 1 2 3}} {
-      set previous {}
-    } elseif {$op in {4 5}} {
-      lassign [$decoder getPoint] x y
-      set layer [[$decoder getLayer] getName]
-      lappend segments [list $x $y $x $y $layer]
-      if {[llength $previous] == 2 && ($x != [lindex $previous 0] || $y != [lindex $previous 1])} {
-        lappend segments [list [lindex $previous 0] [lindex $previous 1] $x $y $layer]
-      }
-      set previous [list $x $y]
-    }
-  }
-  return $segments
-}
 
 # Graph of the segments, with nodes at their ends and wherever an end
 # of one lies inside another. Layers are merged at a point, which the
@@ -792,263 +750,11 @@ foreach net $changed {
 puts "repeat: [llength $moving] cells added or resized, $vt_swaps given another threshold voltage in place, [llength $changed] nets routed again"
 global_route -end_incremental
 
-# The incremental detailed route can stop with DRT-1231 (a pin without
-# an access point) on a net that was not routed again, whose pin lost
-# its access to a new neighbour; in the stage's first run with clock
-# leaves split it stopped so on a flop's SE pin in its third iteration,
-# and its second route then left three shorts to VDD on M3 beside the
-# die's north edge. The wires of the nets of such pins, or of the nets
-# in and beside a violation, are destroyed, and the route is run again
-# on widened guides, up to max_routes routes in all and only while each
-# route leaves fewer violations than the one before; violations left
-# after that fail the stage below.
-set rerouted_nets {}
-set die [$block getDieArea]
-set gcell_xs [[$block getGCellGrid] getGridX]
-if {[llength $gcell_xs] < 2} {
-  error "the block has no gcell grid to widen guides on"
-}
-set gcell_size [expr {[lindex $gcell_xs 1] - [lindex $gcell_xs 0]}]
-# Guides on every routing layer from M1, where the cells' pins lie, to
-# the top signal layer.
-set guide_layers {}
-set top_level [[[ord::get_db_tech] findLayer [lindex $signal_layers 1]] getRoutingLevel]
-for {set level 1} {$level <= $top_level} {incr level} {
-  lappend guide_layers [[ord::get_db_tech] findRoutingLayer $level]
-}
-
-# The partitions' outlines, and the layers that their views block.
-set partition_boxes {}
-set blocked_layers {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  foreach obstruction [[$inst getMaster] getObstructions] {
-    lappend blocked_layers [[$obstruction getTechLayer] getName]
-  }
-}
-set blocked_layers [lsort -unique $blocked_layers]
-if {![llength $partition_boxes] || ![llength $blocked_layers]} {
-  error "no partition outline or blocked layer found for the guides"
-}
-
-# The parts of a box outside every partition outline, as boxes: the box
-# is cut at the outlines' edges and the pieces inside an outline left
-# out. With pieces cut at the outlines themselves, off the gcell grid,
-# the stage's route stopped in its third guide tile iteration with the
-# library error vector<bool>::_M_fill_insert (R29).
-proc outside_partitions {x0 y0 x1 y1} {
-  global partition_boxes gcell_size
-  set xs [list $x0 $x1]
-  set ys [list $y0 $y1]
-  foreach box $partition_boxes {
-    lassign $box px0 py0 px1 py1
-    foreach x [list $px0 $px1] {
-      if {$x > $x0 && $x < $x1} {
-        lappend xs $x
-      }
-    }
-    foreach y [list $py0 $py1] {
-      if {$y > $y0 && $y < $y1} {
-        lappend ys $y
-      }
-    }
-  }
-  set xs [lsort -integer -unique $xs]
-  set ys [lsort -integer -unique $ys]
-  set pieces {}
-  for {set i 0} {$i + 1 < [llength $xs]} {incr i} {
-    for {set j 0} {$j + 1 < [llength $ys]} {incr j} {
-      set cx0 [lindex $xs $i]
-      set cx1 [lindex $xs [expr {$i + 1}]]
-      set cy0 [lindex $ys $j]
-      set cy1 [lindex $ys [expr {$j + 1}]]
-      set inside 0
-      foreach box $partition_boxes {
-        lassign $box px0 py0 px1 py1
-        if {$cx0 >= $px0 && $cx1 <= $px1 && $cy0 >= $py0 && $cy1 <= $py1} {
-          set inside 1
-          break
-        }
-      }
-      # Each piece is shrunk to whole gcells, since the outlines lie off
-      # the gcell grid; a piece of less than a gcell is left out.
-      set cx0 [expr {(($cx0 + $gcell_size - 1) / $gcell_size) * $gcell_size}]
-      set cy0 [expr {(($cy0 + $gcell_size - 1) / $gcell_size) * $gcell_size}]
-      set cx1 [expr {($cx1 / $gcell_size) * $gcell_size}]
-      set cy1 [expr {($cy1 / $gcell_size) * $gcell_size}]
-      if {!$inside && $cx1 > $cx0 && $cy1 > $cy0} {
-        lappend pieces [list $cx0 $cy0 $cx1 $cy1]
-      }
-    }
-  }
-  return $pieces
-}
-
-# A signal net keeps its global guides, which reach a partition's pins
-# inside its outline, and gains each of them widened by guide_spread
-# gcells on every side and opened to every layer, but over a partition
-# only to the layers that its view leaves free; a net without a guide
-# takes the box around its pins. In the stage's first run with widened guides,
-# the route left four violations, three of them M6 wires over a
-# partition's outline (R29). Clock nets keep their guides, so that
-# trunks stay on M6 and M7 (R18).
-proc widen_guides {net} {
-  global block die gcell_size guide_spread guide_layers blocked_layers
-  if {[$net getSigType] ne "SIGNAL"} {
-    return
-  }
-  set boxes {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  if {![llength $boxes]} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend xs [$box xMin] [$box xMax]
-      lappend ys [$box yMin] [$box yMax]
-    }
-    if {![llength $xs]} {
-      error "net [$net getName] has neither a global guide nor a cell pin"
-    }
-    lappend boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-  }
-  set spread [expr {$guide_spread * $gcell_size}]
-  foreach box [lsort -unique $boxes] {
-    lassign $box x0 y0 x1 y1
-    set wide [list [expr {max([$die xMin], $x0 - $spread)}] [expr {max([$die yMin], $y0 - $spread)}] \
-                   [expr {min([$die xMax], $x1 + $spread)}] [expr {min([$die yMax], $y1 + $spread)}]]
-    set outside [outside_partitions {*}$wide]
-    for {set i 0} {$i < [llength $guide_layers]} {incr i} {
-      set layer [lindex $guide_layers $i]
-      set above [lindex $guide_layers [expr {min($i + 1, [llength $guide_layers] - 1)}]]
-      if {[$layer getName] in $blocked_layers} {
-        set pieces $outside
-      } else {
-        set pieces [list $wide]
-      }
-      foreach piece $pieces {
-        set rect [odb::Rect]
-        $rect init {*}$piece
-        foreach via_layer [lsort -unique [list $layer $above]] {
-          set guide [odb::dbGuide_create $net $layer $via_layer $rect 0]
-          $guide setIsConnectedToTerm 1
-        }
-      }
-    }
-  }
-}
-
-# The first route already gives every signal net that it routes
-# widened guides. The retry below, tried in a scratch folder on R28's
-# result with 174 violations, ended clean; the stage's own run of the
-# same retry after its second route stalled at 181 (R29).
-foreach net $changed {
-  widen_guides $net
-}
-set previous_violations {}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  set nets {}
-  if {$failed} {
-    set pins [lsort -unique [regexp -all -inline -line {Pin \S+ does not have access point} $route_log]]
-    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= $max_routes} {
-      error "detailed route stopped: $message"
-    }
-    set cause "a pin without access"
-    foreach line $pins {
-      regexp {^Pin (\S+)/([^/\s]+) does not have} $line -> inst_name pin_name
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        error "detailed route named a pin of an unknown instance: $line"
-      }
-      lappend nets [[$inst findITerm $pin_name] getNet]
-    }
-  } else {
-    set channel [open $report_dir/${stage}_drc.rpt]
-    set report [read $channel]
-    close $channel
-    set left [regexp -all -line {^\s*violation type:} $report]
-    puts "repeat: route $attempt left $left violations"
-    if {!$left || $attempt >= $max_routes || ($previous_violations ne "" && $left >= $previous_violations)} {
-      break
-    }
-    set previous_violations $left
-    set cause "a violation"
-    foreach {-> name} [regexp -all -inline {net:(\S+)} $report] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "the route's violation report names an unknown net $name"
-      }
-      lappend nets $net
-    }
-    set windows {}
-    foreach {-> x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
-      lappend windows [list [expr {round(($x0 - $route_window) * $dbu)}] [expr {round(($y0 - $route_window) * $dbu)}] \
-                            [expr {round(($x1 + $route_window) * $dbu)}] [expr {round(($y1 + $route_window) * $dbu)}]]
-    }
-    if {![llength $windows]} {
-      error "the route's violation report gives no violation area"
-    }
-    set near_cells 0
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} {
-        continue
-      }
-      set box [$inst getBBox]
-      foreach window $windows {
-        lassign $window x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-          incr near_cells
-          foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-              lappend nets [$iterm getNet]
-            }
-          }
-          break
-        }
-      }
-    }
-    puts "repeat: $near_cells cells lie within $route_window um of a violation"
-  }
-  # Each net taken is routed again with its global guides widened and
-  # opened to every layer. In R28's first pass, routing the violations'
-  # nets again on their own guides gave the same 174 violations at the
-  # same places, and the route's last 60 iterations had not changed the
-  # count: the guide of repeat_net_10916, for one, ran on M3 up the gcell
-  # column under an M7 VSS strap, whose via stacks leave an M3 pad at
-  # every VSS rail, to a partition pin below the strap, and the route
-  # kept six shorts to VSS there. A trial of these guides on that
-  # route's result, in a scratch folder, took the nets of 664 cells
-  # (1,466 nets) and ended with no violation.
-  set count 0
-  foreach net [lsort -unique $nets] {
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    widen_guides $net
-    lappend rerouted_nets [$net getName]
-    puts "repeat: [$net getName] routed again on widened guides, since detailed route left $cause on it or near it"
-    incr count
-  }
-  if {!$count} {
-    if {$failed} {
-      error "detailed route stopped: $message, on supply nets only"
-    }
-    break
-  }
-}
+# The changed nets are routed in detail, and those in and beside what a
+# route leaves are routed again (reroute.tcl).
+set routing [route_changed_nets $changed repeat]
+set attempt [dict get $routing routes]
+set rerouted_nets [dict get $routing rerouted]
 global_connect
 
 # ------------------------------------------------------------------

@@ -137,7 +137,7 @@ build/vrc/5_4_size.odb: build/vrc/5_3_eco.odb FORCE
 # see too much slew, get repeaters and second leaf buffers along their
 # routed wires, on the extraction of the driver sizing.
 build/vrc/5_5_repeat.odb: build/vrc/5_4_size.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_repeat.tcl flow/vrc/setup.tcl \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_repeat.tcl flow/vrc/reroute.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
 	  echo "repeaters of vrc on extracted parasitics"; \
 	  BLOCK=vrc STAGE=5_4_size $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_5_extract.log flow/vrc/extract_stage.tcl; \
@@ -150,7 +150,7 @@ build/vrc/5_5_repeat.odb: build/vrc/5_4_size.odb FORCE
 # nets again, and the repeater inputs that its wire estimate left over
 # the limit.
 build/vrc/5_6_repeat.odb: build/vrc/5_5_repeat.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_repeat.tcl flow/vrc/setup.tcl \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_repeat.tcl flow/vrc/reroute.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
 	  echo "second repeater pass of vrc on extracted parasitics"; \
 	  BLOCK=vrc STAGE=5_5_repeat $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_6_extract.log flow/vrc/extract_stage.tcl; \
@@ -166,7 +166,7 @@ build/vrc/5_6_repeat.odb: build/vrc/5_5_repeat.odb FORCE
 # repeater spans, planned on the old wires' layers, were routed again on
 # M3 alone over 118 um, which left 20.9 ps of setup and one slew pin.
 build/vrc/5_7_repeat.odb: build/vrc/5_6_repeat.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_repeat.tcl flow/vrc/setup.tcl \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_repeat.tcl flow/vrc/reroute.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
 	  echo "third repeater pass of vrc on extracted parasitics"; \
 	  BLOCK=vrc STAGE=5_6_repeat $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_7_extract.log flow/vrc/extract_stage.tcl; \
@@ -181,7 +181,7 @@ build/vrc/5_7_repeat.odb: build/vrc/5_6_repeat.odb FORCE
 # slew limit moved to their sinks' middle, and setup repaired with the
 # port budgets' reference register chosen on the extraction.
 build/vrc/5_8_drive.odb: build/vrc/5_7_repeat.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_drive.tcl flow/vrc/setup.tcl \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_drive.tcl flow/vrc/reroute.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
 	  echo "last misses of vrc after the repeater passes"; \
 	  BLOCK=vrc STAGE=5_7_repeat $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_8_extract.log flow/vrc/extract_stage.tcl; \
