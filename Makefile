@@ -338,9 +338,10 @@ signoff_cores ?= 14
 # Model, bench and mutants at both levels, the project's faults at the
 # top, the partition through global placement with its floorplan check,
 # and the early sign-off of the placed partition and of the synthesized
-# top. The partition's faults run in make signoff, to keep CI near 20
-# minutes.
-ci: ci-flow synth-vrc abstract-vrc_pipe
+# top. The partition's views are written from its placement here. The
+# partition's faults run in make signoff, to keep CI near 20 minutes.
+ci: ci-flow synth-vrc
+	$(MAKE) --no-print-directory abstract-vrc_pipe VRC_PIPE_VIEW_STAGE=3_place
 	python3 model/test_model.py
 	tclsh tests/drc_count/test.tcl
 	tests/fourstate/run.sh

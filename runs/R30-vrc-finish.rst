@@ -166,8 +166,14 @@ own extraction (R28's readings of the same stages in brackets): repair
 -42.3 ps after; first repeater pass -30.3 ps before (-59.8). The top's
 detailed route already differed: R28's ended clean in 67 minutes, this
 one needed the extra iterations above. The tools print the same
-version (OpenROAD 26Q2, Yosys 0.69); which of the router's inputs or
-builds differs was not found. The first repeater pass selected 450
+version (OpenROAD 26Q2, Yosys 0.69). The cause was found in R31: the
+partition's timing views of this rebuild were written from the
+partition's floorplan or placement, before its clock tree existed,
+since the views came from the newest partition database found when
+they were written and ``-j2`` wrote them while the partition was still
+being placed (the top's global route ended a minute before the
+partition's ``6_final``). The whole rebuilt top, from placement on, was
+laid out on views without the partition's insertion delay. The first repeater pass selected 450
 signal nets, 2 tie nets and 4 clock leaves (R29's run: 491 nets), gave
 442 nets repeaters and changed 1,432 cells, and routed 1,939 nets again,
 starting from 23,622 violations.

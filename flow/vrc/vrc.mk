@@ -15,13 +15,19 @@ vrc_pipe_views   := build/vrc_pipe/views
 vrc_pipe_corners := slow fast typical
 vrc_pipe_libs    := $(foreach corner,$(vrc_pipe_corners),$(vrc_pipe_views)/vrc_pipe_$(corner).lib)
 
-# The views come from the newest database that the partition flow has
-# written, so the top can start before the partition is routed. The
-# partition's floorplan is made first when none exists.
-vrc_pipe_stages    := 6_final 5_route 4_cts 3_place 2_floorplan
-vrc_pipe_source_db  = $(firstword $(wildcard $(foreach stage,$(vrc_pipe_stages),build/vrc_pipe/$(stage).odb)))
-vrc_pipe_view_input = $(vrc_pipe_source_db) flow/lib/abstract.tcl $(flow_lib) \
-                      flow/vrc_pipe/setup.tcl constraints/vrc_pipe.sdc
+# The views come from the partition's finished database, so that the
+# top is placed, clocked and routed on the partition's own clock tree
+# and wires. VRC_PIPE_VIEW_STAGE names an earlier stage for a look at
+# the top before the partition is routed; CI writes its views from the
+# placed partition so. Up to commit 3e3652f the views came from the
+# newest partition database found when they were written, so a build
+# from an empty folder wrote them before the partition had its clock
+# tree, and a second make laid the top out again on the final views;
+# R30's rebuild ran so.
+VRC_PIPE_VIEW_STAGE ?= 6_final
+vrc_pipe_source_db  := build/vrc_pipe/$(VRC_PIPE_VIEW_STAGE).odb
+vrc_pipe_view_input  = $(vrc_pipe_source_db) flow/lib/abstract.tcl $(flow_lib) \
+                       flow/vrc_pipe/setup.tcl constraints/vrc_pipe.sdc
 
 # Each view is written in an openroad session of its own, on one thread.
 define vrc_pipe_view
@@ -34,10 +40,10 @@ define vrc_pipe_view
 	fi
 endef
 
-$(vrc_pipe_views)/vrc_pipe.lef: FORCE | build/vrc_pipe/2_floorplan.odb
+$(vrc_pipe_views)/vrc_pipe.lef: $(vrc_pipe_source_db) FORCE
 	$(call vrc_pipe_view,lef)
 
-$(vrc_pipe_views)/vrc_pipe_%.lib: FORCE | build/vrc_pipe/2_floorplan.odb
+$(vrc_pipe_views)/vrc_pipe_%.lib: $(vrc_pipe_source_db) FORCE
 	$(call vrc_pipe_view,$*)
 
 # ------------------------------------------------------------------
