@@ -40,8 +40,17 @@ source flow/lib/checks.tcl
 source flow/lib/repair.tcl
 source flow/vrc/reroute.tcl
 
-set source_stage 5_7_repeat
-set stage        5_8_drive
+# The stage runs twice: 5_8_drive on the third repeater pass, and
+# 5_9_drive on 5_8_drive's own extraction (SOURCE_STAGE, DRIVE_STAGE).
+# A moved leaf buffer has its parent trunk routed again, and the stage
+# repairs hold on that trunk's estimate: in R31 5_8_drive moved
+# clkbuf_leaf_96_clock_north_net 40.6 um, the routed trunk net6127 then
+# clocked its sibling leaf eco_clock_split_1_net 11.3 ps later at FF than
+# the estimate, and the finishing stage read hold -6.0 ps at
+# beam_row[32]'s scan input. The second run reads that on the extraction;
+# a leaf buffer already at its sinks' middle is not moved again.
+set source_stage [expr {[info exists ::env(SOURCE_STAGE)] ? $::env(SOURCE_STAGE) : "5_7_repeat"}]
+set stage        [expr {[info exists ::env(DRIVE_STAGE)] ? $::env(DRIVE_STAGE) : "5_8_drive"}]
 
 # The repeater stage's own selection limit (ps at SS), so that this
 # stage takes what the third pass left.

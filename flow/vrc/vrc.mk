@@ -195,11 +195,22 @@ build/vrc/5_8_drive.odb: build/vrc/5_7_repeat.odb FORCE
 	  $(record); \
 	fi
 
-build/vrc/6_final.odb: build/vrc/5_8_drive.odb build/vrc_pipe/6_final.odb FORCE
+# The same stage again on the first run's extraction: the hold that the
+# first run's rerouted clock trunks moved, read on their routed wires.
+build/vrc/5_9_drive.odb: build/vrc/5_8_drive.odb FORCE
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_drive.tcl flow/vrc/reroute.tcl flow/vrc/setup.tcl \
+	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
+	  echo "second run of the last misses of vrc"; \
+	  BLOCK=vrc STAGE=5_8_drive $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_9_extract.log flow/vrc/extract_stage.tcl; \
+	  BLOCK=vrc SOURCE_STAGE=5_8_drive DRIVE_STAGE=5_9_drive $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_9_drive.log flow/vrc/routed_drive.tcl; \
+	  $(record); \
+	fi
+
+build/vrc/6_final.odb: build/vrc/5_9_drive.odb build/vrc_pipe/6_final.odb FORCE
 	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/lib/drc_count.tcl flow/lib/finish.tcl flow/lib/gds_untimed.py flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing) $(vrc_pipe_views)/vrc_pipe.lef build/vrc_pipe/6_final.gds); then \
 	  echo "fill, GDS and routed timing of vrc"; \
-	  BLOCK=vrc ROUTED_STAGE=5_8_drive $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/6_final.log flow/lib/finish.tcl; \
+	  BLOCK=vrc ROUTED_STAGE=5_9_drive $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/6_final.log flow/lib/finish.tcl; \
 	  $(record); \
 	fi
 
@@ -231,7 +242,7 @@ $(vrc_views)/vrc_%.lib: build/vrc/6_final.odb FORCE
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: abstract-vrc_pipe abstract-vrc synth-vrc floorplan-vrc place-vrc cts-vrc route-vrc repair-vrc eco-route-vrc size-vrc repeat-vrc repeat2-vrc repeat3-vrc drive-vrc final-vrc
+.PHONY: abstract-vrc_pipe abstract-vrc synth-vrc floorplan-vrc place-vrc cts-vrc route-vrc repair-vrc eco-route-vrc size-vrc repeat-vrc repeat2-vrc repeat3-vrc drive-vrc drive2-vrc final-vrc
 
 abstract-vrc_pipe: $(vrc_pipe_views)/vrc_pipe.lef $(vrc_pipe_libs) ;
 
@@ -260,5 +271,7 @@ repeat2-vrc: build/vrc/5_6_repeat.odb ;
 repeat3-vrc: build/vrc/5_7_repeat.odb ;
 
 drive-vrc: build/vrc/5_8_drive.odb ;
+
+drive2-vrc: build/vrc/5_9_drive.odb ;
 
 final-vrc: build/vrc/6_final.odb ;
