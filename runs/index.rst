@@ -13,7 +13,7 @@ Each run below is recorded in a file of its own when it decided something.
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the
 SRAMs and 27 ps of setup uncertainty. Hold is at the fast corner with ideal
 clocks until a clock tree exists. Overflow and DRC count need global and
-detailed routing, which only R5, R6, R8 to R23, R25 and R28 to R30 have reached. Figures that rest on the
+detailed routing, which only R5, R6, R8 to R23, R25 and R28 to R31 have reached. Figures that rest on the
 typical-only SRAM views are estimates.
 
 The table lists every run in order.
@@ -62,7 +62,11 @@ R30    75e2869   vrc        final       +1.9       0.0        +5.2      0       
 R30    05eedf6   vrc        final       -21.9      -440       +5.2      0         0    first 5_8_drive, sign-off's reading
 R30    44a1687   vrc_pipe   final       +21.1      0.0        +3.7      0         0    new machine, empty build folder
 R30    44a1687   vrc_pipe   final       +21.1      0.0        +4.1      0         0    ECO on the rebuilt partition
-R30    44a1687   vrc        repeaters   +9.4       0.0        +5.0      0         1    rebuilt top, first pass, M6 short
+R30    44a1687   vrc        repeaters   +9.4       0.0        +5.0      0         1    top on early partition views, M6 short
+R31    3e3652f   vrc_pipe   final       +21.1      0.0        +3.7      0         0    replaced machine, empty build folder
+R31    3e3652f   vrc        final       +17.7      0.0        -6.0      0         0    with 5_8_drive, flow's reading
+R31    3e3652f   vrc        final       -6.3       -19.3      -6.0      0         0    with 5_8_drive, sign-off's reading
+R31    8b81720   vrc        final       +20.6      0.0        +2.4      0         0    with 5_9_drive, flow's reading
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
 The RTL was frozen at commit b41a42c, the commit of R8's top. R6's
@@ -100,3 +104,4 @@ report, a review finding or a failing test.
 - R28: the ring's hop count and the read data through a core reset mended in the top's RTL, with their bench tests; self-contained hand-off SDC; both levels from an empty build folder, the partition signed off again, the top laid out again up to its first repeater pass (``R28-ring-top-rebuild.rst``)
 - R29: why the top's first repeater pass left its route violations, two scratch trials of new guides, and three changes of the stage's route: widened guides on a retry, padded cells with widened guides from the first route, widened guides kept off the partitions' blocked layers, and their pieces kept on the gcell grid, after which the first pass routes clean; the second pass's EST-0104 stop mended; the top is not finished (``R29-repeater-route.rst``)
 - R30: the top's third repeater pass and first finish on the ring-fix RTL, its first sign-off reading (setup behind ``pix_out_ready`` and one clock leaf), the cause in the port budgets' reference register, and the last routed stage ``5_8_drive``; both levels rebuilt on a new machine, the partition and its early termination ECO signed off again (``R30-vrc-finish.rst``)
+- R31: why R30's rebuilt top differed from R28's (partition views written before the partition's clock tree), the view rule mended; the routed stages' retries take the wires near a violation; both levels rebuilt once more, the finish with ``5_8_drive`` read by sign-off, and a second run of that stage, ``5_9_drive`` (``R31-vrc-rebuild.rst``)

@@ -1,0 +1,188 @@
+.. ------------------------------------------------------------------
+.. R31-vrc-rebuild.rst     The top rebuilt on the partition's final views
+.. ------------------------------------------------------------------
+
+====================================================
+R31 The Top Rebuilt on the Partition's Final Views
+====================================================
+
+R30 left the top on the ring-fix RTL laid out again from an empty build
+folder through driver sizing, its first repeater pass stopped by one M6
+short against ``u_pipe1``. The machine was replaced again before R31,
+and its build folder was gone, so R31 builds both levels once more
+from an empty folder. It finds why R30's rebuild did not repeat R28's
+top, mends the view rule that caused it, and changes the routed stages'
+retries.
+
+1 Why R30's rebuild differed from R28's
+=======================================
+
+The first ``make final-vrc`` of R31, from an empty folder at commit
+3e3652f, had placed the top and was building its clock tree before the
+partition had been placed: the partition's views came from the newest
+partition database found when they were written
+(``$(firstword $(wildcard ...))`` over ``6_final`` to ``2_floorplan``),
+the views' only prerequisite was the partition's floorplan, and the
+top's floorplan needs only the views. The top's stages thus ran on
+views written from the partition's floorplan, whose clock tree paths
+the view writer sets to zero before a tree exists. R30's stage table
+shows the same: its top global route ended at 08:45, a minute before
+the partition's ``6_final``. R30's whole rebuilt top, the top that
+stopped at its first repeater pass, was laid out on such views, and a
+second ``make`` would have laid it out again on the final views.
+
+That run was stopped. Commit 7076b45 writes the partition's views from
+``build/vrc_pipe/$(VRC_PIPE_VIEW_STAGE).odb``, ``6_final`` unless named,
+with that database as a real prerequisite, so the top's floorplan waits
+for the partition's finish; CI writes its views from the placement by
+naming ``VRC_PIPE_VIEW_STAGE=3_place``. The build of this record ran
+``make final-vrc_pipe abstract-vrc_pipe`` before ``make final-vrc``.
+
+2 Retries of the routed stages
+==============================
+
+Commit 3e3652f moves the routed stages' incremental route and its
+retries into ``flow/vrc/reroute.tcl``, used by the repeater passes and,
+new, by ``5_8_drive``, and changes what a retry takes:
+
+- besides the nets in a violation and the nets of cells within 0.5 um
+  of it, every signal net whose routed wire passes within 2 um of it.
+  R30's short lay in a column channel with no cell near it, so its
+  retry routed the violating net alone, beside the same neighbours;
+- a net without a partition pin loses its own global guides on a
+  retry: on the layers that the partitions' views block, its widened
+  guides end at the last whole gcell outside each partition, and only
+  the gcells of its own cell pins stay open on every layer. A global
+  guide on a gcell that a partition's edge cuts let the router keep a
+  wire 59 nm inside ``u_pipe1``'s outline;
+- both windows grow by their own size after a route that leaves no
+  fewer violations than the one before; the retries end after two such
+  routes, after a route that leaves more, or after five routes.
+
+The retry has been run once, in a scratch session on this record's
+``5_route.odb`` with the detailed router replaced by a stub that
+reported one M6 short at R30's place (on ``beam_sample[54]``, the net
+whose wire lies nearest) and then none: it took 56 nets with wires
+within 2 um and none from cells, gave them widened guides in 5 s, and
+of their 1,517 guides none on a blocked layer overlaps a partition
+(12 overlap one on M7, which the views leave free). No real route of
+the top has yet left a violation for it to mend.
+
+3 The rebuild
+=============
+
+``make final-vrc_pipe abstract-vrc_pipe`` and then ``make final-vrc``
+ran from an empty build folder at commit 3e3652f (the view rule of
+commit 7076b45 was committed while the top's detailed route ran; the
+views were already the finished partition's). Beside them ran the
+early termination partition (``make eco-vrc_pipe``, four threads) and
+CI in a fresh clone twice. Every stage repeated R28's and R30's
+figures where those exist:
+
+=================================  ======  ===================================================
+Stage                              Ended   Result (setup WNS at SS, hold at FF, ps)
+=================================  ======  ===================================================
+partition ``6_final``              22:27   +21.1, +3.7, 0 violations, as R6
+early termination partition        23:07   +21.1, +4.1, as R23
+top placement, tree, global route  22:42   global route -76.8 after repair, overflow 0, as R28
+top ``5_route``                    23:29   0 violations (47 min)
+``5_2_repair``                     23:53   -146.4 before, as R28; 330 cells, 671 nets routed
+``5_3_eco``                        00:19   -113.9 before, as R28
+``5_4_size``                       00:44   -82.7 before, as R28; -23.5 after
+``5_5_repeat``                     01:16   -59.8 before; 491 nets selected, 488 repeated
+                                           (1,397 repeaters), 1 clock leaf moved, 1,921 nets
+                                           routed again; 29,968, 600, 178, 4, 0 violations in
+                                           one route, as R30
+``5_6_repeat``                     01:36   23 nets, 33 repeaters, 6 drivers, 63 nets, 0
+                                           violations, as R30
+``5_7_repeat``                     01:55   4 nets, 3 repeaters, 5 nets, 0 violations, as R30;
+                                           ``clknet_leaf_96_clock_north_net`` listed at 70.1 ps
+``5_8_drive``                      02:17   port budgets refer to ``beam_voxel[190]`` (clk) and
+                                           ``reg_out[4]`` (reg_clk); -23.1 before; 2 buffers
+                                           added (``_01852_``, ``_03426_``), leaf 96's buffer
+                                           moved 40.6 um to its six sinks' middle, 93 threshold
+                                           swaps in place, 4 pins moved, 27 nets routed, 0
+                                           violations; +20.1 and +5.2 on the stage's estimates
+``6_final``                        02:19   setup +17.7 at SS, hold -6.0 at FF (one endpoint),
+                                           23,141 cells, SLVT 0.9%
+=================================  ======  ===================================================
+
+One fault of the checksum scheme showed on the way: two makes started
+in the same second (the early termination top and flat timing) both
+rewrote the top's ``2_floorplan.odb.sum.new``, and one of them, most
+likely reading the other's partial file, ran the top's floorplan again. Its database
+came out byte for byte the same, so no later stage ran again, but two
+makes must not evaluate the same stages at once; from then on the
+project's own targets ran one make at a time.
+
+CI in a fresh clone with an empty HOME passed at commit 3e3652f in
+17.3 minutes and at commit 7076b45, with the views written from the
+placed partition by name, in 21.2 minutes.
+
+The finishing stage's hold miss is a scan path:
+``beam_sample[42]`` to ``beam_row[32]``'s SI through two hold buffers,
+-6.0 ps at FF, with the capture clock at 322.0 ps where ``5_8_drive``
+had estimated 310.7 ps. ``beam_row[32]`` hangs on
+``eco_clock_split_1_net``, whose buffer and leaf 96's buffer both hang
+on the trunk ``net6127`` (driver ``wire6128``, 11 sinks). Moving leaf
+96's buffer had that trunk routed again, and the stage repaired hold on
+the trunk's placement estimate.
+
+4 Sign-off of the finish with ``5_8_drive``
+===========================================
+
+``signoff run signoff/vrc.toml --record -j 6`` on that ``6_final``
+(49.7 minutes, drc 44 of them) ended ``SIGNOFF FAIL vrc: 28 passed;
+failed: slack, levels``:
+
+- ``clocks`` passed: ``5_8_drive``'s move of leaf 96's buffer mended
+  R30's clock slew miss (66.5 ps at TT on its four flops);
+- ``slack``: setup at SS in ``func`` -6.3 ps, ``pix_out_ready`` to
+  ``pix_out_data[59]``, 5 of 8,708 endpoints (-19.3 ps in all), against
+  R30's -21.9 ps on 43; hold at FF -6.0 ps on the scan path above, in
+  both ``func`` and ``shift``, 1 endpoint;
+- ``levels``: the partition's GDS had no sign-off run of its own in this
+  build folder, since the folder was new; the partition's run was
+  started after it.
+
+A one-corner session (SS only, SPEF read before the SDC, as sign-off
+reads them) on the same database reproduced -6.3 ps and sign-off's
+reference register, ``beam_voxel[165]`` at 440.4 ps; ``5_8_drive``'s own
+reference, ``beam_voxel[190]``, arrives at 441.3 ps in it, so the
+reference is no longer the cause. The path changed in the stage: its
+setup repair resized cells and moved pins, so that ``pix_out_ready``'s
+logic now reaches ``pix_out_data`` through ``place4705`` (64 loads)
+rather than ``place4704`` (48 loads), and the stage read the changed
+nets on placement estimates: +20.1 ps at the worst ``pix_out_data``
+endpoint there, -6.3 ps in sign-off after their route.
+
+5 A second run of the last stage
+================================
+
+The stage's setup and hold repair run on placement estimates for the
+nets that it changes, so a second run on its own extraction reads what
+the first left. The stage script takes ``SOURCE_STAGE`` and
+``DRIVE_STAGE`` from the environment, and ``5_9_drive`` runs it on
+``5_8_drive``'s extraction; ``6_final`` now starts from ``5_9_drive``.
+``make drive2-vrc`` ran ``5_8_drive`` again (the script had changed;
+same result) and then ``5_9_drive``:
+
+- its reading before, two corners loaded, SPEF before SDC: setup -7.6
+  ps at SS on the same ``pix_out_data`` endpoints (sign-off -6.3), hold
+  -6.0 ps at FF (sign-off -6.0); no signal net over 290 ps and no clock
+  leaf over 58 ps;
+- one hold buffer; setup repair with 1 buffer, 54 cells resized (39 of
+  them threshold voltage swaps in place) and pins swapped on 26 cells
+  (101 pins on another net); +20.0 and +5.0 ps on its estimates;
+- 18 cells moved or added, 66 nets routed again: 59, 38, 2, 2, 0
+  violations in one route.
+
+``6_final`` (``make final-vrc``), the flow's own reading with the SDC
+read before the parasitics: setup +20.6 ps at SS, hold +2.4 ps at FF.
+The one-corner session of section 4 reads +57.1 ps on
+``pix_out_data[59]`` now, with the reference register
+``u_pixel_gather.gather_data[31]``.
+
+``R31-vrc-final.png`` (the picture rule's two commands run by hand on
+``6_final``, since a second make beside the running one could misjudge
+the stage checksums) shows this layout.

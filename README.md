@@ -49,20 +49,29 @@ clock leaves over 58 ps at SS to their sinks' middle, reads the SDC after
 the extraction and repairs setup to a 20 ps margin
 (`runs/R30-vrc-finish.rst`).
 
-On the new machine the top is laid out again from an empty build folder
-with that stage. The new layout is not R28's: its detailed route
-needed more iterations, and the stages' setup readings differ (-30.3 ps
-at SS before the first repeater pass, against -59.8 ps in R28). Its first
-repeater pass then stopped with one route violation, a short on M6
-between a repeater net and the obstruction of `u_pipe1`, which a second
-route on widened guides left in place. At this commit the top is
-therefore laid out through driver sizing (`5_4_size`) only, and the rest of its flow, its sign-off, the early
-termination top, flat timing, the own checks on its routed netlist and
-the hand-off package have not run on the new RTL. The top's rows of the
-table below still give R18's layout on the previous RTL, and
-`signoff/pending` lists the item. The last release run, R27's `make
-signoff` at commit 82de959, signed off both levels and the ECO on the
-previous RTL; its checksums are in `runs/R27-handoff.sha256`.
+R30's rebuild of the top on a new machine was laid out on partition
+views written before the partition had its clock tree, since the views
+came from the newest partition database found when they were written;
+its first repeater pass stopped on one M6 short. Since commit 7076b45
+the views come from the finished partition only. R31 rebuilt both
+levels once more from an empty build folder on a replaced machine, and
+every stage repeated R28's and R30's figures through the third repeater
+pass. The routed stages' retries now also take the nets whose wires
+pass near a violation, with guides kept off gcells that a partition's
+edge cuts (commit 3e3652f); no route of R31 needed a retry.
+`5_8_drive` mended R30's clock slew miss, but its repairs on placement
+estimates left setup -6.3 ps at SS behind `pix_out_ready` and hold
+-6.0 ps at FF on one scan input in sign-off, so the stage runs a second
+time on its own extraction (`5_9_drive`, commit 8b81720). On the
+resulting layout the flow reads setup +20.6 ps and hold +2.4 ps, and
+sign-off's `slack` check passes 30 of 30 items; its full run, the early
+termination top, flat timing and the own checks on the routed
+netlists were running at this commit (`runs/R31-vrc-rebuild.rst`).
+The top's rows of the table below still give R18's layout on the
+previous RTL unless they name R31, and `signoff/pending` lists the
+item. The last release run, R27's `make signoff` at commit 82de959,
+signed off both levels and the ECO on the previous RTL; its checksums
+are in `runs/R27-handoff.sha256`.
 
 The partition's layout is R6's on its final outline. The top's flow
 closes it in scripted stages on the routed database, each restarting
@@ -105,7 +114,7 @@ R18's layout on the previous RTL.
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R18 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R18, `scripts/target_ir.tcl` | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record, figures in `runs/signoff.csv` | first in R6 (commit f45b846); latest in R30 at commit 44a1687 (`--release`), with the bench's nine runs, on the layout rebuilt from an empty build folder on a new machine, same figures | met |
-| Top sign-off | SIGNOFF PASS | on the previous RTL: SIGNOFF PASS, 31 checks with lock, faults and record, figures in `runs/signoff.csv`; on this RTL, R30's first finished layout (commit 05eedf6): every check passed but `slack` (setup -21.9 ps at SS behind `pix_out_ready`, 43 endpoints) and `clocks` (66.5 ps at TT on 4 flops of one leaf); the layout with `5_8_drive` of commit 44a1687 not yet finished | first in R17 (commit d43226f), R18's layout since R18 (flow commit 76967cd); latest in R27 within `make signoff` at commit 82de959, same figures | open on this RTL |
+| Top sign-off | SIGNOFF PASS | on the previous RTL: SIGNOFF PASS, 31 checks with lock, faults and record, figures in `runs/signoff.csv`; on this RTL, R30's first finished layout (commit 05eedf6): every check passed but `slack` (setup -21.9 ps at SS behind `pix_out_ready`, 43 endpoints) and `clocks` (66.5 ps at TT on 4 flops of one leaf); R31's finish with `5_8_drive` (commit 44a1687's stage): SIGNOFF FAIL, 28 passed, `slack` (setup -6.3 ps at SS behind `pix_out_ready`, 5 endpoints; hold -6.0 ps at FF on one scan input) and `levels` (the partition's own run not yet made in the new build folder); R31's finish with `5_9_drive` (commit 8b81720): `slack` 30 of 30 passed, the full run not ended at this commit | first in R17 (commit d43226f), R18's layout since R18 (flow commit 76967cd); latest in R27 within `make signoff` at commit 82de959, same figures | open on this RTL |
 | Faults of the project, planted by sign-off | each fails a check of the project's own | 5 of 5 partition, 5 of 5 top, 2 of 2 at each early termination level: seven fail the slot hold, deep clip, four-state or start state check while the bench's eight runs of R26 and R27 pass them, and one (the open slot clock gate) fails slot hold and the bench | sign-off's `faults` check, R26 (commits 5bd05a3 and d3b98e5) and R27 (commit 191d06e, the stage 21 read flag); 5 of 5 at both levels again in R28 at commits 1978b3a and 01129fd | met; the early termination levels not run on this RTL |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off; again in R28 with the bench's nine runs | met |
 | Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off; again in R28 on this RTL with the bench's nine runs (`--only`, commit 1978b3a) | met on the RTL |
@@ -163,7 +172,7 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
 - The finishing stage's stop on violations after its clock ECO is tested only on its count (`tests/drc_count`); neither level has taken the clock ECO since it was added (R19).
 - The GDS's dates are zero and the SPEF's date is empty since R20, so finishing an unchanged database again gives the same files; the hand-off views carry no date of writing. Since R25 the package's `SOURCE` file names the commit that it was made from.
-- The repeater stage routes again after a stop with DRT-1231 or on violations, with the nets in and near each violation on widened guides, up to five routes (R29; the rule since R31 is below). With cells padded and widened guides from the first route, kept off the partitions' blocked layers and on the gcell grid, R29's first pass routed clean in one route, so the retry itself has not yet been seen to end clean in the stage: alone it stalled at 181 after a scratch trial of the same guides had ended clean, and with unclipped widened guides the second route stalled at 6 after the first left 4. The widened guides' pieces were once cut off the gcell grid and the router stopped with a library error; that this was the cause is likely, not shown. The global router still counts the M3 and M5 pads of the strip's via stacks as a part of a gcell's capacity at most, so its guides can run up a blocked column; region adjustments over the straps did not move such a guide (R29), and the widened guides are the stage's only answer. On the layout rebuilt in R30 the retry left a short on M6 between `repeat_net_13004` and the obstruction of `u_pipe1` in place, so the first pass stopped: keeping the widened guides off the partitions' blocked layers does not keep the router's wire off them while the net keeps its global guides on a gcell that a partition's edge cuts, and a retry of the violating net alone leaves its neighbours' wires where they were. Since R31 the retries (`flow/vrc/reroute.tcl`, shared by the repeater passes and `5_8_drive`) also take every signal net whose wire passes within 2 um of a violation, give a net without a partition pin guides that end at the last whole gcell outside each partition on the blocked layers (its own pins' gcells open on every layer), and widen both windows after a route that leaves no fewer violations, stopping after two such routes; this has not yet run on a top route that leaves a violation.
+- The repeater stage routes again after a stop with DRT-1231 or on violations, with the nets in and near each violation on widened guides, up to five routes (R29; the rule since R31 is below). With cells padded and widened guides from the first route, kept off the partitions' blocked layers and on the gcell grid, R29's first pass routed clean in one route, so the retry itself has not yet been seen to end clean in the stage: alone it stalled at 181 after a scratch trial of the same guides had ended clean, and with unclipped widened guides the second route stalled at 6 after the first left 4. The widened guides' pieces were once cut off the gcell grid and the router stopped with a library error; that this was the cause is likely, not shown. The global router still counts the M3 and M5 pads of the strip's via stacks as a part of a gcell's capacity at most, so its guides can run up a blocked column; region adjustments over the straps did not move such a guide (R29), and the widened guides are the stage's only answer. On the layout rebuilt in R30, which was laid out on partition views without the partition's clock tree, the retry left a short on M6 between `repeat_net_13004` and the obstruction of `u_pipe1` in place, so the first pass stopped: keeping the widened guides off the partitions' blocked layers does not keep the router's wire off them while the net keeps its global guides on a gcell that a partition's edge cuts, and a retry of the violating net alone leaves its neighbours' wires where they were. Since R31 the retries (`flow/vrc/reroute.tcl`, shared by the repeater passes and both runs of the last-misses stage) also take every signal net whose wire passes within 2 um of a violation, give a net without a partition pin guides that end at the last whole gcell outside each partition on the blocked layers (its own pins' gcells open on every layer), and widen both windows after a route that leaves no fewer violations, stopping after two such routes. This has run only in a scratch session on R31's `5_route.odb` with the router replaced by a stub that reported R30's short (56 nets taken, no guide of theirs on a blocked layer over a partition); every route of R31's rebuild, on the finished partition's views, ended clean in one route, so no real route has yet exercised it.
 
 ## Tools
 
