@@ -2,17 +2,20 @@
 .. R31-vrc-rebuild.rst     The top rebuilt on the partition's final views
 .. ------------------------------------------------------------------
 
-====================================================
-R31 The Top Rebuilt on the Partition's Final Views
-====================================================
+===========================================================================
+R31 The Top Rebuilt on the Partition's Final Views, Finished and Signed Off
+===========================================================================
 
 R30 left the top on the ring-fix RTL laid out again from an empty build
 folder through driver sizing, its first repeater pass stopped by one M6
 short against ``u_pipe1``. The machine was replaced again before R31,
 and its build folder was gone, so R31 builds both levels once more
 from an empty folder. It finds why R30's rebuild did not repeat R28's
-top, mends the view rule that caused it, and changes the routed stages'
-retries.
+top, mends the view rule that caused it, changes the routed stages'
+retries, finishes the top with a second run of the last-misses stage,
+and signs off both levels and the early termination ECO; one target
+of the project's own, the clock arrival of the top registers that face
+the partitions, is missed.
 
 1 Why R30's rebuild differed from R28's
 =======================================
@@ -186,3 +189,107 @@ The one-corner session of section 4 reads +57.1 ps on
 ``R31-vrc-final.png`` (the picture rule's two commands run by hand on
 ``6_final``, since a second make beside the running one could misjudge
 the stage checksums) shows this layout.
+
+6 Sign-off of the finish with ``5_9_drive``
+===========================================
+
+The partition's own run in this build folder came first, so that the
+top's ``levels`` check finds it: ``signoff run signoff/vrc_pipe.toml
+--release -j 6`` ended ``SIGNOFF PASS vrc_pipe: 29 passed`` in 16.3
+minutes, R6's figures again.
+
+``signoff run signoff/vrc.toml --record -j 6`` on ``6_final`` (50.9
+minutes) ended ``SIGNOFF PASS vrc: 30 passed; not applicable: frozen,
+antenna, rebuilt, record``. Its figures, now in ``runs/signoff.csv``:
+
+==========================  ======================================================================
+Check                       Figure
+==========================  ======================================================================
+setup, ``func``, SS         +17.7 ps, ``vox_in_data[84]`` to ``u_voxel_input.capture_data[84]``;
+                            outputs +109.2 ps
+hold, FF                    +2.4 ps, ``beam_sample[42]`` to ``beam_row[32]``'s SI, ``func`` and
+                            ``shift``; +30.0 ps at SS
+slew, capacitance           0 pins over; worst slew 0.287 ns at SS (``_27636_/C``)
+clock slew                  48.1 ps at TT (``u_voxel_input.capture_data[1]``), 0 of 3,453 over
+port skew                   20.2 ps at SS against 45.45 (331 port registers)
+IR                          1.23% VDD, 1.25% VSS
+drc                         3 of 3 (245 of 1,222 windows), 46 minutes
+cells, wire                 23,144 placed cells, 482,150 um of wire, 0 router violations
+power                       320.7 mW
+==========================  ======================================================================
+
+7 Flat timing and the own checks
+================================
+
+Run one make at a time after the sign-off had started, on the databases
+of section 5:
+
+====================================  ==============================================================
+Target                                Result
+====================================  ==============================================================
+``make flat-timing``                  FLAT PASS; setup +9.0 ps at SS, hold +2.4 ps at FF, boundary
+                                      paths +27.4 ps setup (top to ``u_pipe3``) and +29.3 ps hold,
+                                      budgets +10.7 ps at worst, skew -8.3 to +5.1 ps at SS and +5.8
+                                      to +22.0 ps at FF
+``make scan-shift``                   4 of 4 partition chains, 36 of 36 top chains
+``make start-state-gates``            START STATE PASS, 9 of 9 runs on the RTL and both routed
+                                      netlists, 2,883,415 RAM accesses
+``make eco-rtl eco-vrc``              the early termination top reassembled on this layout
+``make start-state-gates-eco``        START STATE PASS, 9 of 9
+``make flat-timing-eco``              FLAT PASS; setup +8.0 ps at SS, hold +2.4 ps at FF, budgets
+                                      +10.0 ps at worst
+``make scan-shift-eco``               4 of 4 and 36 of 36, chain 2 at 886 flops
+``targets-vrc_pipe``, ``targets-vrc`` the target scripts run by hand with the Makefile's arguments,
+                                      so as not to start a second make: every target met but the
+                                      top's ``port_clock`` (below)
+====================================  ==============================================================
+
+The top's clock target misses: the top registers that face the
+partitions' pins should arrive within 45.5 ps of the top's mean; at SS
+they span -33.7 to +70.7 ps around 411.9 ps (55.5 ps at FF, 61.2 ps at
+TT). The late ones are a cluster in the north-east on the trunk
+``net6127``: ``beam_fx[31]``, ``beam_row[35]`` and ``beam_fx[32]`` at
+482.6 ps, nine more at 466.7 to 471.9 ps (``eco_clock_split_1_net``
+among them), and leaf 96's sinks at 458 to 462 ps. The same script
+with a listing added, run in a scratch copy on ``5_7_repeat`` and its
+extraction, read 60.7 ps at SS there, so the miss predates
+``5_8_drive``, whose reroute of ``net6127`` added 10 ps. R18's layout
+on the previous RTL read 40.4 ps; this RTL's layouts since R28 had not
+been measured. Sign-off's port skew, flat timing's budgets and
+boundary paths, and setup and hold all pass with these arrivals; the
+target is open.
+
+8 Early termination top and hand-off
+====================================
+
+The early termination partition of section 3 had no sign-off run of
+its own in this build folder, and the reassembled top's first sign-off
+stopped at once for want of ``build/eco/designs/vrc.json``, which
+``make eco-rtl`` writes and which only ``make signoff`` had called
+before ``eco-vrc``; that run was stopped and ``make eco-rtl`` made.
+Then, on the tree of commit cf7a4a2:
+
+=====================================================  =========================================================
+Run                                                    Result
+=====================================================  =========================================================
+``signoff run signoff/vrc_pipe_eco.toml --release``    SIGNOFF PASS vrc_pipe_eco: 30 passed (18.2 minutes)
+``signoff run signoff/vrc_eco.toml --record``          SIGNOFF PASS vrc_eco: 31 passed (57.2 minutes); frozen 8
+                                                       of 8 against the top of section 6, setup +17.7 ps, hold
+                                                       +2.4 ps, faults 2 of 2, IR 1.25%
+``make handoff``                                       52 files, ``runs/R31-handoff.sha256``; each of the twelve
+                                                       SDC files loads in its own folder and gives its level's
+                                                       constraints (the top's count from ``beam_voxels[111]``,
+                                                       the register that the flow's session picks)
+=====================================================  =========================================================
+
+9 State
+=======
+
+At the tree of commit cf7a4a2 with the flow of commit 8b81720, both
+levels and the early termination ECO pass sign-off: the partitions at
+the release bars, the two tops in record runs. The top's target for
+the clock arrival of the registers facing the partitions is missed
+(``signoff/pending``, row ``vrc_port_clock``). Not run in R31: ``make
+signoff`` as one target, and the early termination top at the release
+bars. The retry of the routed stages' route has not yet met a real
+violation.

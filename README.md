@@ -13,126 +13,101 @@ specification is `doc/specification.rst`, the ports and registers are in
 
 ## Status
 
-Not signed off at this commit. Two defects of the top's RTL were
-mended after the design had closed (R28, commit 1978b3a): the ring node
-now decrements the hop count of every header it passes on, 0 wrapping
-to 31, so that one packet is performed by one node only, and the
-register file's read data has no reset, so a read cut by a core reset
-answers *done* with its value or *timed out* with zero data. The bench
-gained the run `ring_chain`, with a second node in front of the block,
-and a sweep of core resets in mid-read in `core_reset`; both fail on the
-previous RTL. The hand-off SDC files now stand alone in their package
-(commit 01129fd). The RTL checks of sign-off at the top (bench,
-coverage, mutants, faults), the four-state, slot hold, deep clip and
-start state checks on the RTL, and CI in a fresh clone passed at commit
-01129fd, and CI again at commit db398e8 in 18.9 minutes.
+Both levels and the early ray termination ECO pass sign-off on the
+ring-fix RTL, on the layout of flow commit 8b81720 (R31): `SIGNOFF PASS
+vrc_pipe: 29 passed`, `SIGNOFF PASS vrc: 30 passed`, `SIGNOFF PASS
+vrc_pipe_eco: 30 passed` and `SIGNOFF PASS vrc_eco: 31 passed` (frozen 8 of 8). These runs are record runs at the top and release runs at the partitions; the top's release run was still running at this commit, and `make signoff`, which runs every step at the release bars in one target, was not run as one: its steps ran one at a time. One target of
+the project's own is missed and open in `signoff/pending`: the top
+registers that face the partitions arrive up to 70.7 ps after the top's
+mean clock arrival at SS, against 45.5 ps (table below). CI in a fresh
+clone with an empty HOME passed at commit 7076b45 in 21.2 minutes.
 
-The partition's RTL did not change. Rebuilt from an empty build folder
-on a new machine in R30, its layout is R6's again, and the partition and
-its early termination ECO passed their release sign-off at commit
-44a1687 (`SIGNOFF PASS vrc_pipe: 29 passed`, `SIGNOFF PASS vrc_pipe_eco:
-30 passed`, same figures as before). CI in a fresh clone with an empty
-HOME passed at commit 44a1687 in 32.9 minutes, beside a layout run.
+Two defects of the top's RTL were mended after the design had first
+closed (R28, commit 1978b3a): the ring node decrements the hop count of
+every header it passes on, 0 wrapping to 31, so that one packet is
+performed by one node only, and the register file's read data has no
+reset, so a read cut by a core reset answers *done* with its value or
+*timed out* with zero data. The bench has the run `ring_chain`, with a
+second node in front of the block, and a sweep of core resets in
+mid-read in `core_reset`; both fail on the previous RTL. The hand-off
+SDC files stand alone in their package (commit 01129fd), and in R31's
+package each of the twelve loads in its own folder.
 
-The top with the new RTL was laid out again from synthesis (R28). R29
-made its first repeater pass route clean (commits 97527f4 to c4bc1eb)
-and mended a stop of the second (commit 75e2869). R30 ran the third pass
-and the finishing stage, and sign-off of that layout passed every check
-but two: setup at SS missed by 21.9 ps on 43 endpoints behind the input
-`pix_out_ready`, and clock slew at TT by 6.5 ps on one leaf's four
-flops. The setup miss comes from the port budgets' reference register,
-which the flow's stages chose on clock arrivals without wire delay,
-24 ps earlier than sign-off's choice on the extracted arrivals. A last
-routed stage, `5_8_drive` (commits 05eedf6 and 44a1687), now gives the
-nets that the repeater passes leave strong drivers, moves the buffers of
-clock leaves over 58 ps at SS to their sinks' middle, reads the SDC after
-the extraction and repairs setup to a 20 ps margin
-(`runs/R30-vrc-finish.rst`).
-
-R30's rebuild of the top on a new machine was laid out on partition
-views written before the partition had its clock tree, since the views
-came from the newest partition database found when they were written;
-its first repeater pass stopped on one M6 short. Since commit 7076b45
-the views come from the finished partition only. R31 rebuilt both
-levels once more from an empty build folder on a replaced machine, and
-every stage repeated R28's and R30's figures through the third repeater
-pass. The routed stages' retries now also take the nets whose wires
-pass near a violation, with guides kept off gcells that a partition's
-edge cuts (commit 3e3652f); no route of R31 needed a retry.
-`5_8_drive` mended R30's clock slew miss, but its repairs on placement
-estimates left setup -6.3 ps at SS behind `pix_out_ready` and hold
--6.0 ps at FF on one scan input in sign-off, so the stage runs a second
-time on its own extraction (`5_9_drive`, commit 8b81720). On the
-resulting layout the flow reads setup +20.6 ps and hold +2.4 ps, and
-sign-off's `slack` check passes 30 of 30 items; its full run, the early
-termination top, flat timing and the own checks on the routed
-netlists were running at this commit (`runs/R31-vrc-rebuild.rst`).
-The top's rows of the table below still give R18's layout on the
-previous RTL unless they name R31, and `signoff/pending` lists the
-item. The last release run, R27's `make signoff` at commit 82de959,
-signed off both levels and the ECO on the previous RTL; its checksums
-are in `runs/R27-handoff.sha256`.
+The partition's RTL did not change, and its layout is R6's, rebuilt
+from an empty build folder in R30 and again in R31 with the same
+figures. The top with the new RTL was laid out again from synthesis in
+R28 and closed through R29 to R31 (`runs/R31-vrc-rebuild.rst`). R30's
+rebuild on a new machine had been laid out on partition views written
+before the partition's clock tree existed; since commit 7076b45 the
+views come from the finished partition only. The routed stages' retries
+also take the nets whose wires pass near a violation (commit 3e3652f);
+no route of R31 needed one. The last-misses stage runs twice,
+`5_8_drive` and `5_9_drive` (commit 8b81720), the second on the first's
+extraction: the first alone left setup -6.3 ps and hold -6.0 ps in
+sign-off.
 
 The partition's layout is R6's on its final outline. The top's flow
 closes it in scripted stages on the routed database, each restarting
-from the one before, which closed R18's top on the previous RTL: repair on extracted parasitics (R11), a routed ECO of the
-crossing nets, far gates and wide clock leaves (R12), driver sizing
-(R13), then three passes of repeaters along the routed wires, each on
+from the one before: repair on extracted parasitics (R11), a routed ECO
+of the crossing nets, far gates and wide clock leaves (R12), driver
+sizing (R13), three passes of repeaters along the routed wires, each on
 the extraction of the pass before, with the far clock leaf buffers moved
 to their sinks' middle and the rerouted trunk clock nets kept on M6 and
-M7 (R15 to R18).
+M7 (R15 to R18), and the last misses twice on the routed wires: strong
+drivers, far leaf buffers moved, and hold then setup repaired with the
+port budgets' reference register chosen on the extraction (R30, R31).
 
 The early ray termination ECO is a script on the routed partition (`make
 eco-vrc_pipe`); the top is reassembled from the frozen top's DEF with
 the changed partition's abstract (`make eco-vrc`), and its frozen check
 compares the two (`doc/eco.rst`). `make handoff` collects both designs'
 views, the ECO databases, both flat timing reports and the change list
-(`doc/integration.rst`, section 9). The table gives each target against
-its latest measured figure. The top's layout figures and the checks on its routed netlist come from
-R18's layout on the previous RTL.
+(`doc/integration.rst`, section 9); R31's package is listed in
+`runs/R31-handoff.sha256`. The table gives each target against its
+latest measured figure, with the run and commit that gave it.
 
 | Target | Limit | Measured | Where | State |
 |---|---|---|---|---|
 | Throughput, `slice_cycles` | at most 553 | 529 | sign-off bench, R6 and R10 | met on RTL and gates |
 | Partition cells, synthesis | about 24,000 (limit 48,000) | 22,210 | R6, commit f45b846 | met |
-| Top cells, synthesis | about 14,000 (limit 28,000) | 16,379 | R10, commit fce031d | within limit |
-| Cells and SRAMs as placed | about 206,000 and 40 | 8 x 25,260 routed partitions + 22,664 routed top cells = 224,744, and 40 SRAMs | R6, R18 | 9.1% over the plan's estimate |
+| Top cells, synthesis | about 14,000 (limit 28,000) | 16,329 | sign-off R31 (commit 1978b3a's RTL; 16,379 on the previous RTL, R10) | within limit |
+| Cells and SRAMs as placed | about 206,000 and 40 | 8 x 25,260 routed partitions + 23,144 routed top cells = 225,224, and 40 SRAMs | R6, R31 (commit 8b81720) | 9.3% over the plan's estimate |
 | Setup at SS, partition | WNS 0 | +21.1 ps routed and extracted | R6, commit f45b846 | met |
 | Hold at FF, partition | 0 | +3.7 ps routed and extracted | R6, commit f45b846 | met |
-| Setup at SS, top | WNS 0 | +23.4 ps (`u_beam_sequencer.frame_state[2]` to `beam_flush[3]`); outputs above +112 ps | R18 sign-off, stage `5_7_repeat`, commit 76967cd | met |
-| Hold at FF and SS, top | 0 | +6.4 ps at FF, +29.1 ps at SS | R18 sign-off | met |
-| Slew and clock slew, top | no pin over the limit | no pin over: worst slew 0.290 ns at SS (`repeat_buffer_10936/A`), clock slew 54.0 ps at TT (`beam_fy[36]`) | R18 sign-off | met |
-| Slew at partition input pins (own check; sign-off does not judge them) | 320 ps, the library's limit at a BUFx4 input | 0 of 1,944 pins over, worst 288.5 ps at `u_pipe5/beam_fx[1]` | `scripts/target_pin_slew.tcl`, R18 | met |
-| Flat timing, eight contexts | no negative slack | setup +21.1 ps at SS, hold +3.3 ps at FF; every boundary path keeps 153.2 ps of setup and 27.1 ps of hold; ring wrap and turn keep 369.2 ps of setup and 219.2 ps of hold at SS, 122.3 ps of hold at FF; the one set of partition budgets holds in every copy (+9.9 ps at worst, `u_pipe2` behind `pix_ready` at SS); shift hold +3.3 ps at FF with the registers behind the partitions' clock gates timed (since R24) | `make flat-timing` on R18's databases, func at SS, FF and TT, shift at SS and FF: FLAT PASS; made again in R27 at commit 191d06e, same figures | met |
-| Flat timing, early termination assembly | no negative slack | setup +21.1 ps at SS, hold +3.7 ps at FF (`u_pipe0` class table write data); boundary paths keep 153.9 ps of setup and 27.1 ps of hold; the one set of budgets holds in every copy (+8.9 ps at worst, behind `pix_ready` in `u_pipe2` at SS; +11.8 ps behind `cfg_term_threshold` at FF, which the change reads) | `make flat-timing-eco` on R23's ECO databases (commit d7830e1): FLAT PASS; made again in R27 at commit 191d06e, same figures | met |
-| Clock skew, top against partition registers (DR6) | within 45 ps | -27.4 to +4.6 ps at SS, -1.5 to +9.0 ps at FF (flat) | `make flat-timing`, R18 | met |
+| Setup at SS, top | WNS 0 | +17.7 ps (`vox_in_data[84]` to `u_voxel_input.capture_data[84]`); outputs above +109 ps; the flow's own reading +20.6 ps | R31 sign-off, stage `5_9_drive`, commit 8b81720 | met |
+| Hold at FF and SS, top | 0 | +2.4 ps at FF (`beam_sample[42]` to `beam_row[32]`'s scan input, in `func` and `shift`), +30.0 ps at SS | R31 sign-off | met |
+| Slew and clock slew, top | no pin over the limit | no pin over: worst slew 0.287 ns at SS (`_27636_/C`), clock slew 48.1 ps at TT (`u_voxel_input.capture_data[1]`) | R31 sign-off | met |
+| Slew at partition input pins (own check; sign-off does not judge them) | 320 ps, the library's limit at a BUFx4 input | 0 of 1,944 pins over, worst 288.3 ps at `u_pipe7/beam_voxel[28]` | `scripts/target_pin_slew.tcl`, R31 | met |
+| Flat timing, eight contexts | no negative slack | setup +9.0 ps at SS (`u_voxel_input.capture_data[84]`), hold +2.4 ps at FF (`beam_row[32]`'s scan input); the boundary paths keep 27.4 ps of setup at SS (top to `u_pipe3`) and 29.3 ps of hold at FF; the one set of partition budgets holds in every copy (+10.7 ps at worst at SS, `pix_ready` in `u_pipe1`); shift hold +2.4 ps at FF with the registers behind the partitions' clock gates timed | `make flat-timing` on R31's databases (commit 8b81720), func at SS, FF and TT, shift at SS and FF: FLAT PASS | met |
+| Flat timing, early termination assembly | no negative slack | setup +8.0 ps at SS (`u_voxel_input.capture_data[84]`), hold +2.4 ps at FF (`beam_row[32]`'s scan input); boundary paths keep 27.4 ps of setup and 28.9 ps of hold; the one set of budgets holds in every copy (+10.0 ps at worst, behind `pix_ready` in `u_pipe1` at SS; +13.5 ps behind `cfg_term_threshold[9]` in `u_pipe2` at FF, which the change reads) | `make flat-timing-eco` on R31's databases (commit 8b81720): FLAT PASS | met |
+| Clock skew, top against partition registers (DR6) | within 45 ps | -8.3 to +5.1 ps at SS, +5.8 to +22.0 ps at FF (flat) | `make flat-timing`, R31 | met |
 | Starting utilisation, with scan flops | 52% | 52.03% | `make targets-vrc_pipe`, R6 | met |
-| Channels and side margins | at most 12 um | 11.934 um within rows, 10.530 um between rows | `scripts/target_channels.tcl`, R18 | met |
-| SLVT share | at most 35% | 0.5% partition, 0.1% top (31 of 22,664 cells) | target scripts, R6 and R18 | met |
+| Channels and side margins | at most 12 um | 11.934 um within rows, 10.530 um between rows | `scripts/target_channels.tcl`, R18 and R31 | met |
+| SLVT share | at most 35% | 0.5% partition, 1.0% top (242 of 23,144 cells) | target scripts, R6 and R31 | met |
 | Partition port registers against its abstract | within 45 ps | 24.5 ps SS, 15.4 ps FF, 18.4 ps TT | `make targets-vrc_pipe`, R6 | met |
-| Top port registers and partitions against the top's mean arrival | within 45.5 ps | 40.4 ps at SS, 30.2 ps at FF, 33.7 ps at TT, each at a top register | `scripts/target_clock.tcl` (`make targets-vrc`), R18 | met |
-| Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R18 | met |
-| Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R18, `scripts/target_ir.tcl` | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record, figures in `runs/signoff.csv` | first in R6 (commit f45b846); latest in R30 at commit 44a1687 (`--release`), with the bench's nine runs, on the layout rebuilt from an empty build folder on a new machine, same figures | met |
-| Top sign-off | SIGNOFF PASS | on the previous RTL: SIGNOFF PASS, 31 checks with lock, faults and record, figures in `runs/signoff.csv`; on this RTL, R30's first finished layout (commit 05eedf6): every check passed but `slack` (setup -21.9 ps at SS behind `pix_out_ready`, 43 endpoints) and `clocks` (66.5 ps at TT on 4 flops of one leaf); R31's finish with `5_8_drive` (commit 44a1687's stage): SIGNOFF FAIL, 28 passed, `slack` (setup -6.3 ps at SS behind `pix_out_ready`, 5 endpoints; hold -6.0 ps at FF on one scan input) and `levels` (the partition's own run not yet made in the new build folder); R31's finish with `5_9_drive` (commit 8b81720): `slack` 30 of 30 passed, the full run not ended at this commit | first in R17 (commit d43226f), R18's layout since R18 (flow commit 76967cd); latest in R27 within `make signoff` at commit 82de959, same figures | open on this RTL |
-| Faults of the project, planted by sign-off | each fails a check of the project's own | 5 of 5 partition, 5 of 5 top, 2 of 2 at each early termination level: seven fail the slot hold, deep clip, four-state or start state check while the bench's eight runs of R26 and R27 pass them, and one (the open slot clock gate) fails slot hold and the bench | sign-off's `faults` check, R26 (commits 5bd05a3 and d3b98e5) and R27 (commit 191d06e, the stage 21 read flag); 5 of 5 at both levels again in R28 at commits 1978b3a and 01129fd | met; the early termination levels not run on this RTL |
+| Top port registers and partitions against the top's mean arrival | within 45.5 ps | partition means -1.2 to +6.8 ps, but the top registers facing the partitions -33.7 to +70.7 ps at SS (55.5 ps at FF, 61.2 ps at TT): a cluster on the north-east trunk `net6127` (`beam_fx[31]` at 482.6 ps against a mean of 411.9 ps); 60.7 ps at SS already before `5_8_drive` | `scripts/target_clock.tcl` (`make targets-vrc`'s scripts run by hand), R31 | missed; sign-off's port skew (20.2 ps against 45.45), flat timing's budgets and boundary paths pass |
+| Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R31 | met |
+| Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R31, `scripts/target_ir.tcl` | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record, figures in `runs/signoff.csv` | first in R6 (commit f45b846); latest in R31 (`--release`, 16.3 minutes) on the tree of commit cf7a4a2, on the layout rebuilt from an empty build folder, same figures | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with lock, faults and levels, figures in `runs/signoff.csv`: the layout of `5_9_drive`; before it, R30's first finish missed `slack` and `clocks`, and R31's finish with `5_8_drive` missed `slack` (setup -6.3 ps, hold -6.0 ps) | R31, `signoff run signoff/vrc.toml --record` on the tree of commit cf7a4a2 (flow commit 8b81720); on the previous RTL last in R27 within `make signoff` at commit 82de959 | met |
+| Faults of the project, planted by sign-off | each fails a check of the project's own | 5 of 5 partition, 5 of 5 top, 2 of 2 at each early termination level: seven fail the slot hold, deep clip, four-state or start state check while the bench's runs pass them, and one (the open slot clock gate) fails slot hold and the bench | sign-off's `faults` check, R26 (commits 5bd05a3 and d3b98e5) and R27 (commit 191d06e, the stage 21 read flag); on this RTL 5 of 5 at both levels in R28 and again in R31, 2 of 2 at both early termination levels in R31 | met |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off; again in R28 with the bench's nine runs | met |
-| Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off; again in R28 on this RTL with the bench's nine runs (`--only`, commit 1978b3a) | met on the RTL |
-| Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off; the partition's again in R28 with the nine runs; the top's on the previous RTL only | open at the top on this RTL |
+| Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off; again in R28 on this RTL with the bench's nine runs (`--only`, commit 1978b3a) and in R31's full sign-off (lines 99.8%, branches 99.0%, control mutants 18 of 20) | met |
+| Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off; the partition's again in R28 and R31 with the nine runs; the top's on this RTL in R31 (18 of 18) | met |
 | Slot register hold (own check) | held in every freeze | 11,562 freeze and 2,144 slot cycles (bubbles), 41,282 and 21,968 (backpressure), no change in a freeze; a copy with the slot enable stuck at 1 fails both runs | `make slot-hold`, R20 (commit e408135); same counts in R27 at commit 82de959 and in R28 at commit 1978b3a | met |
 | Clip slice 511 and 512 slices on the RTL (own check) | every pixel equal to the model's | 4,096 pixel beats equal in the workload, backpressure and bubble runs of a 512-slice, two-tile frame with clips up to 511; `slice_cycles` 529.00 at 512 slices; copies saturating the clip at 510, dropping slice 511 or clearing clip bit 8 of a refused init word fail it | `make deep-clip`, R25, commit d86128c, 79 s; again in R28 at commit 1978b3a, same result | met |
 | Voxel trip, partition stages (own check) | input register one cycle after the beam ports, resampler one cycle later, no load without a slot | all eight partitions, at least 2,144 slot cycles each (bubbles) and 21,968 (backpressure), no miss; the slot clock ticks exactly at the edges its gate's enable allows; copies with the resampler's or the input register's weights crossed, or with the slot clock gate always enabled, fail both runs at partition 0 | `make slot-hold`, R22; latest in R28 at commit 1978b3a | met |
-| Start state of RAM accesses and control outputs (own check) | equal from any power-up state | 8 of 8 bench runs equal from an all-zero and an all-one start: 2,883,415 RAM accesses and 301,775 cycles of control outputs after reset, on the RTL and on both levels' routed netlists, whose accesses and outputs equal the RTL's; the same with the early termination partition and RTL; copies with the classifier's read flag unreset at stage 21 or 24 fail at the class tables of all eight partitions, one with the partition's `tile_init_ready` unreset at the control outputs, and an RTL copy with an extra class table read fails against the netlists | `make start-state-gates` and `make start-state-gates-eco` within `make signoff`, R27, commit 82de959; `make start-state` in CI; on this RTL in R28 at commit 1978b3a, 9 of 9 runs on the RTL (`ring_chain` makes no RAM access), not on netlists | met on the RTL; the netlists of the previous RTL only |
-| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists; the same on the early termination partition, alone and in the top, with chain 2 at 886 flops; with the frozen chain file in its place the changed partition fails at chain 2 | `make scan-shift` and `make scan-shift-eco`, first in R15 and R23; latest in R27 at commit 82de959 | met |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | `make handoff`: both designs' views (each timing view written in a session of its own), the early termination databases and views, both flat timing reports, the change list and a `SOURCE` file naming the commit, 52 files with checksums | R27 at commit 82de959, `runs/R27-handoff.sha256`, on the previous RTL; since commit 01129fd `make views` writes each SDC file to stand alone and reads it again in its folder, tried on the partition only (R28) | open on this RTL: the top is unfinished |
-| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 30 checks: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5; top reassembled on R18's layout: SIGNOFF PASS, 32 checks (setup +23.4 ps, hold +6.4 ps, frozen 8 of 8, drc, lvs, ir) | built in R23 at commit d7830e1 and again byte for byte in R25 (commit bcacff1); latest sign-off in R27 within `make signoff` at commit 82de959, same figures; partition built again in R28 and in R30 on a new machine (setup +21.1 ps, hold +4.1 ps), its release sign-off SIGNOFF PASS, 30 checks, at commit 44a1687 | met on the previous RTL; the top open on this RTL |
+| Start state of RAM accesses and control outputs (own check) | equal from any power-up state | 9 of 9 bench runs equal from an all-zero and an all-one start: 2,883,415 RAM accesses and 315,249 cycles of control outputs after reset, on the RTL and on both levels' routed netlists, whose accesses and outputs equal the RTL's; the same with the early termination partition and RTL; copies with the classifier's read flag unreset at stage 21 or 24 fail at the class tables of all eight partitions, one with the partition's `tile_init_ready` unreset at the control outputs, and an RTL copy with an extra class table read fails against the netlists (R27) | `make start-state-gates` and `make start-state-gates-eco` on R31's netlists (commit 8b81720); `make start-state` in CI | met |
+| Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists; the same on the early termination partition, alone and in the top, with chain 2 at 886 flops; with the frozen chain file in its place the changed partition fails at chain 2 (R23) | `make scan-shift` and `make scan-shift-eco`, first in R15 and R23; latest in R31 on its netlists (commit 8b81720) | met |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | `make handoff`: both designs' views (each timing view written in a session of its own), the early termination databases and views, both flat timing reports, the change list and a `SOURCE` file naming the commit, 52 files with checksums; each of the twelve SDC files loads in its own folder and gives its level's constraints | R31 on the tree of commit cf7a4a2 (flow commit 8b81720), `runs/R31-handoff.sha256`; on the previous RTL R27, `runs/R27-handoff.sha256` | met |
+| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 30 checks: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5 (R23); top reassembled on R31's layout: SIGNOFF PASS, 31 checks (setup +17.7 ps, hold +2.4 ps, frozen 8 of 8, faults 2 of 2, drc, lvs, ir 1.25%) | built in R23 at commit d7830e1; partition built again in R28, R30 and R31 with the same figures; R31: `signoff run signoff/vrc_pipe_eco.toml --release` and `signoff run signoff/vrc_eco.toml --record` on the tree of commit cf7a4a2 (flow commit 8b81720) | met |
 
 Figures before routing are estimates: the wires are not routed, and the
-SRAM views are typical only (derated 10%). The routed figures of R6, R10 and R15 to R18
+SRAM views are typical only (derated 10%). The routed figures of R6, R10, R15 to R18 and R31
 also rest on the typical-only SRAM views for paths through the SRAMs.
 
 No ECO script or patch is retired by the new layout: the top's routed
-repair, routed ECO, driver sizing and repeater stages are steps of its
+repair, routed ECO, driver sizing, repeater and last-misses stages are steps of its
 flow and run on the new layout as they did on R18's, the finishing
 stage's clock ECO stays in it, and the early termination change is
 applied to the new layout by the same scripts (`eco/`).
@@ -159,20 +134,21 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - `scan_en` is buffered as a chain of about 23 buffers in series, not a tree.
 - The partition's clock insertion delay is 206 ps at SS (R6), against the first estimate of 85 ps.
 - Hold at FF inside the partition is +3.7 ps, below the 6 ps that flat timing may take away.
-- The top's strip trees have wide leaf nets, formed so by the tree builder despite the cluster limits it was given. R17 and R18 move the buffers of the four worst leaves to their sinks' middle (clock slew 54.0 ps at TT in R18, against 86.4 on 7 pins in R16); the second and third passes only list leaves over 58 ps at SS; in R30 the third pass listed `clknet_leaf_96_clock_north_net` at 70.1 ps, and sign-off found 66.5 ps at TT on its flops. Since commit 44a1687 `5_8_drive` moves the buffer of every such leaf whose buffer lies over 10 um from its sinks' middle, as the first pass does; a leaf whose buffer already lies there is only listed. The moves have the leaves' parent nets routed again; in R17 `clknet_leaf_98`'s parent, the 152 um wide `clknet_4_14__leaf_clock_north_net`, went from M6 and M7 to M4 and M5 and clocked every leaf on it 13 to 27 ps later (facing registers 60.5 ps off the top's mean at SS). R18 keeps such trunks on M6 and M7 (40.4 ps against 45.5), but that parent net still spans 152 um from a driver at its west end, with 110 ps of slew at its far inputs at SS; R18 leaves 5.1 ps to the target.
+- The top's strip trees have wide leaf nets, formed so by the tree builder despite the cluster limits it was given. R17 and R18 move the buffers of the four worst leaves to their sinks' middle (clock slew 54.0 ps at TT in R18, against 86.4 on 7 pins in R16); the second and third passes only list leaves over 58 ps at SS; in R30 the third pass listed `clknet_leaf_96_clock_north_net` at 70.1 ps, and sign-off found 66.5 ps at TT on its flops. Since commit 44a1687 `5_8_drive` moves the buffer of every such leaf whose buffer lies over 10 um from its sinks' middle, as the first pass does; a leaf whose buffer already lies there is only listed. The moves have the leaves' parent nets routed again; in R17 `clknet_leaf_98`'s parent, the 152 um wide `clknet_4_14__leaf_clock_north_net`, went from M6 and M7 to M4 and M5 and clocked every leaf on it 13 to 27 ps later (facing registers 60.5 ps off the top's mean at SS). R18 keeps such trunks on M6 and M7 (40.4 ps against 45.5), but that parent net still spans 152 um from a driver at its west end, with 110 ps of slew at its far inputs at SS; R18 leaves 5.1 ps to the target. On this RTL's layout (R31) `5_8_drive` moved leaf 96's buffer 40.6 um to its sinks' middle, and sign-off's clock slew is 48.1 ps at TT; the move had its parent trunk `net6127` routed again, which clocked the sibling leaf `eco_clock_split_1_net` 11.3 ps later at FF and widened the spread of the top registers facing the partitions from 60.7 to 70.7 ps at SS against the 45.5 ps target. The late registers sit on that trunk in the north-east corner; no stage balances a trunk's leaves against the top's mean, and the target stays open.
 - The global router gives no route over the partitions on M7: 3 of 259 long M7 segments of R12 lie over a partition, and the crossing nets detour through the column channels (R12). R16 and R17 mend the slew behind these detours with 1,414 repeaters along the routed wires, not the detours themselves.
 - The repeater stage runs three times, each pass selecting on its input's extraction over 290 ps; a net that the third pass's 14 rerouted nets push over is not mended. In R18 the second pass's new wires raised four nets' slew by 19 to 25% through coupling, to 310 to 345 ps, and the third pass took them and one more net over 290 ps; the finished top's worst slew is 0.290 ns at SS, 30 ps under the limit. A second pass selecting from 250 ps (R18's second build) took 108 nets and routed two repeater spans again on M3 alone, planned on the old wires' layers, and lost 20.9 ps of setup: the stage plans spacing on the layers of the wire it reads, not of the wire that the router gives the new nets.
 - The partition's Liberty view gives its input pins no transition limit, so sign-off does not judge them; `scripts/target_pin_slew.tcl` does, and R18's worst is 288.5 ps against 320 (316.1 in R17, 9 pins over in R16).
 - A second leaf buffer on a wide leaf's parent net delayed a sibling leaf by 25 ps at FF (R15's second attempt), and one among the far sinks on the leaf net itself made the finishing stage's trunk rule buffer the near flops after the last repair (hold -5.6 ps at FF) and clocked far port registers 34 ps late (R17's trials); R17 moves the leaf buffers instead. The repeater stage's first pass repairs hold on placement estimates of the moved leaves' wires, which read 17 ps too optimistic at FF; the second pass repairs it on the routed clock.
 - The early termination top's database is read again from the frozen top's DEF (R20), so it holds no routing guides or pin access data; a later routed ECO at the top would have to start from the frozen database instead.
 - Global routing estimates the long wires into the bottom row 100 to 150 ps short at SS, so repair on those estimates leaves setup and slew misses after routing (R9, R10). R9 and R10 differ only in the grid and their routed slack by 67 ps on the same placement.
-- The early termination script picked the register that the partition's port budgets count from on clock arrivals without wires up to R24, since it read the SDC before the frozen SPEF, and read the threshold ports' hold 1.8 ps off sign-off's reading (R23, R24: `cfg_term_threshold` at FF +6.90 ps against +7.99 ps with the register picked on extracted arrivals, which sign-off's +8.0 ps matches). Since commit bcacff1 it reads the SPEF first; its result in R25 is byte for byte R23's. The top's routed stages up to the third repeater pass, and the finishing stage of both levels, still read the SDC before their parasitics, so they take the port budgets' reference register on clock arrivals without wire delay: in R30 it came 24 ps earlier at SS than sign-off's, and sign-off found setup behind `pix_out_ready` 21.9 ps short, with that input's seven hold buffers sized against the early reference. Since commit 44a1687 the last routed stage, `5_8_drive`, reads the SDC after the extraction and repairs setup to a 20 ps margin over the whole top, not only on port paths; the earlier stages were left as they are, and the finishing stage's own timing report still reads the early reference. Flat timing takes its mean over every register of the top and its partitions, 9.5 ps later again than sign-off's in R30.
+- The early termination script picked the register that the partition's port budgets count from on clock arrivals without wires up to R24, since it read the SDC before the frozen SPEF, and read the threshold ports' hold 1.8 ps off sign-off's reading (R23, R24: `cfg_term_threshold` at FF +6.90 ps against +7.99 ps with the register picked on extracted arrivals, which sign-off's +8.0 ps matches). Since commit bcacff1 it reads the SPEF first; its result in R25 is byte for byte R23's. The top's routed stages up to the third repeater pass, and the finishing stage of both levels, still read the SDC before their parasitics, so they take the port budgets' reference register on clock arrivals without wire delay: in R30 it came 24 ps earlier at SS than sign-off's, and sign-off found setup behind `pix_out_ready` 21.9 ps short, with that input's seven hold buffers sized against the early reference. Since commit 44a1687 the last routed stage, `5_8_drive`, reads the SDC after the extraction and repairs setup to a 20 ps margin over the whole top, not only on port paths; the earlier stages were left as they are, and the finishing stage's own timing report still reads the early reference (in R31 +20.6 ps, against sign-off's +17.7 ps). In R31 a one-corner session read the stage's reference register within 1 ps of sign-off's, and the stage's own miss came from its repairs on placement estimates, which its second run (`5_9_drive`) reads on the extraction. Flat timing takes its mean over every register of the top and its partitions, 9.5 ps later again than sign-off's in R30.
 - Flat timing's shift sessions up to R23 left the registers behind the partitions' clock gates untimed (R24); their earlier shift figures cover the top's registers and the copies' ungated ones only. The script's stop on a clock gate count other than three a copy was seen to fail in R25, on scratch copies of the partition netlist and SPEF with a fourth gate on the `scan_en` tree.
 - The flat timing's budget split counts the port net outside the copy. Flat hold at FF is +3.3 ps (R16 to R18, inside the partition), a thin margin; the worst budget, +9.9 ps inside `u_pipe2` behind `pix_ready` at SS (R18), was +7.3 ps in R17 and -0.8 ps in R15.
 - The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
 - The finishing stage's stop on violations after its clock ECO is tested only on its count (`tests/drc_count`); neither level has taken the clock ECO since it was added (R19).
 - The GDS's dates are zero and the SPEF's date is empty since R20, so finishing an unchanged database again gives the same files; the hand-off views carry no date of writing. Since R25 the package's `SOURCE` file names the commit that it was made from.
 - The repeater stage routes again after a stop with DRT-1231 or on violations, with the nets in and near each violation on widened guides, up to five routes (R29; the rule since R31 is below). With cells padded and widened guides from the first route, kept off the partitions' blocked layers and on the gcell grid, R29's first pass routed clean in one route, so the retry itself has not yet been seen to end clean in the stage: alone it stalled at 181 after a scratch trial of the same guides had ended clean, and with unclipped widened guides the second route stalled at 6 after the first left 4. The widened guides' pieces were once cut off the gcell grid and the router stopped with a library error; that this was the cause is likely, not shown. The global router still counts the M3 and M5 pads of the strip's via stacks as a part of a gcell's capacity at most, so its guides can run up a blocked column; region adjustments over the straps did not move such a guide (R29), and the widened guides are the stage's only answer. On the layout rebuilt in R30, which was laid out on partition views without the partition's clock tree, the retry left a short on M6 between `repeat_net_13004` and the obstruction of `u_pipe1` in place, so the first pass stopped: keeping the widened guides off the partitions' blocked layers does not keep the router's wire off them while the net keeps its global guides on a gcell that a partition's edge cuts, and a retry of the violating net alone leaves its neighbours' wires where they were. Since R31 the retries (`flow/vrc/reroute.tcl`, shared by the repeater passes and both runs of the last-misses stage) also take every signal net whose wire passes within 2 um of a violation, give a net without a partition pin guides that end at the last whole gcell outside each partition on the blocked layers (its own pins' gcells open on every layer), and widen both windows after a route that leaves no fewer violations, stopping after two such routes. This has run only in a scratch session on R31's `5_route.odb` with the router replaced by a stub that reported R30's short (56 nets taken, no guide of theirs on a blocked layer over a partition); every route of R31's rebuild, on the finished partition's views, ended clean in one route, so no real route has yet exercised it.
+- The stages' checksum files are written in place (`STAGE.sum.new`) by every make that evaluates them, so two makes started together can misjudge a stage: in R31 two makes started in the same second and one of them ran the top's floorplan again (its database came out the same). Run one make at a time on a build folder.
 
 ## Tools
 
