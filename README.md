@@ -9,7 +9,7 @@ holds the register file behind a byte-serial register ring. The
 specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![Top routed with its eight partitions and the repeater rows between them, run R18 on the previous RTL](runs/R18-vrc-final.png)
+![Top routed with its eight partitions and the repeater rows between them, run R31 on the ring-fix RTL](runs/R31-vrc-final.png)
 
 ## Status
 
@@ -137,13 +137,13 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - The top's strip trees have wide leaf nets, formed so by the tree builder despite the cluster limits it was given. R17 and R18 move the buffers of the four worst leaves to their sinks' middle (clock slew 54.0 ps at TT in R18, against 86.4 on 7 pins in R16); the second and third passes only list leaves over 58 ps at SS; in R30 the third pass listed `clknet_leaf_96_clock_north_net` at 70.1 ps, and sign-off found 66.5 ps at TT on its flops. Since commit 44a1687 `5_8_drive` moves the buffer of every such leaf whose buffer lies over 10 um from its sinks' middle, as the first pass does; a leaf whose buffer already lies there is only listed. The moves have the leaves' parent nets routed again; in R17 `clknet_leaf_98`'s parent, the 152 um wide `clknet_4_14__leaf_clock_north_net`, went from M6 and M7 to M4 and M5 and clocked every leaf on it 13 to 27 ps later (facing registers 60.5 ps off the top's mean at SS). R18 keeps such trunks on M6 and M7 (40.4 ps against 45.5), but that parent net still spans 152 um from a driver at its west end, with 110 ps of slew at its far inputs at SS; R18 leaves 5.1 ps to the target. On this RTL's layout (R31) `5_8_drive` moved leaf 96's buffer 40.6 um to its sinks' middle, and sign-off's clock slew is 48.1 ps at TT; the move had its parent trunk `net6127` routed again, which clocked the sibling leaf `eco_clock_split_1_net` 11.3 ps later at FF and widened the spread of the top registers facing the partitions from 60.7 to 70.7 ps at SS against the 45.5 ps target. The late registers sit on that trunk in the north-east corner; no stage balances a trunk's leaves against the top's mean, and the target stays open.
 - The global router gives no route over the partitions on M7: 3 of 259 long M7 segments of R12 lie over a partition, and the crossing nets detour through the column channels (R12). R16 and R17 mend the slew behind these detours with 1,414 repeaters along the routed wires, not the detours themselves.
 - The repeater stage runs three times, each pass selecting on its input's extraction over 290 ps; a net that the third pass's 14 rerouted nets push over is not mended. In R18 the second pass's new wires raised four nets' slew by 19 to 25% through coupling, to 310 to 345 ps, and the third pass took them and one more net over 290 ps; the finished top's worst slew is 0.290 ns at SS, 30 ps under the limit. A second pass selecting from 250 ps (R18's second build) took 108 nets and routed two repeater spans again on M3 alone, planned on the old wires' layers, and lost 20.9 ps of setup: the stage plans spacing on the layers of the wire it reads, not of the wire that the router gives the new nets.
-- The partition's Liberty view gives its input pins no transition limit, so sign-off does not judge them; `scripts/target_pin_slew.tcl` does, and R18's worst is 288.5 ps against 320 (316.1 in R17, 9 pins over in R16).
+- The partition's Liberty view gives its input pins no transition limit, so sign-off does not judge them; `scripts/target_pin_slew.tcl` does, and R31's worst is 288.3 ps against 320 (R18's 288.5, 316.1 in R17, 9 pins over in R16).
 - A second leaf buffer on a wide leaf's parent net delayed a sibling leaf by 25 ps at FF (R15's second attempt), and one among the far sinks on the leaf net itself made the finishing stage's trunk rule buffer the near flops after the last repair (hold -5.6 ps at FF) and clocked far port registers 34 ps late (R17's trials); R17 moves the leaf buffers instead. The repeater stage's first pass repairs hold on placement estimates of the moved leaves' wires, which read 17 ps too optimistic at FF; the second pass repairs it on the routed clock.
 - The early termination top's database is read again from the frozen top's DEF (R20), so it holds no routing guides or pin access data; a later routed ECO at the top would have to start from the frozen database instead.
 - Global routing estimates the long wires into the bottom row 100 to 150 ps short at SS, so repair on those estimates leaves setup and slew misses after routing (R9, R10). R9 and R10 differ only in the grid and their routed slack by 67 ps on the same placement.
 - The early termination script picked the register that the partition's port budgets count from on clock arrivals without wires up to R24, since it read the SDC before the frozen SPEF, and read the threshold ports' hold 1.8 ps off sign-off's reading (R23, R24: `cfg_term_threshold` at FF +6.90 ps against +7.99 ps with the register picked on extracted arrivals, which sign-off's +8.0 ps matches). Since commit bcacff1 it reads the SPEF first; its result in R25 is byte for byte R23's. The top's routed stages up to the third repeater pass, and the finishing stage of both levels, still read the SDC before their parasitics, so they take the port budgets' reference register on clock arrivals without wire delay: in R30 it came 24 ps earlier at SS than sign-off's, and sign-off found setup behind `pix_out_ready` 21.9 ps short, with that input's seven hold buffers sized against the early reference. Since commit 44a1687 the last routed stage, `5_8_drive`, reads the SDC after the extraction and repairs setup to a 20 ps margin over the whole top, not only on port paths; the earlier stages were left as they are, and the finishing stage's own timing report still reads the early reference (in R31 +20.6 ps, against sign-off's +17.7 ps). In R31 a one-corner session read the stage's reference register within 1 ps of sign-off's, and the stage's own miss came from its repairs on placement estimates, which its second run (`5_9_drive`) reads on the extraction. Flat timing takes its mean over every register of the top and its partitions, 9.5 ps later again than sign-off's in R30.
 - Flat timing's shift sessions up to R23 left the registers behind the partitions' clock gates untimed (R24); their earlier shift figures cover the top's registers and the copies' ungated ones only. The script's stop on a clock gate count other than three a copy was seen to fail in R25, on scratch copies of the partition netlist and SPEF with a fourth gate on the `scan_en` tree.
-- The flat timing's budget split counts the port net outside the copy. Flat hold at FF is +3.3 ps (R16 to R18, inside the partition), a thin margin; the worst budget, +9.9 ps inside `u_pipe2` behind `pix_ready` at SS (R18), was +7.3 ps in R17 and -0.8 ps in R15.
+- The flat timing's budget split counts the port net outside the copy. Flat hold at FF is +2.4 ps in R31, on the top's scan input `beam_row[32]` that sign-off also reads at +2.4 ps (+3.3 ps inside the partition in R16 to R18), a thin margin; the worst budget, +10.7 ps inside `u_pipe1` behind `pix_ready` at SS (R31), was +9.9 ps in R18, +7.3 ps in R17 and -0.8 ps in R15. Flat setup at SS is +9.0 ps in R31, at the top's input `vox_in_data[84]`, against sign-off's +17.7 ps, since flat timing takes its mean over every register.
 - The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
 - The finishing stage's stop on violations after its clock ECO is tested only on its count (`tests/drc_count`); neither level has taken the clock ECO since it was added (R19).
 - The GDS's dates are zero and the SPEF's date is empty since R20, so finishing an unchanged database again gives the same files; the hand-off views carry no date of writing. Since R25 the package's `SOURCE` file names the commit that it was made from.
