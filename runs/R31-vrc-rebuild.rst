@@ -224,25 +224,25 @@ power                       320.7 mW
 Run one make at a time after the sign-off had started, on the databases
 of section 5:
 
-====================================  ==============================================================
-Target                                Result
-====================================  ==============================================================
-``make flat-timing``                  FLAT PASS; setup +9.0 ps at SS, hold +2.4 ps at FF, boundary
-                                      paths +27.4 ps setup (top to ``u_pipe3``) and +29.3 ps hold,
-                                      budgets +10.7 ps at worst, skew -8.3 to +5.1 ps at SS and +5.8
-                                      to +22.0 ps at FF
-``make scan-shift``                   4 of 4 partition chains, 36 of 36 top chains
-``make start-state-gates``            START STATE PASS, 9 of 9 runs on the RTL and both routed
-                                      netlists, 2,883,415 RAM accesses
-``make eco-rtl eco-vrc``              the early termination top reassembled on this layout
-``make start-state-gates-eco``        START STATE PASS, 9 of 9
-``make flat-timing-eco``              FLAT PASS; setup +8.0 ps at SS, hold +2.4 ps at FF, budgets
-                                      +10.0 ps at worst
-``make scan-shift-eco``               4 of 4 and 36 of 36, chain 2 at 886 flops
-``targets-vrc_pipe``, ``targets-vrc`` the target scripts run by hand with the Makefile's arguments,
-                                      so as not to start a second make: every target met but the
-                                      top's ``port_clock`` (below)
-====================================  ==============================================================
+======================================  ==============================================================
+Target                                  Result
+======================================  ==============================================================
+``make flat-timing``                    FLAT PASS; setup +9.0 ps at SS, hold +2.4 ps at FF, boundary
+                                        paths +27.4 ps setup (top to ``u_pipe3``) and +29.3 ps hold,
+                                        budgets +10.7 ps at worst, skew -8.3 to +5.1 ps at SS and +5.8
+                                        to +22.0 ps at FF
+``make scan-shift``                     4 of 4 partition chains, 36 of 36 top chains
+``make start-state-gates``              START STATE PASS, 9 of 9 runs on the RTL and both routed
+                                        netlists, 2,883,415 RAM accesses
+``make eco-vrc``                        the early termination top reassembled on this layout (31 s)
+``make start-state-gates-eco``          START STATE PASS, 9 of 9
+``make flat-timing-eco``                FLAT PASS; setup +8.0 ps at SS, hold +2.4 ps at FF, budgets
+                                        +10.0 ps at worst
+``make scan-shift-eco``                 4 of 4 and 36 of 36, chain 2 at 886 flops
+``targets-vrc_pipe``, ``targets-vrc``   the target scripts run by hand with the Makefile's arguments,
+                                        so as not to start a second make: every target met but the
+                                        top's ``port_clock`` (below)
+======================================  ==============================================================
 
 The top's clock target misses: the top registers that face the
 partitions' pins should arrive within 45.5 ps of the top's mean; at SS
@@ -282,12 +282,20 @@ Run                                                    Result
                                                        the register that the flow's session picks)
 =====================================================  =========================================================
 
+``signoff run signoff/vrc.toml --release -j 5 --out
+build/signoff/release_vrc`` on the same databases, after the record
+run had written ``runs/signoff.csv``, ended ``SIGNOFF PASS vrc: 31
+passed; not applicable: frozen, antenna, rebuilt`` (60.7 minutes).
+CI in a fresh clone with an empty HOME passed at commit cf7a4a2 in
+28.3 minutes, beside the sign-off runs.
+
 9 State
 =======
 
 At the tree of commit cf7a4a2 with the flow of commit 8b81720, both
-levels and the early termination ECO pass sign-off: the partitions at
-the release bars, the two tops in record runs. The top's target for
+levels and the early termination ECO pass sign-off: the partitions and
+the top at the release bars, the early termination top in a record
+run. The top's target for
 the clock arrival of the registers facing the partitions is missed
 (``signoff/pending``, row ``vrc_port_clock``). Not run in R31: ``make
 signoff`` as one target, and the early termination top at the release

@@ -67,6 +67,7 @@ R31    3e3652f   vrc_pipe   final       +21.1      0.0        +3.7      0       
 R31    3e3652f   vrc        final       +17.7      0.0        -6.0      0         0    with 5_8_drive, flow's reading
 R31    3e3652f   vrc        final       -6.3       -19.3      -6.0      0         0    with 5_8_drive, sign-off's reading
 R31    8b81720   vrc        final       +20.6      0.0        +2.4      0         0    with 5_9_drive, flow's reading
+R31    8b81720   vrc        final       +17.7      0.0        +2.4      0         0    with 5_9_drive, sign-off PASS
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
 The RTL was frozen at commit b41a42c, the commit of R8's top. R6's
@@ -104,4 +105,4 @@ report, a review finding or a failing test.
 - R28: the ring's hop count and the read data through a core reset mended in the top's RTL, with their bench tests; self-contained hand-off SDC; both levels from an empty build folder, the partition signed off again, the top laid out again up to its first repeater pass (``R28-ring-top-rebuild.rst``)
 - R29: why the top's first repeater pass left its route violations, two scratch trials of new guides, and three changes of the stage's route: widened guides on a retry, padded cells with widened guides from the first route, widened guides kept off the partitions' blocked layers, and their pieces kept on the gcell grid, after which the first pass routes clean; the second pass's EST-0104 stop mended; the top is not finished (``R29-repeater-route.rst``)
 - R30: the top's third repeater pass and first finish on the ring-fix RTL, its first sign-off reading (setup behind ``pix_out_ready`` and one clock leaf), the cause in the port budgets' reference register, and the last routed stage ``5_8_drive``; both levels rebuilt on a new machine, the partition and its early termination ECO signed off again (``R30-vrc-finish.rst``)
-- R31: why R30's rebuilt top differed from R28's (partition views written before the partition's clock tree), the view rule mended; the routed stages' retries take the wires near a violation; both levels rebuilt once more, the finish with ``5_8_drive`` read by sign-off, and a second run of that stage, ``5_9_drive`` (``R31-vrc-rebuild.rst``)
+- R31: why R30's rebuilt top differed from R28's (partition views written before the partition's clock tree), the view rule mended; the routed stages' retries take the wires near a violation; both levels rebuilt once more, the finish with ``5_8_drive`` read by sign-off, a second run of that stage, ``5_9_drive``, and the top and its early termination ECO signed off; the own clock target of the top's facing registers missed (``R31-vrc-rebuild.rst``)

@@ -16,11 +16,12 @@ specification is `doc/specification.rst`, the ports and registers are in
 Both levels and the early ray termination ECO pass sign-off on the
 ring-fix RTL, on the layout of flow commit 8b81720 (R31): `SIGNOFF PASS
 vrc_pipe: 29 passed`, `SIGNOFF PASS vrc: 30 passed`, `SIGNOFF PASS
-vrc_pipe_eco: 30 passed` and `SIGNOFF PASS vrc_eco: 31 passed` (frozen 8 of 8). These runs are record runs at the top and release runs at the partitions; the top's release run was still running at this commit, and `make signoff`, which runs every step at the release bars in one target, was not run as one: its steps ran one at a time. One target of
+vrc_pipe_eco: 30 passed` and `SIGNOFF PASS vrc_eco: 31 passed` (frozen 8 of 8). The partitions and the top also passed at the release bars (`SIGNOFF PASS vrc: 31 passed` with record); the early termination top ran as a record run only. `make signoff`, which runs every step at the release bars in one target, was not run as one: its steps ran one at a time. One target of
 the project's own is missed and open in `signoff/pending`: the top
 registers that face the partitions arrive up to 70.7 ps after the top's
 mean clock arrival at SS, against 45.5 ps (table below). CI in a fresh
-clone with an empty HOME passed at commit 7076b45 in 21.2 minutes.
+clone with an empty HOME passed at commit cf7a4a2 in 28.3 minutes, beside
+sign-off runs.
 
 Two defects of the top's RTL were mended after the design had first
 closed (R28, commit 1978b3a): the ring node decrements the hop count of
@@ -89,7 +90,7 @@ latest measured figure, with the run and commit that gave it.
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R31 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R31, `scripts/target_ir.tcl` | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record, figures in `runs/signoff.csv` | first in R6 (commit f45b846); latest in R31 (`--release`, 16.3 minutes) on the tree of commit cf7a4a2, on the layout rebuilt from an empty build folder, same figures | met |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with lock, faults and levels, figures in `runs/signoff.csv`: the layout of `5_9_drive`; before it, R30's first finish missed `slack` and `clocks`, and R31's finish with `5_8_drive` missed `slack` (setup -6.3 ps, hold -6.0 ps) | R31, `signoff run signoff/vrc.toml --record` on the tree of commit cf7a4a2 (flow commit 8b81720); on the previous RTL last in R27 within `make signoff` at commit 82de959 | met |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with lock, faults and levels, figures in `runs/signoff.csv`: the layout of `5_9_drive`; before it, R30's first finish missed `slack` and `clocks`, and R31's finish with `5_8_drive` missed `slack` (setup -6.3 ps, hold -6.0 ps) | R31, `signoff run signoff/vrc.toml --record` and then `--release` (31 passed, record within 2%) on the tree of commit cf7a4a2 (flow commit 8b81720); on the previous RTL last in R27 within `make signoff` at commit 82de959 | met |
 | Faults of the project, planted by sign-off | each fails a check of the project's own | 5 of 5 partition, 5 of 5 top, 2 of 2 at each early termination level: seven fail the slot hold, deep clip, four-state or start state check while the bench's runs pass them, and one (the open slot clock gate) fails slot hold and the bench | sign-off's `faults` check, R26 (commits 5bd05a3 and d3b98e5) and R27 (commit 191d06e, the stage 21 read flag); on this RTL 5 of 5 at both levels in R28 and again in R31, 2 of 2 at both early termination levels in R31 | met |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off; again in R28 with the bench's nine runs | met |
 | Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off; again in R28 on this RTL with the bench's nine runs (`--only`, commit 1978b3a) and in R31's full sign-off (lines 99.8%, branches 99.0%, control mutants 18 of 20) | met |
