@@ -16,7 +16,7 @@ specification is `doc/specification.rst`, the ports and registers are in
 Both levels and the early ray termination ECO pass sign-off on the
 ring-fix RTL, on the layout of flow commit 8b81720 (R31): `SIGNOFF PASS
 vrc_pipe: 29 passed`, `SIGNOFF PASS vrc: 30 passed`, `SIGNOFF PASS
-vrc_pipe_eco: 30 passed` and `SIGNOFF PASS vrc_eco: 31 passed` (frozen 8 of 8). The partitions and the top also passed at the release bars (`SIGNOFF PASS vrc: 31 passed` with record); the early termination top ran as a record run only. `make signoff`, which runs every step at the release bars in one target, was not run as one: its steps ran one at a time. One target of
+vrc_pipe_eco: 30 passed` and `SIGNOFF PASS vrc_eco: 31 passed` (frozen 8 of 8). The partitions' runs were at the release bars, and the top passed them too in a second run (`SIGNOFF PASS vrc: 31 passed`, record included); the early termination top ran as a record run only. `make signoff`, which runs every step at the release bars in one target, was not run as one: its steps ran one at a time. One target of
 the project's own is missed and open in `signoff/pending`: the top
 registers that face the partitions arrive up to 70.7 ps after the top's
 mean clock arrival at SS, against 45.5 ps (table below). CI in a fresh
