@@ -145,3 +145,10 @@ says    = "u_class_table.u_ram ce_in = x"
 patch   = "tests/faults/class_read_stage21_unreset.patch"
 command = "tests/start_state/run.sh"
 says    = "u_classifier.u_class_table.u_ram"
+
+# A configuration register that a frame holds but whose write during the
+# frame leaves the dropped flag clear. The registers run reads STATUS
+# after a write to each held register, alone, during a frame.
+[[fault]]
+patch = "tests/faults/volume_write_not_held.patch"
+fails = "bench:run/test=registers"

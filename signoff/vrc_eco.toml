@@ -142,3 +142,12 @@ says    = "DEEP CLIP FAIL"
 patch   = "tests/faults/class_read_stage21_unreset.patch"
 command = "make start-state-eco"
 says    = "u_classifier.u_class_table.u_ram"
+
+# A configuration register that a frame holds but whose write during the
+# frame leaves the dropped flag clear, planted in the frozen RTL and
+# carried into the patched copy. The registers run reads STATUS after a
+# write to each held register, alone, during a frame.
+[[fault]]
+patch = "tests/faults/volume_write_not_held.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=registers"

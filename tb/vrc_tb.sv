@@ -1043,6 +1043,15 @@ module vrc_tb #(
     expect_register(ADDRESS_STATUS);
     ring_write(ADDRESS_STATUS, DROPPED);
     expect_register(ADDRESS_STATUS);
+    // Each register that a frame holds sets the dropped flag on its own:
+    // STATUS is read after each write and cleared before the next.
+    for (int address = ADDRESS_VOLUME; address <= ADDRESS_TABLE_DATA; address++) begin
+      ring_write(8'(address), ~shadow[address]);
+      expect_register(ADDRESS_STATUS);
+      expect_register(8'(address));
+      ring_write(ADDRESS_STATUS, DROPPED);
+      expect_register(ADDRESS_STATUS);
+    end
     for (int address = ADDRESS_VOLUME; address <= ADDRESS_TABLE_DATA; address++)
       ring_write(8'(address), ~shadow[address]);
     expect_registers();
