@@ -146,9 +146,14 @@ patch   = "tests/faults/class_read_stage21_unreset.patch"
 command = "tests/start_state/run.sh"
 says    = "u_classifier.u_class_table.u_ram"
 
-# A configuration register that a frame holds but whose write during the
-# frame leaves the dropped flag clear. The registers run reads STATUS
-# after a write to each held register, alone, during a frame.
+# Two faults of the dropped flag in the register file. The
+# registers run reads STATUS after a write to each register that a frame
+# holds, alone, during a frame, and after a STATUS write without the
+# clear bit.
 [[fault]]
 patch = "tests/faults/volume_write_not_held.patch"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/status_clear_any_write.patch"
 fails = "bench:run/test=registers"

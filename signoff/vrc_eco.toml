@@ -143,11 +143,16 @@ patch   = "tests/faults/class_read_stage21_unreset.patch"
 command = "make start-state-eco"
 says    = "u_classifier.u_class_table.u_ram"
 
-# A configuration register that a frame holds but whose write during the
-# frame leaves the dropped flag clear, planted in the frozen RTL and
-# carried into the patched copy. The registers run reads STATUS after a
-# write to each held register, alone, during a frame.
+# Two faults of the dropped flag in the register file, planted in the
+# frozen RTL and carried into the patched copy. The registers run reads
+# STATUS after a write to each register that a frame holds, alone,
+# during a frame, and after a STATUS write without the clear bit.
 [[fault]]
 patch = "tests/faults/volume_write_not_held.patch"
+build = "make eco-rtl"
+fails = "bench:run/test=registers"
+
+[[fault]]
+patch = "tests/faults/status_clear_any_write.patch"
 build = "make eco-rtl"
 fails = "bench:run/test=registers"

@@ -1041,6 +1041,9 @@ module vrc_tb #(
     ring_write(ADDRESS_SHEAR, shadow[ADDRESS_SHEAR] ^ 32'h0101);
     expect_register(ADDRESS_SHEAR);
     expect_register(ADDRESS_STATUS);
+    // Only bit 1 of a STATUS write clears the dropped flag.
+    ring_write(ADDRESS_STATUS, ~DROPPED);
+    expect_register(ADDRESS_STATUS);
     ring_write(ADDRESS_STATUS, DROPPED);
     expect_register(ADDRESS_STATUS);
     // Each register that a frame holds sets the dropped flag on its own:
