@@ -106,3 +106,4 @@ report, a review finding or a failing test.
 - R29: why the top's first repeater pass left its route violations, two scratch trials of new guides, and three changes of the stage's route: widened guides on a retry, padded cells with widened guides from the first route, widened guides kept off the partitions' blocked layers, and their pieces kept on the gcell grid, after which the first pass routes clean; the second pass's EST-0104 stop mended; the top is not finished (``R29-repeater-route.rst``)
 - R30: the top's third repeater pass and first finish on the ring-fix RTL, its first sign-off reading (setup behind ``pix_out_ready`` and one clock leaf), the cause in the port budgets' reference register, and the last routed stage ``5_8_drive``; both levels rebuilt on a new machine, the partition and its early termination ECO signed off again (``R30-vrc-finish.rst``)
 - R31: why R30's rebuilt top differed from R28's (partition views written before the partition's clock tree), the view rule mended; the routed stages' retries take the wires near a violation; both levels rebuilt once more, the finish with ``5_8_drive`` read by sign-off, a second run of that stage, ``5_9_drive``, and the top and its early termination ECO signed off; the own clock target of the top's facing registers missed (``R31-vrc-rebuild.rst``)
+- R32: the register file's dropped flag tested register by register during a frame, and its clear by bit 1 alone; both faults planted by sign-off at the top and the early termination top (``R32-register-status.rst``)

@@ -19,9 +19,14 @@ vrc_pipe: 29 passed`, `SIGNOFF PASS vrc: 30 passed`, `SIGNOFF PASS
 vrc_pipe_eco: 30 passed` and `SIGNOFF PASS vrc_eco: 31 passed` (frozen 8 of 8). The partitions' runs were at the release bars, and the top passed them too in a second run (`SIGNOFF PASS vrc: 31 passed`, record included); the early termination top ran as a record run only. `make signoff`, which runs every step at the release bars in one target, was not run as one: its steps ran one at a time. One target of
 the project's own is missed and open in `signoff/pending`: the top
 registers that face the partitions arrive up to 70.7 ps after the top's
-mean clock arrival at SS, against 45.5 ps (table below). CI in a fresh
-clone with an empty HOME passed at commit cf7a4a2 in 28.3 minutes, beside
-sign-off runs.
+mean clock arrival at SS, against 45.5 ps (table below). The bench's
+`registers` run has since written each register that a frame holds
+alone during a frame, and `STATUS` without its clear bit (R32, commit
+9455c90); on that bench sign-off's `lock`, `design`, `bench`,
+`coverage`, `mutants` and `faults` checks passed at both top levels
+(`--only`), while R31's full sign-offs ran the bench before it. CI in a
+fresh clone with an empty HOME passed at commit 9455c90 in 24.6
+minutes, beside a layout rebuild.
 
 Two defects of the top's RTL were mended after the design had first
 closed (R28, commit 1978b3a): the ring node decrements the hop count of
@@ -91,9 +96,9 @@ latest measured figure, with the run and commit that gave it.
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R31, `scripts/target_ir.tcl` | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record, figures in `runs/signoff.csv` | first in R6 (commit f45b846); latest in R31 (`--release`, 16.3 minutes) on the tree of commit cf7a4a2, on the layout rebuilt from an empty build folder, same figures | met |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with lock, faults and levels, figures in `runs/signoff.csv`: the layout of `5_9_drive`; before it, R30's first finish missed `slack` and `clocks`, and R31's finish with `5_8_drive` missed `slack` (setup -6.3 ps, hold -6.0 ps) | R31, `signoff run signoff/vrc.toml --record` and then `--release` (31 passed, record within 2%) on the tree of commit cf7a4a2 (flow commit 8b81720); on the previous RTL last in R27 within `make signoff` at commit 82de959 | met |
-| Faults of the project, planted by sign-off | each fails a check of the project's own | 5 of 5 partition, 5 of 5 top, 2 of 2 at each early termination level: seven fail the slot hold, deep clip, four-state or start state check while the bench's runs pass them, and one (the open slot clock gate) fails slot hold and the bench | sign-off's `faults` check, R26 (commits 5bd05a3 and d3b98e5) and R27 (commit 191d06e, the stage 21 read flag); on this RTL 5 of 5 at both levels in R28 and again in R31, 2 of 2 at both early termination levels in R31 | met |
+| Faults of the project, planted by sign-off | each fails a check of the project's own | 5 of 5 partition, 7 of 7 top, 2 of 2 early termination partition, 4 of 4 early termination top: seven fail the slot hold, deep clip, four-state or start state check while the bench's runs pass them, one (the open slot clock gate) fails slot hold and the bench, and the register file's two faults of the `dropped` flag (a `VOLUME` write during a frame that leaves it clear, a `STATUS` write without bit 1 that clears it) fail the bench's `registers` run | sign-off's `faults` check, R26 (commits 5bd05a3 and d3b98e5) and R27 (commit 191d06e, the stage 21 read flag); on this RTL 5 of 5 at both levels in R28 and R31; the top's 7 of 7 in CI at commit 9455c90 and the early termination top's 4 of 4 in R32 (`--only`, commit 9455c90) | met |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off; again in R28 with the bench's nine runs | met |
-| Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off; again in R28 on this RTL with the bench's nine runs (`--only`, commit 1978b3a) and in R31's full sign-off (lines 99.8%, branches 99.0%, control mutants 18 of 20) | met |
+| Bench, coverage, mutants (top) | pass | lines 99.8%, branches 99.0%, mutants 30 of 30 and 18 of 20 in control logic | R15 to R18 sign-off; again in R28 on this RTL with the bench's nine runs (`--only`, commit 1978b3a) and in R31's full sign-off (lines 99.8%, branches 99.0%, control mutants 18 of 20); with the `registers` run of commit 9455c90 in CI and R32 (`--only`), same figures; early termination top 29 of 30 and 19 of 20 (R32) | met |
 | Gate simulation, both levels | pass | pass on the synthesized and the final netlists | R6 and R15 to R18 sign-off; the partition's again in R28 and R31 with the nine runs; the top's on this RTL in R31 (18 of 18) | met |
 | Slot register hold (own check) | held in every freeze | 11,562 freeze and 2,144 slot cycles (bubbles), 41,282 and 21,968 (backpressure), no change in a freeze; a copy with the slot enable stuck at 1 fails both runs | `make slot-hold`, R20 (commit e408135); same counts in R27 at commit 82de959 and in R28 at commit 1978b3a | met |
 | Clip slice 511 and 512 slices on the RTL (own check) | every pixel equal to the model's | 4,096 pixel beats equal in the workload, backpressure and bubble runs of a 512-slice, two-tile frame with clips up to 511; `slice_cycles` 529.00 at 512 slices; copies saturating the clip at 510, dropping slice 511 or clearing clip bit 8 of a refused init word fail it | `make deep-clip`, R25, commit d86128c, 79 s; again in R28 at commit 1978b3a, same result | met |
