@@ -77,3 +77,34 @@ coverage,mutants,faults``, commit 9455c90                     29 of 30 (survivor
 
 The bench's figures are unchanged: ``bench_slice_cycles`` 529, frame
 start 16,008 ns and end 41,904 ns in the workload run.
+
+4 The partition rebuilt and signed off again
+============================================
+
+The machine's build folder was empty at the start of R32, so both
+levels were built again from the committed files (``make final-vrc_pipe
+abstract-vrc_pipe``, then ``make final-vrc``), beside the runs above.
+The partition's RTL and flow did not change; it was signed off at the
+release bars on the tree of commit 9455c90, and its early termination
+change was made again on it (``make eco-rtl eco-vrc_pipe``, 63.9
+minutes) and signed off at the release bars:
+
+=========================================================  ======================================================================
+Run                                                        Result
+=========================================================  ======================================================================
+``signoff run signoff/vrc_pipe.toml --release -j 5``       ``SIGNOFF PASS vrc_pipe: 29 passed``, 23.0 minutes: setup +21.1 ps,
+                                                           hold +3.7 ps, 25,260 cells placed, wire 94,747 um, power 38.27 mW,
+                                                           record 17 of 17 within 2%, faults 5 of 5; the partition's coverage
+                                                           through the top bench, lines 100%, branches 97.6%
+``make eco-vrc_pipe``                                      setup +21.1 ps, hold +4.1 ps as finished, 88 cells added, none moved
+``signoff run signoff/vrc_pipe_eco.toml --release -j 5``   ``SIGNOFF PASS vrc_pipe_eco: 30 passed``, 24.2 minutes: setup
+                                                           +21.1 ps, hold +4.1 ps, power 38.31 mW, record 17 of 17
+=========================================================  ======================================================================
+
+These are R31's figures. The top's detailed route ended at 21:46 with
+no violation, after 117 minutes against 47 on R31's machine, with the
+partition sign-offs and CI beside it. The routed stages after it
+(``5_2_repair`` to ``5_9_drive``) had not finished when this record was
+written, and the top's full sign-off was not run on the new bench: the
+top's sign-off stands on R31's run, with the bench before it, and on
+section 3's checks of the new bench.

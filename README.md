@@ -94,7 +94,7 @@ latest measured figure, with the run and commit that gave it.
 | Top port registers and partitions against the top's mean arrival | within 45.5 ps | partition means -1.2 to +6.8 ps, but the top registers facing the partitions -33.7 to +70.7 ps at SS (55.5 ps at FF, 61.2 ps at TT): a cluster on the north-east trunk `net6127` (`beam_fx[31]` at 482.6 ps against a mean of 411.9 ps); 60.7 ps at SS already before `5_8_drive` | `scripts/target_clock.tcl` (`make targets-vrc`'s scripts run by hand), R31 | missed; sign-off's port skew (20.2 ps against 45.45), flat timing's budgets and boundary paths pass |
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R31 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R31, `scripts/target_ir.tcl` | met |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record, figures in `runs/signoff.csv` | first in R6 (commit f45b846); latest in R31 (`--release`, 16.3 minutes) on the tree of commit cf7a4a2, on the layout rebuilt from an empty build folder, same figures | met |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record, figures in `runs/signoff.csv` | first in R6 (commit f45b846); latest in R32 (`--release`, 23.0 minutes) on the tree of commit 9455c90, on the layout rebuilt from an empty build folder, R31's figures | met |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with lock, faults and levels, figures in `runs/signoff.csv`: the layout of `5_9_drive`; before it, R30's first finish missed `slack` and `clocks`, and R31's finish with `5_8_drive` missed `slack` (setup -6.3 ps, hold -6.0 ps) | R31, `signoff run signoff/vrc.toml --record` and then `--release` (31 passed, record within 2%) on the tree of commit cf7a4a2 (flow commit 8b81720); on the previous RTL last in R27 within `make signoff` at commit 82de959 | met |
 | Faults of the project, planted by sign-off | each fails a check of the project's own | 5 of 5 partition, 7 of 7 top, 2 of 2 early termination partition, 4 of 4 early termination top: seven fail the slot hold, deep clip, four-state or start state check while the bench's runs pass them, one (the open slot clock gate) fails slot hold and the bench, and the register file's two faults of the `dropped` flag (a `VOLUME` write during a frame that leaves it clear, a `STATUS` write without bit 1 that clears it) fail the bench's `registers` run | sign-off's `faults` check, R26 (commits 5bd05a3 and d3b98e5) and R27 (commit 191d06e, the stage 21 read flag); on this RTL 5 of 5 at both levels in R28 and R31; the top's 7 of 7 in CI at commit 9455c90 and the early termination top's 4 of 4 in R32 (`--only`, commit 9455c90) | met |
 | Bench, coverage, mutants (partition) | pass | lines 100%, branches 97.6%, mutants 30 of 30 and 20 of 20 | R6 sign-off; again in R28 with the bench's nine runs | met |
@@ -106,7 +106,7 @@ latest measured figure, with the run and commit that gave it.
 | Start state of RAM accesses and control outputs (own check) | equal from any power-up state | 9 of 9 bench runs equal from an all-zero and an all-one start: 2,883,415 RAM accesses and 315,249 cycles of control outputs after reset, on the RTL and on both levels' routed netlists, whose accesses and outputs equal the RTL's; the same with the early termination partition and RTL; copies with the classifier's read flag unreset at stage 21 or 24 fail at the class tables of all eight partitions, one with the partition's `tile_init_ready` unreset at the control outputs, and an RTL copy with an extra class table read fails against the netlists (R27) | `make start-state-gates` and `make start-state-gates-eco` on R31's netlists (commit 8b81720); `make start-state` in CI | met |
 | Scan shift, every chain | pass | 4 of 4 partition chains, 36 of 36 top chains, on the routed netlists; the same on the early termination partition, alone and in the top, with chain 2 at 886 flops; with the frozen chain file in its place the changed partition fails at chain 2 (R23) | `make scan-shift` and `make scan-shift-eco`, first in R15 and R23; latest in R31 on its netlists (commit 8b81720) | met |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | `make handoff`: both designs' views (each timing view written in a session of its own), the early termination databases and views, both flat timing reports, the change list and a `SOURCE` file naming the commit, 52 files with checksums; each of the twelve SDC files loads in its own folder and gives its level's constraints | R31 on the tree of commit cf7a4a2 (flow commit 8b81720), `runs/R31-handoff.sha256`; on the previous RTL R27, `runs/R27-handoff.sha256` | met |
-| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 30 checks: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5 (R23); top reassembled on R31's layout: SIGNOFF PASS, 31 checks (setup +17.7 ps, hold +2.4 ps, frozen 8 of 8, faults 2 of 2, drc, lvs, ir 1.25%) | built in R23 at commit d7830e1; partition built again in R28, R30 and R31 with the same figures; R31: `signoff run signoff/vrc_pipe_eco.toml --release` and `signoff run signoff/vrc_eco.toml --record` on the tree of commit cf7a4a2 (flow commit 8b81720) | met |
+| Early ray termination ECO | signed off at both levels | partition SIGNOFF PASS, 30 checks: setup +21.1 ps, hold +4.1 ps (both on frozen paths; the new paths keep +8.0 ps of hold), 88 cells added, none moved, the thirteen threshold flops in scan chain 2, IR 0.43%; `make eco-bench` 5 of 5 (R23); top reassembled on R31's layout: SIGNOFF PASS, 31 checks (setup +17.7 ps, hold +2.4 ps, frozen 8 of 8, faults 2 of 2, drc, lvs, ir 1.25%) | built in R23 at commit d7830e1; partition built again in R28, R30 and R31 with the same figures; R31: `signoff run signoff/vrc_pipe_eco.toml --release` and `signoff run signoff/vrc_eco.toml --record` on the tree of commit cf7a4a2 (flow commit 8b81720); the partition built again and `--release` passed in R32 (commit 9455c90), same figures | met |
 
 Figures before routing are estimates: the wires are not routed, and the
 SRAM views are typical only (derated 10%). The routed figures of R6, R10, R15 to R18 and R31
