@@ -101,10 +101,25 @@ Run                                                        Result
                                                            +21.1 ps, hold +4.1 ps, power 38.31 mW, record 17 of 17
 =========================================================  ======================================================================
 
-These are R31's figures. The top's detailed route ended at 21:46 with
-no violation, after 117 minutes against 47 on R31's machine, with the
-partition sign-offs and CI beside it. The routed stages after it
-(``5_2_repair`` to ``5_9_drive``) had not finished when this record was
-written, and the top's full sign-off was not run on the new bench: the
-top's sign-off stands on R31's run, with the bench before it, and on
-section 3's checks of the new bench.
+These are R31's figures. The top's stages repeat R31's figures as far
+as they ran, each taking about twice R31's time on this machine:
+
+=================================  ======  ===================================================
+Stage                              Ended   Result (setup WNS at SS, hold at FF, ps)
+=================================  ======  ===================================================
+top synthesis to global route      19:49   global route -76.8 after repair, overflow 0, as
+                                           R31
+top ``5_route``                    21:45   0 violations (117 min, against 47 in R31)
+``5_2_repair``                     22:35   -146.4 before, as R31; 330 cells, 671 nets routed,
+                                           0 violations
+``5_3_eco``                        23:34   -113.9 before, as R31; 1,011 nets routed, 0
+                                           violations
+``5_4_size``                       --      -82.7 before, -23.5 after, as R31; its route was
+                                           still running at 00:12
+=================================  ======  ===================================================
+
+The stages after ``5_4_size`` and the top's full sign-off on the new
+bench were not run in R32: the top's sign-off stands on R31's run,
+with the bench before it, and on section 3's checks of the new bench.
+The saved stage databases let ``make final-vrc`` go on from the last
+finished stage.

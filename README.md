@@ -26,7 +26,10 @@ alone during a frame, and `STATUS` without its clear bit (R32, commit
 `coverage`, `mutants` and `faults` checks passed at both top levels
 (`--only`), while R31's full sign-offs ran the bench before it. CI in a
 fresh clone with an empty HOME passed at commit 9455c90 in 24.6
-minutes, beside a layout rebuild.
+minutes, beside a layout rebuild. In R32 the partition was built again
+from an empty folder and signed off at the release bars on the new bench
+with R31's figures; the top's rebuild repeated R31 through driver sizing
+and had not finished, so its full sign-off was not run on the new bench.
 
 Two defects of the top's RTL were mended after the design had first
 closed (R28, commit 1978b3a): the ring node decrements the hop count of
