@@ -5,6 +5,7 @@
 source flow/lib/session.tcl
 source flow/lib/checks.tcl
 source flow/lib/repair.tcl
+source flow/vrc/facing_clock.tcl
 set_thread_count $threads
 
 # ------------------------------------------------------------------
@@ -156,6 +157,24 @@ clock_tree_synthesis -clk_nets [list [$north_net getName] [$south_net getName] [
   -repair_clock_nets -dont_use_dummy_load
 repair_clock_nets
 
+# ------------------------------------------------------------------
+# Leaf clusters
+# ------------------------------------------------------------------
+
+# The builder kept its clusters to 12 flops but not to their diameter:
+# in the north strip leaves of 12 flops spanned up to 185 um, and two
+# such leaves hung from a trunk buffer at x 320 um with flops out to
+# x 461 um. Their facing registers were clocked 55 ps after the top's
+# mean at SS on this stage's estimate and 70.7 ps on R31's finished
+# top. Each leaf is cut to the builder's own diameter, and a leaf buffer
+# more than 50 um from its parent's driver hangs from the nearest
+# driver of leaf buffers in its strip tree when that is 20 um nearer.
+set leaf_diameter 30.0
+set split_leaves [split_wide_leaves $leaf_diameter clock_leaf_split]
+set reparented   [reparent_far_leaves 50.0 20.0]
+puts "leaf clusters: [llength $split_leaves] leaf buffers added, [llength $reparented] on a nearer parent"
+detailed_placement
+
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
@@ -270,6 +289,13 @@ report_cts -out_file $report_dir/4_cts_tree.txt
 report_stage_timing 4_cts_tree
 report_register_arrivals $report_dir/4_cts_arrivals.txt
 
+# The registers facing the partitions, with 10 ps of the window left for
+# what routing and the routed stages add: from this stage's estimate to
+# the finish, R31's latest facing register moved by 15.7 ps at SS, 10 ps
+# of it when the last-misses stage routed a trunk again.
+set facing_margin 10.0
+check_facing_window 4_cts_tree $facing_margin "placement estimate"
+
 # ------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------
@@ -291,6 +317,7 @@ estimate_parasitics -placement
 
 check_slvt_share 4_cts
 report_stage_timing 4_cts
+check_facing_window 4_cts $facing_margin "placement estimate"
 report_clock_skew -setup -digits 1 >> $report_dir/4_cts_skew.txt
 report_design_area
 global_connect

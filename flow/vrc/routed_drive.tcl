@@ -39,6 +39,11 @@ source flow/lib/session.tcl
 source flow/lib/checks.tcl
 source flow/lib/repair.tcl
 source flow/vrc/reroute.tcl
+source flow/vrc/facing_routed.tcl
+
+# The routed stages run on 12 threads, pinned so that each repeats
+# exactly; their detailed routes take most of their time.
+set_thread_count 12
 
 # The stage runs twice: 5_8_drive on the third repeater pass, and
 # 5_9_drive on 5_8_drive's own extraction (SOURCE_STAGE, DRIVE_STAGE).
@@ -105,6 +110,7 @@ foreach name [lsort [array names ::clock_arrival::chosen]] {
   puts "drive: port budgets of [lindex [split $name ,] 0] refer to [join [lrange [split $name ,] 1 end] ,]"
 }
 report_stage_timing ${stage}_before
+check_facing_before $stage $source_stage
 report_check_types -max_slew -violators > $report_dir/${stage}_before_electrical.txt
 
 proc um {dbu} {
@@ -290,6 +296,7 @@ foreach pattern $::dont_use_cells {
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 set_cell_rules
 report_stage_timing ${stage}_changed
+check_facing_changed $stage
 check_slvt_share $stage
 
 # Legalisation moves only new and resized cells, each with one free site

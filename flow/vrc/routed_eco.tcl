@@ -26,6 +26,11 @@
 source flow/lib/session.tcl
 source flow/lib/checks.tcl
 source flow/lib/repair.tcl
+source flow/vrc/facing_routed.tcl
+
+# The routed stages run on 12 threads, pinned so that each repeats
+# exactly; their detailed routes take most of their time.
+set_thread_count 12
 
 # Selection limits: a net is routed again on M6 and M7 when its pins
 # span more than cross_span and its worst load slew at SS exceeds
@@ -66,6 +71,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_2_repair.spef
 }
 report_stage_timing 5_3_eco_before
+check_facing_before 5_3_eco 5_2_repair
 
 proc um {dbu} {
   return [expr {$dbu / double([$::block getDbUnitsPerMicron])}]
@@ -384,6 +390,7 @@ foreach corner {slow fast} {
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 report_stage_timing 5_3_eco_changed
+check_facing_changed 5_3_eco
 
 # Legalisation moves only new, moved and resized cells.
 set moving {}

@@ -6,6 +6,11 @@ source flow/lib/session.tcl
 source flow/lib/checks.tcl
 source flow/lib/repair.tcl
 source flow/lib/clock_leaves.tcl
+source flow/vrc/facing_routed.tcl
+
+# The routed stages run on 12 threads, pinned so that each repeats
+# exactly; their detailed routes take most of their time.
+set_thread_count 12
 
 # ------------------------------------------------------------------
 # Design
@@ -34,6 +39,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_route.spef
 }
 report_stage_timing 5_2_repair_before
+check_facing_before 5_2_repair 5_route
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_2_repair_before_electrical.txt
 
 # ------------------------------------------------------------------
@@ -58,6 +64,7 @@ repair_timing -hold -hold_margin 6 -verbose
 # finishing stage need not route again.
 set trunk_nets [buffer_trunk_sinks [trunk_sinks] clock_leaf_repair]
 report_stage_timing 5_2_repair_repaired
+check_facing_changed 5_2_repair
 
 # Only new and resized cells may move, so that the routed wires of the
 # rest stay valid.

@@ -38,6 +38,11 @@ source flow/lib/session.tcl
 source flow/lib/checks.tcl
 source flow/lib/repair.tcl
 source flow/vrc/reroute.tcl
+source flow/vrc/facing_routed.tcl
+
+# The routed stages run on 12 threads, pinned so that each repeats
+# exactly; their detailed routes take most of their time.
+set_thread_count 12
 
 # Selection at SS: a signal net is taken when an input pin on it sees
 # more slew than slew_select (ps), partition pins included. A clock
@@ -105,6 +110,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/$source_stage.spef
 }
 report_stage_timing ${stage}_before
+check_facing_before $stage $source_stage
 report_check_types -max_slew -max_capacitance -violators > $report_dir/${stage}_before_electrical.txt
 
 proc um {value} {
@@ -670,6 +676,7 @@ foreach pattern $::dont_use_cells {
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
 set_cell_rules
 report_stage_timing ${stage}_changed
+check_facing_changed $stage
 check_slvt_share $stage
 
 # Legalisation moves only new and resized cells. A cell that only took

@@ -24,6 +24,11 @@
 source flow/lib/session.tcl
 source flow/lib/checks.tcl
 source flow/lib/repair.tcl
+source flow/vrc/facing_routed.tcl
+
+# The routed stages run on 12 threads, pinned so that each repeats
+# exactly; their detailed routes take most of their time.
+set_thread_count 12
 
 # Selection limits at SS: a signal net is taken when a pin on it sees
 # more slew than slew_select, or when it carries a path with less setup
@@ -75,6 +80,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_3_eco.spef
 }
 report_stage_timing 5_4_size_before
+check_facing_before 5_4_size 5_3_eco
 
 proc um {dbu} {
   return [expr {$dbu / double([$::block getDbUnitsPerMicron])}]
@@ -295,6 +301,7 @@ foreach corner {slow fast} {
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 report_stage_timing 5_4_size_changed
+check_facing_changed 5_4_size
 
 # Legalisation moves only new and resized cells.
 set moving {}

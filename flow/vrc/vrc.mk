@@ -88,7 +88,7 @@ build/vrc/3_place.odb: build/vrc/2_floorplan.odb $(vrc_pipe_libs) FORCE
 vrc_pipe_timing := $(vrc_pipe_views)/vrc_pipe_slow.lib $(vrc_pipe_views)/vrc_pipe_fast.lib
 
 build/vrc/4_cts.odb: build/vrc/3_place.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/setup.tcl flow/vrc/cts.tcl \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/setup.tcl flow/vrc/cts.tcl flow/vrc/facing_clock.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
 	  echo "clock tree of vrc"; \
 	  BLOCK=vrc $(OPENROAD) -exit -no_init -threads $(vrc_threads) -log $(@D)/logs/4_cts.log flow/vrc/cts.tcl; \
@@ -107,7 +107,7 @@ build/vrc/5_route.odb: build/vrc/4_cts.odb FORCE
 
 # The last misses are repaired on the routed wires' extracted parasitics.
 build/vrc/5_2_repair.odb: build/vrc/5_route.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/vrc/extract.tcl flow/vrc/routed_repair.tcl flow/vrc/setup.tcl \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/vrc/extract.tcl flow/vrc/routed_repair.tcl flow/vrc/facing_clock.tcl flow/vrc/facing_routed.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
 	  echo "repair of vrc on extracted parasitics"; \
 	  BLOCK=vrc $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_2_extract.log flow/vrc/extract.tcl; \
@@ -120,7 +120,7 @@ build/vrc/5_2_repair.odb: build/vrc/5_route.odb FORCE
 # again on M6 and M7, far gates moved to their partition pins, wide
 # clock leaves split.
 build/vrc/5_3_eco.odb: build/vrc/5_2_repair.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_eco.tcl flow/vrc/setup.tcl \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_eco.tcl flow/vrc/facing_clock.tcl flow/vrc/facing_routed.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
 	  echo "routed ECO of vrc on extracted parasitics"; \
 	  BLOCK=vrc STAGE=5_2_repair $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_3_extract.log flow/vrc/extract_stage.tcl; \
@@ -131,7 +131,7 @@ build/vrc/5_3_eco.odb: build/vrc/5_2_repair.odb FORCE
 # The ECO's crossing nets still detour through the column channels, so
 # their drivers are strengthened on the ECO's own extraction.
 build/vrc/5_4_size.odb: build/vrc/5_3_eco.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_size.tcl flow/vrc/setup.tcl \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_size.tcl flow/vrc/facing_clock.tcl flow/vrc/facing_routed.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
 	  echo "driver sizing of vrc on extracted parasitics"; \
 	  BLOCK=vrc STAGE=5_3_eco $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_4_extract.log flow/vrc/extract_stage.tcl; \
@@ -143,7 +143,7 @@ build/vrc/5_4_size.odb: build/vrc/5_3_eco.odb FORCE
 # see too much slew, get repeaters and second leaf buffers along their
 # routed wires, on the extraction of the driver sizing.
 build/vrc/5_5_repeat.odb: build/vrc/5_4_size.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_repeat.tcl flow/vrc/reroute.tcl flow/vrc/setup.tcl \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_repeat.tcl flow/vrc/facing_clock.tcl flow/vrc/facing_routed.tcl flow/vrc/reroute.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
 	  echo "repeaters of vrc on extracted parasitics"; \
 	  BLOCK=vrc STAGE=5_4_size $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_5_extract.log flow/vrc/extract_stage.tcl; \
@@ -156,7 +156,7 @@ build/vrc/5_5_repeat.odb: build/vrc/5_4_size.odb FORCE
 # nets again, and the repeater inputs that its wire estimate left over
 # the limit.
 build/vrc/5_6_repeat.odb: build/vrc/5_5_repeat.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_repeat.tcl flow/vrc/reroute.tcl flow/vrc/setup.tcl \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_repeat.tcl flow/vrc/facing_clock.tcl flow/vrc/facing_routed.tcl flow/vrc/reroute.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
 	  echo "second repeater pass of vrc on extracted parasitics"; \
 	  BLOCK=vrc STAGE=5_5_repeat $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_6_extract.log flow/vrc/extract_stage.tcl; \
@@ -172,7 +172,7 @@ build/vrc/5_6_repeat.odb: build/vrc/5_5_repeat.odb FORCE
 # repeater spans, planned on the old wires' layers, were routed again on
 # M3 alone over 118 um, which left 20.9 ps of setup and one slew pin.
 build/vrc/5_7_repeat.odb: build/vrc/5_6_repeat.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_repeat.tcl flow/vrc/reroute.tcl flow/vrc/setup.tcl \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_repeat.tcl flow/vrc/facing_clock.tcl flow/vrc/facing_routed.tcl flow/vrc/reroute.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
 	  echo "third repeater pass of vrc on extracted parasitics"; \
 	  BLOCK=vrc STAGE=5_6_repeat $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_7_extract.log flow/vrc/extract_stage.tcl; \
@@ -187,7 +187,7 @@ build/vrc/5_7_repeat.odb: build/vrc/5_6_repeat.odb FORCE
 # slew limit moved to their sinks' middle, and setup repaired with the
 # port budgets' reference register chosen on the extraction.
 build/vrc/5_8_drive.odb: build/vrc/5_7_repeat.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_drive.tcl flow/vrc/reroute.tcl flow/vrc/setup.tcl \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_drive.tcl flow/vrc/facing_clock.tcl flow/vrc/facing_routed.tcl flow/vrc/reroute.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
 	  echo "last misses of vrc after the repeater passes"; \
 	  BLOCK=vrc STAGE=5_7_repeat $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_8_extract.log flow/vrc/extract_stage.tcl; \
@@ -198,7 +198,7 @@ build/vrc/5_8_drive.odb: build/vrc/5_7_repeat.odb FORCE
 # The same stage again on the first run's extraction: the hold that the
 # first run's rerouted clock trunks moved, read on their routed wires.
 build/vrc/5_9_drive.odb: build/vrc/5_8_drive.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_drive.tcl flow/vrc/reroute.tcl flow/vrc/setup.tcl \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_drive.tcl flow/vrc/facing_clock.tcl flow/vrc/facing_routed.tcl flow/vrc/reroute.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
 	  echo "second run of the last misses of vrc"; \
 	  BLOCK=vrc STAGE=5_8_drive $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_9_extract.log flow/vrc/extract_stage.tcl; \
