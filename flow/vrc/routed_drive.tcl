@@ -219,6 +219,10 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -start_incremental
 
+# Leaves clocked too early for the facing registers' window are delayed
+# before the stage's own changes (flow/vrc/facing_routed.tcl).
+set facing_nets [repair_facing_early $stage facing_delay_$stage]
+
 set resized 0
 set added 0
 foreach net $signal_nets {

@@ -287,6 +287,10 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Leaves clocked too early for the facing registers' window are delayed
+# before the stage's own changes (flow/vrc/facing_routed.tcl).
+set facing_nets [repair_facing_early 5_3_eco facing_delay_5_3_eco]
+
 # Moves: the gate goes to the nearest point of the box, and
 # legalisation finds it a site there. Those of its nets that still
 # span more than cross_span join the nets routed on M6 and M7.

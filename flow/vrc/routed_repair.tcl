@@ -56,6 +56,10 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -start_incremental
 
+# Leaves clocked too early for the facing registers' window are delayed
+# first, so that the repair below times the clock that will be routed.
+set facing_nets [repair_facing_early 5_2_repair facing_delay_5_2]
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_setup 5
 repair_timing -hold -hold_margin 6 -verbose
@@ -100,7 +104,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set changed [lsort -unique [concat $changed $trunk_nets]]
+set changed [lsort -unique [concat $changed $trunk_nets $facing_nets]]
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

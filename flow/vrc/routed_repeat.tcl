@@ -457,6 +457,10 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -start_incremental
 
+# Leaves clocked too early for the facing registers' window are delayed
+# before the stage's own changes (flow/vrc/facing_routed.tcl).
+set facing_nets [repair_facing_early $stage facing_delay_$stage]
+
 # A resized driver leaves the estimator's parasitics invalid, and the
 # next insert_buffer then stops with EST-0104 (the second pass of R29,
 # whose first net's driver was resized). The estimates serve only the
