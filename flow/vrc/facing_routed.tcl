@@ -91,8 +91,19 @@ proc repair_facing_early {stage prefix} {
     insert_buffer -buffer_cell $::facing_delay_cell -load_pins [get_pins [$buffer getName]/A] \
       -buffer_name $name -net_name ${name}_net \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    lappend changed $parent [[ord::get_db_block] findNet ${name}_net]
-    lappend lines [format "%s: %s in front of %s (facing %+.1f to %+.1f ps)" $stage $name [$buffer getName] $low $high]
+    # The leaf buffer's input net is now the delay buffer's output.
+    set delay_net [[$buffer findITerm A] getNet]
+    set delay_driver NULL
+    foreach iterm [$delay_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set delay_driver [$iterm getInst]
+      }
+    }
+    if {$delay_net eq $parent || $delay_driver eq "NULL"} {
+      error "$stage: no delay buffer in front of [$buffer getName]"
+    }
+    lappend changed $parent $delay_net
+    lappend lines [format "%s: %s in front of %s (facing %+.1f to %+.1f ps)" $stage [$delay_driver getName] [$buffer getName] $low $high]
     incr count
   }
   foreach line $lines {

@@ -408,7 +408,24 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Each moving cell keeps one site free on either side, as in
+# 5_2_repair and the repeater stage, whose routes stopped on a
+# neighbour's pin left without an access point (DRT-1231) when the cells
+# were legalised abutting.
+set padded {}
+foreach name $moving {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] ne "LOCKED"} {
+    lappend padded [sta::find_instance $name]
+  }
+}
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 1 -right 1
+}
 detailed_placement
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -83,7 +83,25 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# Each moving cell keeps one site free on either side, as in the
+# repeater stage. With the cells legalised abutting, the first run of
+# this stage on the tree of commit 233962d stopped in its route on the
+# scan input of beam_fx[47] without an access point (DRT-1231), the stop
+# that R28's first repeater pass had with abutting cells.
+set padded {}
+foreach name $moving {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] ne "LOCKED"} {
+    lappend padded [sta::find_instance $name]
+  }
+}
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 1 -right 1
+}
 detailed_placement
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 0 -right 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
