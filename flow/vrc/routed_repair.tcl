@@ -6,6 +6,7 @@ source flow/lib/session.tcl
 source flow/lib/checks.tcl
 source flow/lib/repair.tcl
 source flow/lib/clock_leaves.tcl
+source flow/vrc/reroute.tcl
 source flow/vrc/facing_routed.tcl
 
 # The routed stages run on 12 threads, pinned so that each repeats
@@ -26,8 +27,12 @@ set_propagated_clock [all_clocks]
 set_cell_rules
 set_platform_rc
 set_grid_layer_rc
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# A trunk routed again, the parent of a delayed leaf or of a trunk
+# sink's new leaf buffer, keeps M6 and M7, as in the repeater stage.
+set_routing_layers -signal [join $signal_layers -] -clock M6-M7
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stage 5_2_repair
 
 # ------------------------------------------------------------------
 # Extracted timing
@@ -84,10 +89,8 @@ foreach inst [$block getInsts] {
   }
 }
 # Each moving cell keeps one site free on either side, as in the
-# repeater stage. With the cells legalised abutting, the first run of
-# this stage on the tree of commit 233962d stopped in its route on the
-# scan input of beam_fx[47] without an access point (DRT-1231), the stop
-# that R28's first repeater pass had with abutting cells.
+# repeater stage, where cells legalised abutting left their
+# neighbours' pins without access (R28).
 set padded {}
 foreach name $moving {
   set inst [$block findInst $name]
@@ -130,7 +133,12 @@ foreach net $changed {
 }
 puts "repair: [llength $moving] cells added or resized, [llength $changed] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/5_2_repair_drc.rpt -verbose 1
+# The changed nets are routed in detail on widened guides, and those in
+# and beside what a route leaves, or at a pin that it leaves without
+# access, are routed again (reroute.tcl), as in the repeater stage: the
+# plain route stopped on the scan input of beam_fx[47] without an access
+# point (DRT-1231) on the tree of commit 233962d, padded or not.
+set routing [route_changed_nets $changed repair]
 global_connect
 
 # ------------------------------------------------------------------
@@ -143,6 +151,8 @@ close $channel
 set channel [open $report_dir/5_2_repair_summary.txt w]
 puts $channel [format "%-18s %d" cells_changed [llength $moving]]
 puts $channel [format "%-18s %d" nets_routed_again [llength $changed]]
+puts $channel [format "%-18s %d" nets_routed_after [llength [lsort -unique [dict get $routing rerouted]]]]
+puts $channel [format "%-18s %d" routes [dict get $routing routes]]
 puts $channel [format "%-18s %d" drc_violations $violations]
 close $channel
 if {$violations} {

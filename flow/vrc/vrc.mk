@@ -107,7 +107,7 @@ build/vrc/5_route.odb: build/vrc/4_cts.odb FORCE
 
 # The last misses are repaired on the routed wires' extracted parasitics.
 build/vrc/5_2_repair.odb: build/vrc/5_route.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/vrc/extract.tcl flow/vrc/routed_repair.tcl flow/vrc/facing_clock.tcl flow/vrc/facing_routed.tcl flow/vrc/setup.tcl \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/lib/clock_leaves.tcl flow/vrc/extract.tcl flow/vrc/routed_repair.tcl flow/vrc/reroute.tcl flow/vrc/facing_clock.tcl flow/vrc/facing_routed.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
 	  echo "repair of vrc on extracted parasitics"; \
 	  BLOCK=vrc $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_2_extract.log flow/vrc/extract.tcl; \
