@@ -24,6 +24,7 @@
 source flow/lib/session.tcl
 source flow/lib/checks.tcl
 source flow/lib/repair.tcl
+source flow/vrc/reroute.tcl
 source flow/vrc/facing_routed.tcl
 
 # The routed stages run on 12 threads, pinned so that each repeats
@@ -69,8 +70,12 @@ set_propagated_clock [all_clocks]
 set_cell_rules
 set_platform_rc
 set_grid_layer_rc
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# A trunk routed again, the parent of a resized or delayed leaf buffer,
+# keeps M6 and M7, as in the repeater stage.
+set_routing_layers -signal [join $signal_layers -] -clock M6-M7
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set stage 5_4_size
 
 # Placement estimates first, so that every net that the changes touch
 # gets an estimate of its own; then the extracted parasitics over them
@@ -367,7 +372,10 @@ foreach net $changed {
 }
 puts "size: [llength $moving] cells added or resized, [llength $changed] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/5_4_size_drc.rpt -verbose 1
+# The changed nets are routed in detail on widened guides, and those in
+# and beside what a route leaves, or at a pin that it leaves without
+# access, are routed again (reroute.tcl), as in 5_2_repair.
+set routing [route_changed_nets $changed size]
 global_connect
 
 # ------------------------------------------------------------------
@@ -385,6 +393,8 @@ puts $channel [format "%-18s %d" buffers_added $added]
 puts $channel [format "%-18s %d" wire_bound_nets $long_wires]
 puts $channel [format "%-18s %d" cells_changed [llength $moving]]
 puts $channel [format "%-18s %d" nets_routed_again [llength $changed]]
+puts $channel [format "%-18s %d" nets_routed_after [llength [lsort -unique [dict get $routing rerouted]]]]
+puts $channel [format "%-18s %d" routes [dict get $routing routes]]
 puts $channel [format "%-18s %d" drc_violations $violations]
 close $channel
 if {$violations} {

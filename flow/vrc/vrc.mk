@@ -131,7 +131,7 @@ build/vrc/5_3_eco.odb: build/vrc/5_2_repair.odb FORCE
 # The ECO's crossing nets still detour through the column channels, so
 # their drivers are strengthened on the ECO's own extraction.
 build/vrc/5_4_size.odb: build/vrc/5_3_eco.odb FORCE
-	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_size.tcl flow/vrc/facing_clock.tcl flow/vrc/facing_routed.tcl flow/vrc/setup.tcl \
+	@if $(call changed,$< $(flow_lib) flow/lib/repair.tcl flow/vrc/extract_stage.tcl flow/vrc/routed_size.tcl flow/vrc/reroute.tcl flow/vrc/facing_clock.tcl flow/vrc/facing_routed.tcl flow/vrc/setup.tcl \
 	    constraints/vrc.sdc $(vrc_pipe_timing)); then \
 	  echo "driver sizing of vrc on extracted parasitics"; \
 	  BLOCK=vrc STAGE=5_3_eco $(OPENROAD) -exit -no_init -threads $(THREADS) -log $(@D)/logs/5_4_extract.log flow/vrc/extract_stage.tcl; \
