@@ -13,7 +13,7 @@ Each run below is recorded in a file of its own when it decided something.
 Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the
 SRAMs and 27 ps of setup uncertainty. Hold is at the fast corner with ideal
 clocks until a clock tree exists. Overflow and DRC count need global and
-detailed routing, which only R5, R6, R8 to R23, R25 and R28 to R31 have reached. Figures that rest on the
+detailed routing, which only R5, R6, R8 to R23, R25, R28 to R31 and R33 have reached. Figures that rest on the
 typical-only SRAM views are estimates.
 
 The table lists every run in order.
@@ -68,6 +68,9 @@ R31    3e3652f   vrc        final       +17.7      0.0        -6.0      0       
 R31    3e3652f   vrc        final       -6.3       -19.3      -6.0      0         0    with 5_8_drive, sign-off's reading
 R31    8b81720   vrc        final       +20.6      0.0        +2.4      0         0    with 5_9_drive, flow's reading
 R31    8b81720   vrc        final       +17.7      0.0        +2.4      0         0    with 5_9_drive, sign-off PASS
+R33    233962d   vrc        tree        +5.5       0.0        +6.0      --        --   leaves cut and re-parented, estimate
+R33    233962d   vrc        route       -44.4      -45.6      +15.0     0         0    global route after repair; 5_route
+R33    35c8f8b   vrc        repair      -8.8       -20.0      -1.3      0         0    5_2_repair on its own extraction
 =====  ========  =========  ==========  =========  =========  ========  ========  ===  ============================
 
 The RTL was frozen at commit b41a42c, the commit of R8's top. R6's
@@ -107,3 +110,4 @@ report, a review finding or a failing test.
 - R30: the top's third repeater pass and first finish on the ring-fix RTL, its first sign-off reading (setup behind ``pix_out_ready`` and one clock leaf), the cause in the port budgets' reference register, and the last routed stage ``5_8_drive``; both levels rebuilt on a new machine, the partition and its early termination ECO signed off again (``R30-vrc-finish.rst``)
 - R31: why R30's rebuilt top differed from R28's (partition views written before the partition's clock tree), the view rule mended; the routed stages' retries take the wires near a violation; both levels rebuilt once more, the finish with ``5_8_drive`` read by sign-off, a second run of that stage, ``5_9_drive``, and the top and its early termination ECO signed off; the own clock target of the top's facing registers missed (``R31-vrc-rebuild.rst``)
 - R32: the register file's dropped flag tested register by register during a frame, and its clear by bit 1 alone; both faults planted by sign-off at the top and the early termination top (``R32-register-status.rst``)
+- R33: where the top's facing registers' clock miss arises (the clock tree stage's wide leaves on a far trunk), the tree stage's leaves cut to 30 um and far leaves hung from the nearest trunk, the facing registers' window checked in every routed stage with early leaves delayed, and the top laid out again on the unchanged RTL; not finished (``R33-vrc-facing-clock.rst``)

@@ -13,23 +13,42 @@ specification is `doc/specification.rst`, the ports and registers are in
 
 ## Status
 
-Both levels and the early ray termination ECO pass sign-off on the
-ring-fix RTL, on the layout of flow commit 8b81720 (R31): `SIGNOFF PASS
-vrc_pipe: 29 passed`, `SIGNOFF PASS vrc: 30 passed`, `SIGNOFF PASS
-vrc_pipe_eco: 30 passed` and `SIGNOFF PASS vrc_eco: 31 passed` (frozen 8 of 8). The partitions' runs were at the release bars, and the top passed them too in a second run (`SIGNOFF PASS vrc: 31 passed`, record included); the early termination top ran as a record run only. `make signoff`, which runs every step at the release bars in one target, was not run as one: its steps ran one at a time. One target of
-the project's own is missed and open in `signoff/pending`: the top
-registers that face the partitions arrive up to 70.7 ps after the top's
-mean clock arrival at SS, against 45.5 ps (table below). The bench's
-`registers` run has since written each register that a frame holds
-alone during a frame, and `STATUS` without its clear bit (R32, commit
-9455c90); on that bench sign-off's `lock`, `design`, `bench`,
+The design is not signed off as the requirements define it: that takes
+one `make signoff` run that gives SIGNOFF PASS at every level with every
+one of the project's own scripts passing, and no such run has been made
+on this RTL. The last finished layout and the last signed-off layout are
+both R31's, on the tree of commit cf7a4a2 (flow commit 8b81720): it
+passed sign-off at both levels and with the early ray termination ECO
+(`SIGNOFF PASS vrc_pipe: 29 passed`, `SIGNOFF PASS vrc: 30 passed` and
+31 at the release bars, `SIGNOFF PASS vrc_pipe_eco: 30 passed`,
+`SIGNOFF PASS vrc_eco: 31 passed` with frozen 8 of 8, the last as a
+record run only), but it misses the project's own target for the top
+registers that face the partitions, clocked up to 70.7 ps from the top's
+mean at SS against 45.5 ps (table below, `signoff/pending`), so `make
+targets-vrc`, and with it `make signoff`, fails on it.
+
+The top's flow is mended for that target (R33, `runs/R33-vrc-facing-clock.rst`):
+the clock tree stage cuts the leaves to the tree builder's 30 um diameter
+and hangs far leaf buffers from the nearest trunk, and every routed stage
+measures the facing registers on the extraction of the stage before it,
+delays the leaves clocked too early, and stops when one lies outside the
+window after its changes. The top is being laid out again with it on the
+unchanged RTL: it is built through `5_3_eco` (flow of commit 8d0abd0), and
+`5_4_size` was routing when this was written; on `5_3_eco`'s extraction the facing registers lie
+within -34.9 to +39.0 ps of the mean at SS and -29.1 to +25.7 ps at FF,
+and setup is -71.8 ps before `5_4_size`'s repair. The later routed stages, the finish, `make
+targets-vrc`, the top's and the early termination top's sign-off on the
+new layout and `make signoff` have not run.
+
+Since R31 the bench's `registers` run writes each register that a frame
+holds alone during a frame, and `STATUS` without its clear bit (R32,
+commit 9455c90). On that bench the partition and its early termination
+ECO passed sign-off at the release bars (R32, rebuilt from an empty build
+folder with R31's figures), and sign-off's `lock`, `design`, `bench`,
 `coverage`, `mutants` and `faults` checks passed at both top levels
-(`--only`), while R31's full sign-offs ran the bench before it. CI in a
-fresh clone with an empty HOME passed at commit 9455c90 in 24.6
-minutes, beside a layout rebuild. In R32 the partition was built again
-from an empty folder and signed off at the release bars on the new bench
-with R31's figures; the top's rebuild repeated R31 through driver sizing
-and had not finished, so its full sign-off was not run on the new bench.
+(`--only`); the top's full sign-off has not run on it. CI in a fresh clone with an empty
+HOME passed at commit 233962d in 23.9 minutes and at commit 8d0abd0 in
+35.9 minutes, each beside a layout stage.
 
 Two defects of the top's RTL were mended after the design had first
 closed (R28, commit 1978b3a): the ring node decrements the hop count of
@@ -94,7 +113,7 @@ latest measured figure, with the run and commit that gave it.
 | Channels and side margins | at most 12 um | 11.934 um within rows, 10.530 um between rows | `scripts/target_channels.tcl`, R18 and R31 | met |
 | SLVT share | at most 35% | 0.5% partition, 1.0% top (242 of 23,144 cells) | target scripts, R6 and R31 | met |
 | Partition port registers against its abstract | within 45 ps | 24.5 ps SS, 15.4 ps FF, 18.4 ps TT | `make targets-vrc_pipe`, R6 | met |
-| Top port registers and partitions against the top's mean arrival | within 45.5 ps | partition means -1.2 to +6.8 ps, but the top registers facing the partitions -33.7 to +70.7 ps at SS (55.5 ps at FF, 61.2 ps at TT): a cluster on the north-east trunk `net6127` (`beam_fx[31]` at 482.6 ps against a mean of 411.9 ps); 60.7 ps at SS already before `5_8_drive` | `scripts/target_clock.tcl` (`make targets-vrc`'s scripts run by hand), R31 | missed; sign-off's port skew (20.2 ps against 45.45), flat timing's budgets and boundary paths pass |
+| Top port registers and partitions against the top's mean arrival | within 45.5 ps | finished layout (R31): partition means -1.2 to +6.8 ps, but the top registers facing the partitions -33.7 to +70.7 ps at SS (55.5 ps at FF, 61.2 ps at TT), a cluster on the north-east trunk `net6127`; new layout (R33, not finished): facing registers within -25.1 to +28.6 ps at SS on the clock tree stage's estimate, -47.9 to +36.9 ps on the first extraction of the routed top, -34.9 to +39.0 ps at SS and -29.1 to +25.7 ps at FF on `5_3_eco`'s extraction after the routed stages delayed eight early leaves; the later routed stages, the finish and TT not yet run | `scripts/target_clock.tcl` (`make targets-vrc`'s scripts run by hand), R31; the stages' own checks (`flow/vrc/facing_clock.tcl`), R33 | missed on the finished layout; open |
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R31 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R31, `scripts/target_ir.tcl` | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record, figures in `runs/signoff.csv` | first in R6 (commit f45b846); latest in R32 (`--release`, 23.0 minutes) on the tree of commit 9455c90, on the layout rebuilt from an empty build folder, R31's figures | met |
@@ -116,10 +135,12 @@ SRAM views are typical only (derated 10%). The routed figures of R6, R10, R15 to
 also rest on the typical-only SRAM views for paths through the SRAMs.
 
 No ECO script or patch is retired by the new layout: the top's routed
-repair, routed ECO, driver sizing, repeater and last-misses stages are steps of its
-flow and run on the new layout as they did on R18's, the finishing
-stage's clock ECO stays in it, and the early termination change is
-applied to the new layout by the same scripts (`eco/`).
+repair, routed ECO, driver sizing, repeater and last-misses stages are
+steps of its flow and run on R33's layout as on R31's. On R33's tree the
+routed ECO found no clock leaf over 60 um to split; that part stays in
+the stage. The finishing stage's clock ECO stays in it, and the early
+termination change is applied to a new layout by the same scripts
+(`eco/`).
 
 RTL freeze: the RTL was frozen at commit b41a42c, whose last change added
 an assertion that the top's configuration changes only outside frames,
@@ -143,7 +164,7 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - `scan_en` is buffered as a chain of about 23 buffers in series, not a tree.
 - The partition's clock insertion delay is 206 ps at SS (R6), against the first estimate of 85 ps.
 - Hold at FF inside the partition is +3.7 ps, below the 6 ps that flat timing may take away.
-- The top's strip trees have wide leaf nets, formed so by the tree builder despite the cluster limits it was given. R17 and R18 move the buffers of the four worst leaves to their sinks' middle (clock slew 54.0 ps at TT in R18, against 86.4 on 7 pins in R16); the second and third passes only list leaves over 58 ps at SS; in R30 the third pass listed `clknet_leaf_96_clock_north_net` at 70.1 ps, and sign-off found 66.5 ps at TT on its flops. Since commit 44a1687 `5_8_drive` moves the buffer of every such leaf whose buffer lies over 10 um from its sinks' middle, as the first pass does; a leaf whose buffer already lies there is only listed. The moves have the leaves' parent nets routed again; in R17 `clknet_leaf_98`'s parent, the 152 um wide `clknet_4_14__leaf_clock_north_net`, went from M6 and M7 to M4 and M5 and clocked every leaf on it 13 to 27 ps later (facing registers 60.5 ps off the top's mean at SS). R18 keeps such trunks on M6 and M7 (40.4 ps against 45.5), but that parent net still spans 152 um from a driver at its west end, with 110 ps of slew at its far inputs at SS; R18 leaves 5.1 ps to the target. On this RTL's layout (R31) `5_8_drive` moved leaf 96's buffer 40.6 um to its sinks' middle, and sign-off's clock slew is 48.1 ps at TT; the move had its parent trunk `net6127` routed again, which clocked the sibling leaf `eco_clock_split_1_net` 11.3 ps later at FF and widened the spread of the top registers facing the partitions from 60.7 to 70.7 ps at SS against the 45.5 ps target. The late registers sit on that trunk in the north-east corner; no stage balances a trunk's leaves against the top's mean, and the target stays open.
+- The top's tree builder keeps its leaf clusters to 12 flops but not to the 30 um diameter it is given (leaves of 12 flops spanned up to 185 um). Since commit 233962d the clock tree stage cuts each wider leaf at its widest gaps into groups that fit, each with its own buffer, and hangs a leaf buffer more than 50 um from its parent's driver from the nearest trunk 20 um nearer (R33). The stage balances the strips' means on the placement estimate; routed, the south strip's leaves came up to 23 ps earlier than that estimate and the north strip's later, so the routed stages delay the early leaves one at a time by a buffer in front of the leaf buffer. No stage repairs a leaf clocked too late: a stage that leaves a facing register later than the window stops. The stages read SS and FF only; TT is read by `make targets-vrc`. The repeater and last-misses stages still move the buffers of leaves over the slew limit to their sinks' middle, which has their parent trunks routed again on M6 and M7; in R31 such a move clocked a sibling leaf 11.3 ps later at FF, the shift that the stages' 10 ps margin and their checks are there for.
 - The global router gives no route over the partitions on M7: 3 of 259 long M7 segments of R12 lie over a partition, and the crossing nets detour through the column channels (R12). R16 and R17 mend the slew behind these detours with 1,414 repeaters along the routed wires, not the detours themselves.
 - The repeater stage runs three times, each pass selecting on its input's extraction over 290 ps; a net that the third pass's 14 rerouted nets push over is not mended. In R18 the second pass's new wires raised four nets' slew by 19 to 25% through coupling, to 310 to 345 ps, and the third pass took them and one more net over 290 ps; the finished top's worst slew is 0.290 ns at SS, 30 ps under the limit. A second pass selecting from 250 ps (R18's second build) took 108 nets and routed two repeater spans again on M3 alone, planned on the old wires' layers, and lost 20.9 ps of setup: the stage plans spacing on the layers of the wire it reads, not of the wire that the router gives the new nets.
 - The partition's Liberty view gives its input pins no transition limit, so sign-off does not judge them; `scripts/target_pin_slew.tcl` does, and R31's worst is 288.3 ps against 320 (R18's 288.5, 316.1 in R17, 9 pins over in R16).
@@ -189,7 +210,7 @@ levels.
 | `make abstract-vrc_pipe` | partition LEF and Liberty for each corner |
 | `make place-vrc` | top synthesis, floorplan, power grid and global placement |
 | `make final-vrc_pipe` | partition clock tree, routing, fill, GDS and extracted timing |
-| `make final-vrc` | top clock trunk and trees, routing, repair on extracted parasitics (`make repair-vrc`), the routed ECO of crossing nets and clock leaves (`make eco-route-vrc`), driver sizing on its extraction (`make size-vrc`), repeaters along the routed wires with far clock leaf buffers moved (`make repeat-vrc`), a second and a third repeater pass, each on the pass before's extraction (`make repeat2-vrc`, `make repeat3-vrc`), the last misses on the third pass's extraction: strong drivers, far clock leaves and setup against the port budgets' reference chosen on the extraction (`make drive-vrc`), fill, GDS and extracted timing |
+| `make final-vrc` | top clock trunk and trees with the leaves cut to 30 um and far leaves on the nearest trunk, the facing registers' clock window checked at that stage and in every routed stage, routing, repair on extracted parasitics (`make repair-vrc`), the routed ECO of crossing nets and clock leaves (`make eco-route-vrc`), driver sizing on its extraction (`make size-vrc`), repeaters along the routed wires with far clock leaf buffers moved (`make repeat-vrc`), a second and a third repeater pass, each on the pass before's extraction (`make repeat2-vrc`, `make repeat3-vrc`), the last misses on the third pass's extraction: strong drivers, far clock leaves and setup against the port budgets' reference chosen on the extraction (`make drive-vrc`), fill, GDS and extracted timing |
 | `make views` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of both levels, in `build/handoff/`; each SDC file stands alone, with its port budgets against the register that `at_mean_arrival` chose on the routed block, and is read again from its folder (`scripts/handoff_sdc.sh`) |
 | `make flat-timing`, `make flat-timing-eco` | flat timing of the top with its eight partitions, closed design and early termination assembly, run again only when an input changes |
 | `make handoff` | the package for chip integration in `build/handoff/`: both designs' views, the ECO databases, the flat timing reports, the change list and the integration documents, with checksums |
