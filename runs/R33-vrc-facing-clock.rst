@@ -188,7 +188,9 @@ Stage                   Facing registers, SS / FF (ps)          Result (setup WN
 ``5_4_size``            before: -34.9..+39.0 / -29.1..+25.7,    -71.8 before, behind the reset synchronizer's
                         extracted; no leaf delayed; after: as   crossing wires into the south strip (R32: -82.7);
                         before, estimate                        -29.1 and +5.3 after sizing on the estimate; 564
-                                                                cells, 1,120 nets routed again; its route running
+                                                                cells, 1,120 nets routed again; stopped in its first
+                                                                route (67,335, 1,531, 506, 188, 169, 164, 133,
+                                                                133 violations), not finished
 ======================  ======================================  ==================================================
 
 The stages' times on this machine, with the routed stages on 12
@@ -201,7 +203,11 @@ with two routes, ``5_3_eco`` 44 minutes.
 5 Where it stands
 =================
 
-- The new layout is not finished. The stages after ``5_4_size``, the
+- The new layout is not finished. ``5_4_size`` was stopped in its first
+  detailed route, unfinished; its widened guides on
+  all 1,120 changed nets began the route at 67,335 violations, against
+  13,849 for ``5_3_eco``'s plain route. ``make final-vrc`` restarts at
+  that stage. The stages after it, the
   finish, ``make targets-vrc`` (the judge of this target, at all three
   corners), the top's and the early termination top's sign-off at the
   release bars, and ``make signoff`` as one target have not run on it.

@@ -33,8 +33,9 @@ and hangs far leaf buffers from the nearest trunk, and every routed stage
 measures the facing registers on the extraction of the stage before it,
 delays the leaves clocked too early, and stops when one lies outside the
 window after its changes. The top is being laid out again with it on the
-unchanged RTL: it is built through `5_3_eco` (flow of commit 8d0abd0), and
-`5_4_size` was routing when this was written; on `5_3_eco`'s extraction the facing registers lie
+unchanged RTL: it is built through `5_3_eco` (flow of commit 8d0abd0); `5_4_size`
+was stopped in its first detailed route, at 133 violations after eight
+iterations, and has not run to its end. On `5_3_eco`'s extraction the facing registers lie
 within -34.9 to +39.0 ps of the mean at SS and -29.1 to +25.7 ps at FF,
 and setup is -71.8 ps before `5_4_size`'s repair. The later routed stages, the finish, `make
 targets-vrc`, the top's and the early termination top's sign-off on the
@@ -113,7 +114,7 @@ latest measured figure, with the run and commit that gave it.
 | Channels and side margins | at most 12 um | 11.934 um within rows, 10.530 um between rows | `scripts/target_channels.tcl`, R18 and R31 | met |
 | SLVT share | at most 35% | 0.5% partition, 1.0% top (242 of 23,144 cells) | target scripts, R6 and R31 | met |
 | Partition port registers against its abstract | within 45 ps | 24.5 ps SS, 15.4 ps FF, 18.4 ps TT | `make targets-vrc_pipe`, R6 | met |
-| Top port registers and partitions against the top's mean arrival | within 45.5 ps | finished layout (R31): partition means -1.2 to +6.8 ps, but the top registers facing the partitions -33.7 to +70.7 ps at SS (55.5 ps at FF, 61.2 ps at TT), a cluster on the north-east trunk `net6127`; new layout (R33, not finished): facing registers within -25.1 to +28.6 ps at SS on the clock tree stage's estimate, -47.9 to +36.9 ps on the first extraction of the routed top, -34.9 to +39.0 ps at SS and -29.1 to +25.7 ps at FF on `5_3_eco`'s extraction after the routed stages delayed eight early leaves; the later routed stages, the finish and TT not yet run | `scripts/target_clock.tcl` (`make targets-vrc`'s scripts run by hand), R31; the stages' own checks (`flow/vrc/facing_clock.tcl`), R33 | missed on the finished layout; open |
+| Top port registers and partitions against the top's mean arrival | within 45.5 ps | finished layout (R31): partition means -1.2 to +6.8 ps, but the top registers facing the partitions -33.7 to +70.7 ps at SS (55.5 ps at FF, 61.2 ps at TT), a cluster on the north-east trunk `net6127`; new layout (R33, not finished): facing registers within -25.1 to +28.6 ps at SS on the clock tree stage's estimate, -47.9 to +36.9 ps on the first extraction of the routed top, -34.9 to +39.0 ps at SS and -29.1 to +25.7 ps at FF on `5_3_eco`'s extraction after the routed stages delayed eight early leaves; the later routed stages, the finish and TT not yet run | `scripts/target_clock.tcl` (`make targets-vrc`'s scripts run by hand), R31; the stages' own checks (`flow/vrc/facing_clock.tcl`), R33, flow commits 233962d (tree stage and route) and 8d0abd0 (routed stages) | missed on the finished layout; open |
 | Routing layers | M1 to M6, top to M7 | partition M2 to M6, top M2 to M7, no router violation at either | R6, R31 | met |
 | Static IR drop | 0.5% partition, 2.5% top, 3% stacked | 0.43% partition; 1.23% VDD and 1.25% VSS top; 1.66% and 1.67% stacked | sign-off R6 and R31, `scripts/target_ir.tcl` | met |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with faults and record, figures in `runs/signoff.csv` | first in R6 (commit f45b846); latest in R32 (`--release`, 23.0 minutes) on the tree of commit 9455c90, on the layout rebuilt from an empty build folder, R31's figures | met |
