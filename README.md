@@ -178,7 +178,7 @@ These were found by runs, probes or reasoning and are not yet fixed.
 - The top's LEF view takes the M9 straps as its supply pins, created only in the view-writing session; the top database has no supply ports, since the bumps feed it.
 - The finishing stage's stop on violations after its clock ECO is tested only on its count (`tests/drc_count`); neither level has taken the clock ECO since it was added (R19).
 - The GDS's dates are zero and the SPEF's date is empty since R20, so finishing an unchanged database again gives the same files; the hand-off views carry no date of writing. Since R25 the package's `SOURCE` file names the commit that it was made from.
-- The repeater stage routes again after a stop with DRT-1231 or on violations, with the nets in and near each violation on widened guides, up to five routes (R29; the rule since R31 is below). With cells padded and widened guides from the first route, kept off the partitions' blocked layers and on the gcell grid, R29's first pass routed clean in one route, so the retry itself has not yet been seen to end clean in the stage: alone it stalled at 181 after a scratch trial of the same guides had ended clean, and with unclipped widened guides the second route stalled at 6 after the first left 4. The widened guides' pieces were once cut off the gcell grid and the router stopped with a library error; that this was the cause is likely, not shown. The global router still counts the M3 and M5 pads of the strip's via stacks as a part of a gcell's capacity at most, so its guides can run up a blocked column; region adjustments over the straps did not move such a guide (R29), and the widened guides are the stage's only answer. On the layout rebuilt in R30, which was laid out on partition views without the partition's clock tree, the retry left a short on M6 between `repeat_net_13004` and the obstruction of `u_pipe1` in place, so the first pass stopped: keeping the widened guides off the partitions' blocked layers does not keep the router's wire off them while the net keeps its global guides on a gcell that a partition's edge cuts, and a retry of the violating net alone leaves its neighbours' wires where they were. Since R31 the retries (`flow/vrc/reroute.tcl`, shared by the repeater passes and both runs of the last-misses stage) also take every signal net whose wire passes within 2 um of a violation, give a net without a partition pin guides that end at the last whole gcell outside each partition on the blocked layers (its own pins' gcells open on every layer), and widen both windows after a route that leaves no fewer violations, stopping after two such routes. This has run only in a scratch session on R31's `5_route.odb` with the router replaced by a stub that reported R30's short (56 nets taken, no guide of theirs on a blocked layer over a partition); every route of R31's rebuild, on the finished partition's views, ended clean in one route, so no real route has yet exercised it.
+- The repeater stage routes again after a stop with DRT-1231 or on violations, with the nets in and near each violation on widened guides, up to five routes (R29; the rule since R31 is below). With cells padded and widened guides from the first route, kept off the partitions' blocked layers and on the gcell grid, R29's first pass routed clean in one route, so the retry itself has not yet been seen to end clean in the stage: alone it stalled at 181 after a scratch trial of the same guides had ended clean, and with unclipped widened guides the second route stalled at 6 after the first left 4. The widened guides' pieces were once cut off the gcell grid and the router stopped with a library error; that this was the cause is likely, not shown. The global router still counts the M3 and M5 pads of the strip's via stacks as a part of a gcell's capacity at most, so its guides can run up a blocked column; region adjustments over the straps did not move such a guide (R29), and the widened guides are the stage's only answer. On the layout rebuilt in R30, which was laid out on partition views without the partition's clock tree, the retry left a short on M6 between `repeat_net_13004` and the obstruction of `u_pipe1` in place, so the first pass stopped: keeping the widened guides off the partitions' blocked layers does not keep the router's wire off them while the net keeps its global guides on a gcell that a partition's edge cuts, and a retry of the violating net alone leaves its neighbours' wires where they were. Since R31 the retries (`flow/vrc/reroute.tcl`, shared by the repeater passes, both runs of the last-misses stage and, since R33, the repair and driver-sizing stages) also take every signal net whose wire passes within 2 um of a violation, give a net without a partition pin guides that end at the last whole gcell outside each partition on the blocked layers (its own pins' gcells open on every layer), and widen both windows after a route that leaves no fewer violations, stopping after two such routes. This has run only in a scratch session on R31's `5_route.odb` with the router replaced by a stub that reported R30's short (56 nets taken, no guide of theirs on a blocked layer over a partition); every route of R31's rebuild, on the finished partition's views, ended clean in one route. In R33 `5_2_repair`'s first route stopped with DRT-1231 on the scan input of `beam_fx[47]`; the retry routed that pin's net again on widened guides, and the second route left no violation. The retry after violations left by a completed route has still not run in a real route.
 - The stages' checksum files are written in place (`STAGE.sum.new`) by every make that evaluates them, so two makes started together can misjudge a stage: in R31 two makes started in the same second and one of them ran the top's floorplan again (its database came out the same). Run one make at a time on a build folder.
 
 ## Tools
